@@ -334,7 +334,9 @@ at edge n + 8. No record is written later than edge n + 9 without
 contention.
 
 The merge takes up to MERGE_WIDTH messages and 32 bytes per clk_core cycle
-(MERGE_WIDTH is 4). One hart alone at two records per cycle never drops.
+(MERGE_WIDTH is 4). One hart alone at two records per cycle never drops while
+the two messages of each cycle fit 32 bytes together and the ATB drains the
+stream.
 
 4.4 Drops and overflow messages
 -------------------------------
@@ -434,8 +436,8 @@ A line is never sent before all of its bytes are written.
 
 A flush (atb_afvalid) or a stop (a rising edge of ctl_stop) sets a mark. Every
 lane then moves a non-zero drop count into an overflow message at once. The
-mark covers every message older than the mark, and the line that holds the
-last of them is padded after it.
+mark has the age of the cycle in which it is set, and covers every message of
+that age or older. The line that holds the last of them is padded after it.
 
 For a flush, atb_afready is raised for one clk_atb cycle once that line has
 been accepted on ATB.
@@ -494,7 +496,7 @@ core_rst_n alone       Every record, message and line in the core domain is lost
                        values.
 cfg_rst_n alone        Every register returns to its reset value, so tracing stops
                        admitting records. Messages already admitted are still
-                       sent, with the ATB_ID of the line that carries them. No
+                       sent, each beat with the ATB_ID of the time it left the burst FIFO. No
                        loss sync follows.
 atb_rst_n alone        atb_valid falls, and the beat that it held is lost. The
                        asynchronous FIFO is emptied on both sides, the burst FIFO

@@ -6,7 +6,834 @@
 dte Design Specification
 ============================
 
-.. The sections before "Units and internal interfaces" are still to be written.
+1 Overview
+==========
+
+1.1 Design
+----------
+
+The block ``dte`` is the load/store data trace encoder of one four-core
+cluster, hardened in ASAP7 at 1.0625 GHz. Each of the four harts presents two
+retirement records per core cycle on the north edge. Each record is checked
+against four address ranges, and the lane of its hart turns it into a delta
+message. A merge arbiter takes up to MERGE_WIDTH messages per cycle, oldest
+first, and a packer places them byte-aligned into 32-byte lines. The lines are
+written into a burst FIFO of eight two-clock SRAMs, read out in order, and
+sent through a flop-based asynchronous FIFO to a 128-bit AMBA ATB master on
+the east edge. A 32-bit AXI4-Lite slave on the south edge holds the ranges and
+enables.
+
+The block is hardened as one flat level. About 50,000 instances can be routed
+in one OpenROAD run, and a skew schedule is simplest where one tree reaches
+all sinks. Signoff timing is therefore the flat timing of the block, and no
+part of the IR-drop limit is shared with another level.
+
+What is seen at the ports and in the register map is given in the dte
+Interface Specification, which is the reference for verification. This
+document gives the structure, clocking, floorplan and budgets that produce
+that behaviour, and cites the interface specification where a rule is already
+stated there.
+
+1.2 Fixed names
+---------------
+
+The names below are used by the locked limits and the constraints, and are
+not changed.
+
+===================  ==========================================================
+Item                 Names
+===================  ==========================================================
+Level, top module    ``dte``
+Clocks               ``clk_core``, ``clk_cfg``, ``clk_atb``, ``scan_clk``
+                     (SDC clock names equal the port names)
+Modes                ``func``, ``shift``
+Resets               ``core_rst_n``, ``cfg_rst_n``, ``atb_rst_n``, active low
+Port prefixes        ``rec_``, ``atb_``, ``axi_``, ``ctl_``, ``scan_``
+SRAM                 ``fakeregfile_128x64`` of the ASAP7 platform, eight
+                     instances
+Sizing parameter     ``MERGE_WIDTH``, 3 to 5, planned 4
+===================  ==========================================================
+
+1.3 Units and cell estimate
+---------------------------
+
+The units are listed below in the order in which they are built, hardest
+first. The cell counts are estimates for MERGE_WIDTH = 4 and are checked at
+the first synthesis. Files, clocks and unit boundaries are given in section 9.
+
+=======================  ========================================================  ======
+Unit                     Function                                                  Cells
+=======================  ========================================================  ======
+packer                   fill-pointer loop, byte placement into two lines, byte    6,000
+                         masks, line pointer
+merge_arbiter            age order of the heads, oldest-first prefix, 8 to         7,000
+                         MERGE_WIDTH crossbar
+lane (x4)                range match, credits, last registers, deltas, trimming,   32,000
+                         message assembly, overflow register, queue
+burst_fifo               two SRAM groups, masked line writes, written-line         2,500
+                         pointer, line read, bank-group select
+async_fifo               8 entries of 128 data bits and the 7-bit ATB ID, Gray     2,600
+                         pointers
+atb_master               ATB data, ID and handshakes, flush, sync request          600
+axil_slave, config_regs  register map, range shadow and commit, status and         2,500
+                         counters
+stop_control             trace stop, flush and sync marks, idle padding, status    400
+wrappers                 sram_128x64, clock_gate, clock_mux, sync_2ff, reset_sync  small
+Total                                                                              53,600
+=======================  ========================================================  ======
+
+The total corresponds to about 14,000 flip-flops, all of them scan flops, and
+40,000 logic cells. Merge width sets most of the area outside the lanes. A
+width of 3 to 5 is acceptable after trial synthesis, and the sustained
+throughput scales with it.
+
+1.4 Status of figures
+---------------------
+
+No implementation run has been made yet. The figures in this document are
+those of the plan, figures derived from them (marked as derived), and
+estimates. Figures that rest on the typical-only SRAM model, with its access
+time of 218 ps, are estimates and are marked as such.
+
+2 Pipeline
+==========
+
+2.1 Stages
+----------
+
+A record is sampled at the record port on rising edge n of clk_core. The
+stages below carry it to the SRAM write. The work of each stage is done in the
+cycle before the edge given, and its result is held in the registers of that
+edge.
+
+=======  ==========  ==============================================================
+Edge     Stage       Work
+=======  ==========  ==============================================================
+n        E0 port     rec_* and ctl_stop captured in port registers, with no logic
+                     before them
+n+1      E1 admit    four range compares per slot, admission by credits, age
+                     number, overflow message and sync numbered
+n+2      E2 delta    last-register read by access size, slot 0 to slot 1
+                     forwarding, 48-bit and 64-bit subtraction, last-register
+                     update, bases cleared by a sync
+n+3      E3 message  significant-byte count, message assembly, queue write (an
+                     empty queue presents the new message as its head)
+n+4      E4 select   age order of the heads, oldest-first prefix under MERGE_WIDTH
+                     messages and 32 bytes, selected messages popped
+n+5      E5 chunk    selected messages concatenated into one chunk of at most 32
+                     bytes, chunk length registered
+n+6      E6 pack     chunk rotated by the fill pointer into the current and next
+                     line, byte masks, pointer update
+n+7      write       SRAM wclk edge, with the E6 registers as the write inputs
+=======  ==========  ==============================================================
+
+2.2 Latency
+-----------
+
+When the messages of its cycle fit in one chunk, a record is written into the
+SRAM at edge n+7. When both slots of one hart are admitted in one cycle and
+their two messages together exceed 32 bytes, the second message waits one
+cycle at E4 and is written at edge n+8. The requirement is edge n+9 without
+contention, because the trace-stop logic of the cluster assumes this bound.
+One stage is therefore spare. The trial synthesis decides where it goes, and
+the merge select and the crossbar are the likeliest places. After that, no
+stage may be added between E0 and the write.
+
+3 Encoder
+=========
+
+3.1 Admission
+-------------
+
+A record is admitted at E1 under the conditions of the dte Interface
+Specification, section 4.1. The four range comparisons are unsigned 48-bit
+compares against the live copy of the range registers. A record that fails
+only for want of a credit is dropped and counted. Because the drop is decided
+before E2, a dropped record does not update the last registers, and the bases
+held by the decoder stay correct.
+
+ctl_stop is registered at E0 like the records. A stop therefore applies from
+the records sampled at the edge after the one at which ctl_stop is first
+sampled high.
+
+3.2 Credits and queue depth
+---------------------------
+
+Each lane has a queue of 10 messages, written with up to two messages per
+cycle. The credits of a lane are its free queue entries less the records in
+E2 and E3, less one credit that is kept back for the overflow message.
+
+The credit loop is four cycles long. A record admitted in cycle c is in E2 in
+cycle c+1 and in E3 in cycle c+2. It is a head, and can be selected and
+popped, in cycle c+3, and its entry is counted as free again by the admission
+of cycle c+4. A hart that offers two records per cycle therefore holds 8
+credits at all times. When an overflow message is taken, it uses one of the
+two places that the merge can give a lane in one cycle, so the queue drains
+one message less in that cycle. The kept credit covers that message. The need
+is 9 entries, and the queue of 10 leaves one entry of margin (derived).
+
+One hart alone at two records per cycle does not drop while the merge takes
+both of its heads in each cycle. This holds while each pair of messages fits
+in 32 bytes and the burst FIFO has room for the lines.
+
+3.3 Bases and deltas
+--------------------
+
+Each lane holds a last-address register of 48 bits and a last-value register
+of 64 bits for each of the four access sizes. The base of each record, the
+forwarding from slot 0 to slot 1, and the trimming of the deltas follow the
+dte Interface Specification, section 4.2. The last registers are read and
+updated at E2, and the forwarding applies only when slot 0 was admitted. The
+significant-byte count and the message assembly are done at E3.
+
+A record message has a two-byte header, the 16-bit trace index and the two
+trimmed deltas, so it is 4 to 18 bytes long. The message layout is given in
+the dte Interface Specification, section 6.1.
+
+3.4 Overflow register
+---------------------
+
+Each lane counts its drops in a 16-bit saturating counter. When a cycle passes
+without a drop, or a flush or stop mark is set, a non-zero count is moved into
+an overflow message of 4 bytes, and the counter restarts from zero. The
+message is built at E1 with the age number of that cycle. It is carried
+through E2 and E3 beside the records of that cycle, and is then held in a
+one-entry overflow register until the merge takes it. While a message is on
+its way or held, the counter keeps counting.
+
+A lane presents its two oldest messages as its heads, taken from the overflow
+register and the queue together and placed by age. The overflow message is
+never presented before an older record that is still in E2 or E3. Because it
+travels with the records of its cycle, this holds for the records of all
+lanes, and the stream stays in strict age order.
+
+3.5 Age numbers
+---------------
+
+The age of a message is an admission sequence number of 8 bits. It advances
+only in cycles in which some lane admits a record or builds an overflow
+message, or in which a sync acts. The messages built in one cycle take the
+number of that cycle. Messages of one number are ordered as the dte Interface
+Specification, section 6.2, gives, with the sync first, then by hart, and
+within a hart the overflow message, then slot 0, then slot 1.
+
+The live numbers are those of messages that the merge has not yet taken.
+Because the merge takes messages in age order, every number between the
+oldest live number and the current one belongs to at least one live message.
+There are at most 61 live messages (derived), namely 10 in each queue, 4 in E2
+and E3 of each lane, one overflow message per lane and one sync message. The
+span of live numbers is therefore under 128, half the range of 8 bits, and
+comparison modulo 256 is exact. This holds however long the ATB stalls,
+because the number does not advance while all records are dropped. A mark is
+compared with ages only until its last message has left the merge, so it
+stays within the same span.
+
+3.6 Sync
+--------
+
+A sync is requested by a rising edge of atb_syncreq, by a write of CTRL.SYNC,
+and as a loss sync by the end of a core reset or of an ATB reset. The ATB
+master turns each rising edge of atb_syncreq into a change of a toggle, which
+is synchronized into clk_core. The register request lasts one clk_cfg cycle,
+which is two clk_core cycles, and is edge-detected so that it acts once.
+Requests that arrive before a pending request has acted are merged with it,
+and a loss request merged with a sync request gives a loss sync.
+
+A sync acts in exactly one clk_core cycle and is carried down the pipeline
+like a record. A sync that acts in cycle c is numbered at E1 with the age
+number of cycle c. At E2, in cycle c+1, all lanes clear their last registers
+ahead of the records of cycle c, which are then encoded against zero. The sync
+message is offered to the merge with the E3 output of cycle c and is ordered
+first among the messages of its age. It is the first message of its chunk,
+and the packer pads the current line before it, so a sync message always
+starts a line and a decoder can begin there.
+
+From the cycle in which a sync acts until the packer has taken the chunk that
+holds its message, a further request waits. It then acts in the next cycle. Each act of a sync therefore has its own sync
+message.
+
+A loss sync takes the same path and is sent as a chunk of length 0 with the
+loss flag. The packer pads the current line and then writes one whole line of
+0xFF bytes. After a core reset the loss sync acts in the first cycle after the
+reset ends, so all records admitted after the reset follow it.
+
+No other part of the stream can contain 16 consecutive 0xFF bytes. Header
+byte 0 of each message kind and byte 1 of a record are never 0xFF, and a
+trimmed delta cannot end in two 0xFF bytes, since a shorter delta would
+restore the same value. The longest run of 0xFF bytes outside a loss sync line
+is therefore 10 bytes (derived), namely an index of 0xFFFF, an address delta
+of the single byte 0xFF and the low 7 bytes of an 8-byte value delta. A
+decoder can therefore find a loss sync line by looking for a beat of sixteen
+0xFF bytes.
+
+3.7 Merge arbiter
+-----------------
+
+The merge arbiter selects at E4 from the two heads of each lane and a pending
+sync message. It orders them by age and by the order of section 3.5, and takes
+the longest oldest-first prefix that holds at most MERGE_WIDTH messages and at
+most 32 bytes. The prefix also ends at these points:
+
+* before a head that follows, in that order, the third entry of a lane whose
+  two heads it has both taken, since the message of that entry is not visible
+  yet (each lane gives the age of its third entry for this comparison)
+* before a sync message that is not the first message of the prefix
+* after the last message that a pending flush or stop mark covers.
+
+The output stream is therefore in strict age order. The selected messages are
+popped at E4 and concatenated at E5 into one chunk of at most 32 bytes, with
+its length registered. The chunk carries the flags for a sync, a loss sync and
+the two marks given in section 9.4. While the packer stalls, the E5 registers
+and the merge hold, and the lanes go on admitting records as long as they
+have credits.
+
+The merge moves up to MERGE_WIDTH messages and 32 bytes per cycle. With
+MERGE_WIDTH = 4 it takes four messages per cycle when they average 8 bytes or
+less.
+
+3.8 Marks, stop and idle
+------------------------
+
+A flush request (atb_afvalid, synchronized into clk_core) or a trace stop (a
+rising edge of ctl_stop) sets a mark at the current age number. A mark set in
+a cycle covers all messages of that age or older. The sync message of the
+same cycle is therefore covered, as the marks are set after the sync acts.
+Each lane then moves a non-zero drop count into an overflow message at once.
+The merge flags the chunk that holds the last covered message, or sends a
+mark chunk of length 0, and the packer pads the line after it. The
+stop_control unit raises flush_done, and so atb_afready, or ctl_stopped, when
+that padded line and all lines before it have been accepted on ATB.
+
+stop_control also drives the idle pad. When the lanes, the pipeline and the
+merge have held no message for IDLE_FLUSH consecutive clk_core cycles, and
+the current line holds at least one byte, the packer pads the current line.
+The idle count does not run while the packer stalls the merge.
+
+ctl_overflow is high while some lane holds a non-zero drop count that has not
+yet reached the packer in an overflow message.
+
+4 Trace buffer
+==============
+
+4.1 Packer
+----------
+
+The packer keeps a fill pointer of 5 bits, which is the byte position within
+the current line, and a line pointer of 9 bits, which is one of 256 lines and
+a wrap bit, so that a full and an empty FIFO differ. Lines alternate between
+the two SRAM groups, so line L lives in group L[0] at address L[7:1].
+
+Each cycle the chunk is rotated by the fill pointer. Its bytes land in the
+current line and, past the end of the line, in the next line, which is always
+in the other group. Both groups can be written in one cycle. All writes are
+masked by bytes, so a partial line is written in the cycle after packing,
+which bounds the latency without waiting for a line to fill. The E6 registers
+drive the SRAM write inputs (wdata, wmask, waddr and wen of each group)
+directly.
+
+The fill-pointer update is the one-cycle loop of the design. The chunk length
+is registered at E5, so the path into the pointer is a short add. The fan-out
+of the pointer into the rotate and mask logic is the critical path, and is
+helped by the early clock of section 7.3.
+
+The packer pads the current line with zero bytes to its end before a sync
+message or a loss sync line, after the last message covered by a mark, and
+for the idle rule of section 3.8. When the current line is empty at a pad, no
+bytes are written. The packer stalls the merge while the next line is not
+free, and pads obey the same rule, so a pad never overwrites a line that
+has not been read. pack_stall is computed from registers only.
+
+4.2 Burst FIFO
+--------------
+
+The burst FIFO holds 256 lines of 32 bytes in eight fakeregfile_128x64
+instances behind the sram_128x64 wrapper. Each group of four SRAMs holds 128
+lines of 256 bits. The wclk and rclk pins of all eight SRAMs are on clk_core.
+
+A written-line pointer is carried with the E6 registers and advances at the
+SRAM write edge. Only lines below it can be read. The read side, the padding
+rule and the flush and stop reports use this pointer, and never the line
+pointer of the packer, so a line is read no earlier than the edge after its
+last write. No SRAM address is read and written in the same cycle.
+
+The read side reads one complete line at a time, 256 bits from one group. It
+selects the data of that group one cycle after the read (the bank-group
+select), and writes the line into the asynchronous FIFO as two 128-bit
+entries in two clk_core cycles. It issues a read only when two entries are
+free. A line is free for the packer once it has been read.
+
+While the ATB reset, synchronized into clk_core, is asserted, the read side
+issues no reads. When it ends, the read pointer is set to the written-line
+pointer, so the lines not yet sent are discarded, and a loss sync is
+requested (atb_restart). Messages that are older than the loss sync are still
+packed ahead of it.
+
+4.3 Asynchronous FIFO
+---------------------
+
+The asynchronous FIFO has 8 entries, each of 128 data bits and the 7-bit ATB
+ID. The storage is written in clk_core, and the pointers are Gray-coded with
+one wrap bit and cross through two-flop synchronizers. The ID is taken from
+trace_id when the entry is written, so a beat cannot carry a mix of an old
+and a new ID. A core reset or an ATB reset holds both pointers and both
+synchronized copies at zero, through the reset synchronizers of section 5.3,
+so either reset empties the FIFO on both sides.
+
+The depth covers the loop from the pop of an entry to the pop of the beat that
+refills it. The table gives the loop, at the mean phase and at the worst phase
+of the two crossings.
+
+====================================================  =========  ==========
+Step                                                  Mean (ns)  Worst (ns)
+====================================================  =========  ==========
+read pointer into clk_core, 2.5 or 3 cycles           2.35       2.82
+read side, request to FIFO entry, 3 cycles            2.82       2.82
+write pointer into clk_atb, 2.5 or 3 cycles           3.13       3.75
+wait for the second free entry of a line              0.63       1.25
+Total                                                 8.93       10.65
+====================================================  =========  ==========
+
+Eight entries at one pop per 1.25 ns cover 10 ns (derived). At the mean phase
+the master can send a beat in each clk_atb cycle, and at the worst phase in
+about 94% of them. The phase of the two clocks drifts, so the rate over a run
+lies between the two and is required to be at least 95% of clk_atb cycles.
+The margin is small, so no register may be added to this loop without adding
+an entry.
+
+4.4 ATB master
+--------------
+
+The ATB master presents one 16-byte beat per clk_atb cycle while entries are
+waiting and atb_ready is high. atb_bytes is always 15, since lines are
+padded. The master pops the asynchronous FIFO only when a beat is accepted, so
+the packer learns which lines have left from the read pointer. The flush
+handshake and the sync toggle are given in section 9.6. While the ATB reset is
+asserted, atb_valid and atb_afready are low.
+
+4.5 Configuration
+-----------------
+
+The register map is given in the dte Interface Specification, section 3.
+axil_slave and config_regs run on clk_cfg. The range registers are written
+into a shadow copy and copied into the live copy by CTRL.COMMIT at one
+clk_core edge, so a 48-bit bound written in two halves is never seen
+half-changed. Status pulses from clk_core to clk_cfg are held for two core
+cycles or kept as counts, so that the slower clock cannot miss them.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The clocks are listed below with their uncertainties. The SRAM wclk and rclk
+pins are both on clk_core.
+
+==========  ===========  ===========  ==============================================
+Clock       Period (ns)  Setup, hold  Source and entry
+                         (ps)
+==========  ===========  ===========  ==============================================
+clk_core    0.941        30, 10       cluster clock spine, southwest corner
+clk_cfg     1.882        60, 10       cluster clock unit, divided by 2 and
+                                      edge-aligned with clk_core, south edge near
+                                      the southwest corner
+clk_atb     1.250        40, 10       trace fabric, asynchronous, east edge
+scan_clk    10.0         30, 10       tester, shift mode only, south edge
+==========  ===========  ===========  ==============================================
+
+5.2 Crossings
+-------------
+
+clk_core and clk_cfg are related clocks, and all paths between them are timed
+as synchronous paths. The clk_cfg tree is balanced to the mean arrival of
+clk_core (section 7.2), so that these paths see the same skew as paths within
+clk_core.
+
+Everything between clk_atb and the other clocks crosses through one of the
+structures below. Each crossing, and each reset input into its synchronizers,
+is bounded by a maximum delay of one clk_core period (0.941 ns) with the hold
+check removed.
+
+==========================  ===================  ====================================
+Crossing                    Direction            Structure
+==========================  ===================  ====================================
+trace beats                 clk_core to clk_atb  asynchronous FIFO, with Gray pointers
+                                                 both ways and entries read in clk_atb
+flush request               clk_atb to clk_core  atb_afvalid through sync_2ff
+flush done                  clk_core to clk_atb  flush_done through sync_2ff, four-
+                                                 phase with the request
+sync request                clk_atb to clk_core  atb_sync_toggle through sync_2ff
+core reset                  clk_core to clk_atb  core_reset_atb_n, reset_sync
+ATB reset                   clk_atb to clk_core  atb_reset_core_n, reset_sync
+reset inputs                port to each domain  first stage of each reset_sync
+==========================  ===================  ====================================
+
+5.3 Resets
+----------
+
+Each reset input passes through a reset_sync of two flip-flops in each clock
+domain that it clears. The synchronizer handles assertion as well as release,
+so an internal reset changes only at an edge of its clock and is timed to
+the flip-flops that it clears. All other flip-flops have a synchronous reset
+or none, because no ASAP7 scan flop has an asynchronous reset.
+
+The minimum lengths below are those of the dte Interface Specification,
+section 1.2. Each includes the two edges in which the assertion passes the
+synchronizer of its domain.
+
+============  ============  ===========================================================
+Reset         Minimum low   Reason
+============  ============  ===========================================================
+core_rst_n    8 clk_core    7.53 ns, or 6.0 clk_atb cycles, so core_reset_atb_n is
+                            asserted for at least 5 clk_atb edges, enough to clear the
+                            read side and the two-flop pointer synchronizer behind it
+cfg_rst_n     4 clk_cfg     two edges for the synchronizer and two more in which the
+                            slave and the registers hold their reset values
+atb_rst_n     8 clk_atb     10.0 ns, or 10.6 clk_core cycles, so atb_reset_core_n is
+                            asserted for at least 9 clk_core edges, enough to clear the
+                            write side and stop the burst FIFO reads
+============  ============  ===========================================================
+
+The figures in clk_atb and clk_core cycles are derived. The cross-domain copy
+is the binding case for core_rst_n and atb_rst_n, and each leaves a margin
+over the two edges that a pointer synchronizer needs to carry a zero pointer.
+
+5.4 Resets of one domain alone
+------------------------------
+
+The effect of each reset alone is given in the dte Interface Specification,
+section 7. Internally, a core reset clears the lanes, the merge, the packer,
+the burst FIFO pointers and the drop counters, empties the asynchronous FIFO
+on both sides, and leaves a loss sync pending, which acts in the first cycle
+after the reset ends. The first line written after a core reset is therefore a
+loss sync line. An ATB reset empties the asynchronous FIFO, stops the burst
+FIFO reads and discards the unsent lines when it ends (section 4.2). A cfg
+reset returns the registers to their reset values, so the core domain sees
+all ranges and harts as disabled and admits no record.
+
+5.5 Modes and scan
+------------------
+
+The block has the two modes below. scan_mode and scan_enable are static in
+each mode.
+
+=======  =========  ===========  ==================================================
+Mode     scan_mode  scan_enable  Effect
+=======  =========  ===========  ==================================================
+func     0          0            mission clocks at the roots
+shift    1          1            a clock_mux at each clock root selects scan_clk,
+                                 and all clock gates are open
+=======  =========  ===========  ==================================================
+
+Flip-flops are swapped to SDFH scan flops by a script of the flow after the
+floorplan. Sixteen chains are stitched after global placement, by location,
+each within one clock tree and one skew group. A chain that passes from one
+tree to another gets a DLLx1 lockup latch. No chain starts or ends on a stage
+of a synchronizer or a reset synchronizer.
+
+6 Floorplan and power grid
+==========================
+
+6.1 Outline
+-----------
+
+The outline is derived from the cell estimate. The inputs and results are
+listed below.
+
+========================================  ================
+Item                                      Value
+========================================  ================
+standard cells                            7,600 um2
+SRAMs, 8 x 8.36 um x 33.6 um              2,250 um2
+starting utilization, over the core       54%
+core area, 9,850 / 0.54                   18,240 um2
+aspect, width to height                   1.6
+height, sqrt(18,240 / 1.6)                106.8 um
+width                                     170.8 um
+die, rounded                              171 um x 107 um
+========================================  ================
+
+The standard cells are 14,000 scan flops and 40,000 logic cells. Taps also
+count towards the utilization, but their area is small and is left out here.
+The area figures after the inputs are derived, and the die is the core with a
+narrow margin around it. The outline is recomputed from the first synthesis
+and frozen at RTL freeze.
+
+6.2 Regions
+-----------
+
+The regions follow the data flow from the north edge to the east edge.
+
+===========================  =================================================
+Region                       Contents
+===========================  =================================================
+north, west of the SRAMs     port registers and lanes 0 to 3, each under the
+                             pins of its hart
+centre                       merge arbiter and crossbar
+east of centre               packer, facing the pins of the SRAMs
+northeast corner             SRAM array
+southeast                    read side, asynchronous FIFO, ATB master, next to
+                             the ATB pins
+south and southwest          clock roots and muxes, AXI4-Lite slave,
+                             registers, stop control
+===========================  =================================================
+
+The four lanes hold 32,000 of the 53,600 estimated cells, so the lane region
+reaches well down from the north edge. Without the SRAM array and its
+channels (about 3,550 um2), the cells fill the remaining core at about 52%
+(derived).
+
+6.3 SRAM array
+--------------
+
+The eight SRAMs form an array of 2 rows by 4 columns at the northeast corner,
+flush with the north and east core edges. Each SRAM has its signal pins on
+the west edge on M4, so all are placed in the same orientation with their
+pins facing west, towards the packer. The columns are separated by channels
+of 6 um for the pin escapes. The array is 4 x 8.36 um + 3 x 6 um = 51.4 um
+wide (derived), so it spans x = 120 um to 171 um. Its two rows of 33.6 um, with a
+narrow gap between them, make it about 69 um tall. The SRAMs block M1 to M4, so signals and straps pass over them on M5 and above.
+
+6.4 Pins
+--------
+
+The pins are placed by edge as listed below. Pins use the vertical layers M5
+and M7 on the north and south edges and the horizontal layers M4 and M6 on
+the east edge.
+
+=====  ===================================================  =====================================
+Edge   Pins                                                 Placement
+=====  ===================================================  =====================================
+north  rec_* (1,064)                                        x from 0 to about 115 um, west of the
+                                                            SRAM array, in hart order with hart 0
+                                                            at the west, 0.11 um mean pitch
+east   atb_* (144), clk_atb                                 below the SRAM array, with clk_atb in
+                                                            the middle
+south  clk_core, clk_cfg, scan_clk, core_rst_n, cfg_rst_n,  clocks at the west end, then resets,
+       atb_rst_n, axi_* (98), ctl_* (3), scan_* (34)        AXI and control, with the chain ports
+                                                            spread over the edge
+west   none
+=====  ===================================================  =====================================
+
+The record pins are kept west of the SRAM array. Over the array, about 320
+record nets of hart 3 would cross the pin escapes of the SRAMs on M5 to M7.
+With 532 pins on each of M5 and M7 over 115 um, a pin uses one M5 track in
+4.5 (0.048 um pitch) or one M7 track in 3.4 (0.064 um pitch) (derived).
+The lanes are spread across the same span, each under its hart.
+
+6.5 Power grid and routing layers
+---------------------------------
+
+The power grid is listed below by layer.
+
+=========  =============================================================
+Layer      Use
+=========  =============================================================
+M1, M2     followpins along the standard-cell rows
+M4         SRAM supply pins, inside the macros
+M5, M6     straps over the core and over the SRAMs, where M5 crosses the
+           M4 supply pins of the SRAMs
+M8         straps over the whole core, which are the supply pins of the
+           block
+=========  =============================================================
+
+Static IR drop must stay under 2.5% on each rail, counting 2 mW for each
+SRAM, 16 mW in all. Signals are routed on M2 to M7, within the limit of M1 to
+M7, and clock trunks use M5 to M7 at double width and spacing.
+
+7 Clock tree and skew schedule
+==============================
+
+7.1 Tree
+--------
+
+The clk_core tree starts at its clock_mux beside the southwest pin. It runs a
+trunk of placed buffers towards the centre of the sinks, and then a balanced
+tree to the leaves. Each clock gate is a leaf-level ICG that drives at least
+32 flip-flops. The SRAM clock pins are leaves of the same tree, not of a
+separate macro tree. The clk_cfg and clk_atb trees start at their muxes,
+and the clk_cfg tree is balanced to T0.
+
+7.2 Insertion budget
+--------------------
+
+The farthest sinks are the clock pins of the SRAM array at the northeast
+corner, about 270 um of routing from the clock pin, which is 171 um + 107 um
+= 278 um from the corner itself (derived).
+The mean arrival T0 of unscheduled flip-flops is budgeted at 300 ps at SS, as
+listed below.
+
+==================================================  ==========
+Part                                                Delay (ps)
+==================================================  ==========
+clock_mux at the root                               25
+repeated trunk and branch wire, about 270 um        170
+clock gate and leaf buffer                          100
+Total, budgeted as T0                               300
+==================================================  ==========
+
+Unscheduled flip-flops lie within T0 plus or minus 40 ps, which keeps their
+skew within the target of 80 ps. No sink may arrive later than 350 ps. The far-corner
+sinks set the length of the tree, so a late offset there adds directly to the
+insertion, and late offsets at the far corner are limited to about 30 ps.
+Early offsets of up to about 100 ps can be built near the trunk by taking the
+clock of a sink from a higher level of the tree, which skips the clock gate
+and leaf buffer.
+
+7.3 Skew schedule
+-----------------
+
+The first schedule is listed below, and the trial placement fixes it from the
+worst paths. Offsets are measured at SS against T0, and each has its reason in
+the schedule file. The SRAM clock pins are listed with their planned offset
+and are held to it like the other scheduled sinks.
+
+=====  ==============================  ======  ===================================================
+Group  Sinks                           Offset  Reason
+=====  ==============================  ======  ===================================================
+S1     fill-pointer and line-pointer   -60 ps  the pointers launch the rotate and mask logic of
+       registers of the packer                 the one-cycle pack loop, while the registered chunk
+                                               length into them has slack
+S2     E6 line data, mask, address     +30 ps  they capture the rotate and mask logic later, and
+       and enable registers, the               their path to the SRAM pins is short
+       SRAM write inputs
+S3     SRAM wclk pins                  0 ps    balanced, since the write path from S2 has about
+                                               600 ps of slack (estimate), and a later wclk would
+                                               only add hold buffers at the 1,088 SRAM write inputs
+S4     SRAM rclk pins                  0 ps    balanced, since the read path (218 ps access, 10%
+                                               derate, bank-group select) has about 400 ps of
+                                               slack (estimate), and an early branch of about
+                                               -30 ps can be built if the trial shows the far
+                                               corner costing more
+=====  ==============================  ======  ===================================================
+
+The 1,088 SRAM write inputs are 8 x (64 data, 64 mask, 7 address, 1 enable).
+All offsets are within the limit of 150 ps. With S2 at +30 ps and S3 at 0 ps,
+data leaves the S2 registers 30 ps after the wclk edge, which adds to the hold
+margin at the SRAM inputs, whose model asks for 50 ps of setup and of hold
+(estimate).
+
+7.4 Building the offsets
+------------------------
+
+Offsets are built after the tree, as taps on the trunk for early sinks and as
+delay buffers on leaf nets for late ones. After routing, each offset must lie
+within 30 ps of the schedule. Hold that the offsets take from neighbouring
+paths is repaired at FF. Paths from S1 into S2 lose 90 ps of hold margin,
+and paths from S1 into unscheduled flip-flops lose 60 ps. Hold buffers must
+stay under 8% of standard-cell area. Scan chains do not pass between skew groups, so
+shift hold stays small.
+
+8 Sizes, margins and targets
+============================
+
+8.1 Throughput and buffering
+----------------------------
+
+The main rates and sizes are derived below from the clock frequencies and the
+sizes of the design.
+
+==============================================  ==============================
+Figure                                          Value (derived)
+==============================================  ==============================
+ATB drain per core cycle, 16 B x 800 / 1062.5   12.05 bytes, 0.377 lines
+ATB drain at 95% of clk_atb cycles              11.44 bytes, 0.358 lines
+packer, peak                                    32 bytes, one line per cycle
+merge, peak                                     4 messages and 32 bytes per
+                                                cycle
+256-line burst at the peak packer rate          256 cycles, 96 lines drained,
+                                                160 lines held
+burst FIFO full from empty at the peak rate     411 cycles (399 at 95%)
+workload burst, 4 slots of 6-byte messages      24 bytes per cycle for 500
+                                                cycles
+burst FIFO at the end of the workload burst     187 lines held (196 at 95%)
+lane credits in use at two records per cycle    8, plus 1 kept, of 10 entries
+live age numbers                                61 at most, against 128
+==============================================  ==============================
+
+A 256-line burst at one line per cycle leaves 96 lines free, so the burst
+FIFO absorbs it. The workload burst ends with about 60 lines free, so the
+throughput figure measures the merge and packer, not the ATB. With 4-byte
+messages the ATB carries at most 3,012 records per 1,000 core cycles, which
+is why the throughput figure counts a burst and not the sustained ATB rate.
+
+8.2 Port margins
+----------------
+
+Port budgets count from the mean clock arrival at the registers, because the
+cluster balances its clock spine to the insertion delay of the block. The time
+left inside the block is the period less the budget and the setup
+uncertainty.
+
+==========  =====  ==========  ===========  ===========  ============================
+Prefix      Edge   Clock       Period (ps)  Budget (ps)  Left inside (ps, derived)
+==========  =====  ==========  ===========  ===========  ============================
+``rec_``    north  clk_core    941          470 in       441, pin to E0 register with
+                                                         no logic
+``ctl_``    south  clk_core    941          380 in, out  531
+``axi_``    south  clk_cfg     1,882        750 in, out  1,072
+``atb_``    east   clk_atb     1,250        560 in, out  650
+``scan_``   south  scan_clk    10,000       shift only
+==========  =====  ==========  ===========  ===========  ============================
+
+Port registers carry no offset, so that they stay at the mean arrival against
+which the budgets count.
+
+8.3 Targets
+-----------
+
+The targets are listed below with the check that measures each. None has
+been measured yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Target
+     - Measured by
+   * - setup in func and shift at SS with 5% OCV, hold at SS and FF,
+       uncertainties, port budgets
+     - signoff timing
+   * - static IR drop under 2.5% per rail, 2 mW per SRAM
+     - signoff ir
+   * - signals on M1 to M7
+     - signoff routing
+   * - records_per_kcycle at least 3,800 (950 per merge slot)
+     - signoff goals, from the workload run of the testbench
+   * - one ATB beat in at least 95% of clk_atb cycles while lines wait and
+       atb_ready is high
+     - workload run (atb_bytes_per_kcycle)
+   * - clk_core insertion at most 350 ps, skew under 80 ps among unscheduled
+       flip-flops
+     - clock-arrival script, all corners
+   * - offsets at most 150 ps, each with a reason, within 30 ps of plan after
+       routing
+     - clock-arrival script, SS
+   * - hold buffers under 8% of standard-cell area, SLVT at most 35% of cells
+     - project script
+   * - outline 1.6 to 1, starting utilization 54%
+     - floorplan check, and the die area goal after RTL freeze
+   * - record to SRAM write within nine cycles
+     - latency testbench, with a probe on the SRAM wrapper
+   * - about 50,000 placed instances
+     - signoff placed cells, reported
+
+The figure records_per_kcycle counts the records decoded from the ATB stream
+per 1,000 core cycles of a 500-cycle burst, in which exactly MERGE_WIDTH
+slots, rotating over all eight, offer in-range records with 6-byte messages.
+Any drop lowers it. Overload, with eight slots offering in each cycle, is
+tested by exact drop counts instead.
+
+8.4 Flow
+--------
+
+The flow is written in Yosys and OpenROAD Tcl, one script per stage, each
+reading the checkpoint of the previous one. The stages are synthesis,
+floorplan (die, macros, pins, taps and grid), scan swap, global placement with
+chain stitching, detailed placement, clock tree with the skew schedule,
+repair after the tree, global route, detailed route, ECO, and final (fill, GDS
+and views). A Makefile drives it, with targets for CI, signoff and the
+hand-off views. Platform files are read where they lie.
 
 9 Units and internal interfaces
 ===============================
@@ -70,52 +897,52 @@ The top level instantiates ``encoder``, ``trace_buffer``, ``axil_slave``,
 and trace_buffer are listed below. Buses of one field per hart, range or slot
 hold item i at bits W*i+W-1 to W*i.
 
-=====================  =====  =====  ===================================================
-encoder port           Width  Dir.   Connection
-=====================  =====  =====  ===================================================
-clk                    1      in     clk_core after its clock mux
-rst_n                  1      in     core_reset_n
-scan_enable            1      in     scan_enable
-rec_valid .. rec_index 1064   in     record port, as at the top
-hart_enable            4      in     config_regs
-range_low              192    in     config_regs, 4 x 48
-range_high             192    in     config_regs, 4 x 48
-range_config           16     in     config_regs, 4 x 4
-sync_request           1      in     config_regs
-atb_sync_toggle        1      in     atb_master's toggle after sync_2ff in clk_core
-flush_request          1      in     atb_afvalid after sync_2ff in clk_core
-atb_restart            1      in     trace_buffer
-ctl_stop               1      in     port
-ctl_stopped            1      out    port, and STATUS.STOPPED
-ctl_overflow           1      out    port, and STATUS.OVERFLOW
-drop_count             128    out    config_regs, 4 x 32
-marked                 1      out    config_regs, STATUS.MARKED
-flush_done             1      out    trace_buffer, for atb_afready
-chunk_valid .. stop    \-     \-     section 9.4, to and from trace_buffer
-=====================  =====  =====  ===================================================
+=========================  =====  =====  ===================================================
+encoder port               Width  Dir.   Connection
+=========================  =====  =====  ===================================================
+clk                        1      in     clk_core after its clock mux
+rst_n                      1      in     core_reset_n
+scan_enable                1      in     scan_enable
+rec_valid .. rec_index     1064   in     record port, as at the top
+hart_enable                4      in     config_regs
+range_low                  192    in     config_regs, 4 x 48
+range_high                 192    in     config_regs, 4 x 48
+range_config               16     in     config_regs, 4 x 4
+sync_request               1      in     config_regs
+atb_sync_toggle            1      in     atb_master's toggle after sync_2ff in clk_core
+flush_request              1      in     atb_afvalid after sync_2ff in clk_core
+atb_restart                1      in     trace_buffer
+ctl_stop                   1      in     port
+ctl_stopped                1      out    port, and STATUS.STOPPED
+ctl_overflow               1      out    port, and STATUS.OVERFLOW
+drop_count                 128    out    config_regs, 4 x 32
+marked                     1      out    config_regs, STATUS.MARKED
+flush_done                 1      out    trace_buffer, for atb_afready
+chunk_valid .. stop_sent   \-     \-     section 9.4, to and from trace_buffer
+=========================  =====  =====  ===================================================
 
-=====================  =====  =====  ===================================================
-trace_buffer port      Width  Dir.   Connection
-=====================  =====  =====  ===================================================
-clk_core               1      in     clk_core after its clock mux
-core_rst_n             1      in     core_reset_n
-atb_reset_core_n       1      in     atb_rst_n synchronized into clk_core
-clk_atb                1      in     clk_atb after its clock mux
-atb_rst_n              1      in     atb_reset_n
-core_reset_atb_n       1      in     core_rst_n synchronized into clk_atb
-scan_enable            1      in     scan_enable
-chunk_valid .. stop    \-     \-     section 9.4, to and from encoder
-trace_id               7      in     config_regs ATB_ID
-idle_flush             16     in     config_regs IDLE_FLUSH
-flush_done             1      in     encoder
-fifo_empty             1      out    config_regs, STATUS.EMPTY
-atb_data .. atb_valid  140    out    ports atb_data, atb_bytes, atb_id, atb_valid
-atb_ready              1      in     port
-atb_afvalid            1      in     port
-atb_afready            1      out    port
-atb_syncreq            1      in     port
-atb_sync_toggle        1      out    clk_atb level, to sync_2ff into clk_core
-=====================  =====  =====  ===================================================
+=========================  =====  =====  ===================================================
+trace_buffer port          Width  Dir.   Connection
+=========================  =====  =====  ===================================================
+clk_core                   1      in     clk_core after its clock mux
+core_rst_n                 1      in     core_reset_n
+atb_reset_core_n           1      in     atb_rst_n synchronized into clk_core
+clk_atb                    1      in     clk_atb after its clock mux
+atb_rst_n                  1      in     atb_reset_n
+core_reset_atb_n           1      in     core_rst_n synchronized into clk_atb
+scan_enable                1      in     scan_enable
+chunk_valid .. stop_sent   \-     \-     section 9.4, to and from encoder
+trace_id                   7      in     config_regs ATB_ID
+idle_flush                 16     in     config_regs IDLE_FLUSH
+flush_done                 1      in     encoder
+fifo_empty                 1      out    config_regs, STATUS.EMPTY
+atb_data .. atb_valid      140    out    ports atb_data, atb_bytes, atb_id, atb_valid
+atb_ready                  1      in     port
+atb_afvalid                1      in     port
+atb_afready                1      out    port
+atb_syncreq                1      in     port
+atb_sync_toggle            1      out    clk_atb level, to sync_2ff into clk_core
+=========================  =====  =====  ===================================================
 
 9.4 Encoder to packer
 ---------------------

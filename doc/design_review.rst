@@ -1,0 +1,244 @@
+.. ==========================================================================
+.. design_review.rst: review findings on the plan of dte and their cover
+.. ==========================================================================
+
+======================
+dte Design Review
+======================
+
+1 Review of the plan
+====================
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone. Concrete cases were worked through it step by step, covering area
+and pins against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the hazards of the design. Only faults that a
+failing case shows were kept. The plan was then fixed as given below, and
+the dte Design Specification and the dte Interface Specification describe the
+fixed design.
+
+A finding is serious when the design as planned gives a wrong or lost output
+or misses a target, and moderate when it uses up a margin or puts a target at
+risk. The findings are listed below. No covering test has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 27 17 9
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - DR-1
+     - One hart offers both slots in each cycle with 8-byte messages. The
+       four-cycle credit loop needs 8 credits and the kept one against a queue
+       of 8, so slot 1 is dropped every fourth cycle while the merge is half
+       idle.
+     - serious
+     - Lane queue of 10 entries, age number widened to 8 bits.
+     - ``test=one_hart``, zero drops
+     - not yet run
+   * - DR-2
+     - Drops are followed by a cycle in which both slots are admitted. The
+       overflow message and the two records need three writes into a queue
+       that takes two, so a record or the count is lost.
+     - serious
+     - One-entry overflow register per lane, paid for by the kept credit.
+     - ``test=overload``, each offered in-range record decoded or counted
+       without error
+     - not yet run
+   * - DR-3
+     - A chunk completes line 5 and the line pointer moves to 6. The idle read
+       side reads line 5 before the SRAM write of its last bytes and sends
+       stale bytes, which breaks message alignment. A pad has the same fault.
+     - serious
+     - Written-line pointer advanced at the SRAM write edge, used by the read
+       side, the padding rule and the flush and stop reports.
+     - directed bench case (a message completes a line while the read side
+       is idle), SRAM model assertion that no address is read and written in
+       one cycle
+     - not yet run
+   * - DR-4
+     - The ATB carries 12.05 bytes per core cycle, so counting at the ATB
+       gives at most 3,012 records per 1,000 cycles with 4-byte messages,
+       against 3,800. With all eight slots offered, lanes drop and overflow
+       messages take merge places.
+     - serious
+     - records_per_kcycle counts decoded records over a 500-cycle burst of
+       exactly MERGE_WIDTH slots with 6-byte messages, ending before the burst
+       FIFO can fill. The ATB rate is checked apart.
+     - ``test=workload`` (records_per_kcycle, atb_bytes_per_kcycle), locked
+       goal
+     - not yet run
+   * - DR-5
+     - Loads at 0x1000, 0x1008 and 0x1010 with a sync between the second and
+       third. The third is sent as +0x1010 against zero with nothing in the
+       stream, and the decoder gives 0x2018. A register sync lasting two core
+       cycles clears twice.
+     - serious
+     - Edge-detected sync acting in one core cycle, with a sync message at a
+       line start, ordered before each record sent against zero.
+     - ``test=sync``, from atb_syncreq and from CTRL.SYNC in mid-traffic
+     - not yet run
+   * - DR-6
+     - Both slots of one hart carry unrelated 8-byte accesses, 18 bytes of
+       message each. The second waits a cycle and was written at n+9, or at
+       n+10 once the spare stage was spent.
+     - moderate
+     - The E6 registers drive the SRAM pins, so writes are at n+7, or n+8 for
+       such a pair, with one stage spare.
+     - tests/latency, with the 36-byte pair
+     - not yet run
+   * - DR-7
+     - A long ATB stall fills the burst FIFO while the idle count runs. The
+       idle pad moves an 8-bit line pointer onto the read pointer, the FIFO
+       looks empty, and 256 lines are overwritten without a report.
+     - serious
+     - Line pointers of 9 bits, each pad waits for a free next line, and the
+       idle count runs only while the encoder holds no message.
+     - ``test=stall_idle``, atb_ready low for over 300 core cycles, then idle,
+       then a flush
+     - not yet run
+   * - DR-8
+     - The burst FIFO is full and atb_rst_n is low for 100 clk_atb cycles. The
+       read side keeps reading into a FIFO held empty and loses about 66
+       lines, and the first beat after the reset starts mid-message with stale
+       bases.
+     - serious
+     - No reads while the synchronized ATB reset is asserted. When it ends the
+       unsent lines are discarded and the stream restarts with a loss sync
+       line.
+     - ``test=reset_atb``, alone in mid-traffic and in each cycle of an
+       asynchronous FIFO transfer
+     - not yet run
+   * - DR-9
+     - atb_afvalid is seen at edge p while a record sampled at p-3 is in E3.
+       The pad at p closes the line ahead of it, and atb_afready comes too
+       early or waits for the idle count. A hart that goes quiet after drops
+       never sends its count.
+     - serious
+     - The request sets a mark at the current age number, lanes build their
+       overflow messages at once, and the packer pads after the last covered
+       message. atb_afready and ctl_stopped follow the departure of the padded
+       line.
+     - ``test=flush_stop``, with records in each stage and a count pending
+     - not yet run
+   * - DR-10
+     - Slot 0 is out of range and slot 1 in range, with the same size. Slot 1
+       is encoded against the address of slot 0, which the decoder never saw.
+     - serious
+     - Forwarding only from a slot 0 that was admitted.
+     - ``test=pairs``, and a directed case of model/test_dte_model.py
+     - not yet run
+   * - DR-11
+     - ATB_ID is written, or cfg_rst_n is asserted alone, while beats leave. A
+       beat can carry a mix of old and new ID bits.
+     - moderate
+     - The ID is registered on the clk_core side and carried in each
+       asynchronous FIFO entry.
+     - ``test=config`` (ID changed in mid-traffic), ``test=reset_cfg``
+     - not yet run
+   * - DR-12
+     - The SRAMs are the farthest sinks, and a dedicated branch reaches them
+       at best about 46 ps before T0, against the planned -60 ps, which misses
+       the 30 ps match. The read path had about 400 ps of slack anyway
+       (estimate).
+     - serious for the offset target
+     - SRAM clock pins planned at 0 ps, with an early branch of about -30 ps
+       only if the trial shows a need.
+     - clock-arrival script on the routed database at SS
+     - not yet run
+   * - DR-13
+     - The far sinks are about 270 um from the clock pin. With the clock gate
+       and leaf levels T0 comes to 255 to 300 ps, so late offsets of 50 to
+       60 ps crowd or break the 350 ps cap, and a late wclk buys only hold
+       buffers at 1,088 SRAM inputs.
+     - moderate
+     - T0 budgeted at 300 ps, late offsets at the far corner limited to about
+       30 ps, the pack loop closed mainly by early pointer registers, wclk
+       balanced.
+     - clock-arrival script (insertion, skew and offsets at all corners) on
+       the trial tree and the routed database
+     - not yet run
+   * - DR-14
+     - An SRAM array of 2 by 4 at x = 120 to 171 um lies under all record pins
+       of hart 3, and about 320 record nets would cross it on M5 to M7 against
+       the pin escapes of the SRAMs.
+     - moderate
+     - Record pins west of the array (x below about 115 um, 0.11 um mean
+       pitch on M5 and M7), with the lanes spread across that span.
+     - scripts/check_floorplan.py in CI (pin sides and spans, macro places
+       and orientation)
+     - not yet run
+
+2 Second review of the plan
+===========================
+
+A second review of the plan was made by reading alone, and nothing was run
+for it. It found the faults below in the ordering, sync and reset rules. The
+fixes are part of the dte Interface Specification and the dte Design
+Specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 27 17 9
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - S-1
+     - Drops end while the queue of the lane still holds older records. The
+       pending overflow message was the first head and hid the second queue
+       entry, so records could leave out of order.
+     - serious
+     - The lane presents its two oldest messages with the overflow message
+       placed among them by age, and never before an older record still in
+       E2 or E3.
+     - directed case of model/test_dte_model.py, ``test=overload``
+     - not yet run
+   * - S-2
+     - A second sync request arrives while a sync message waits at the merge.
+       It clears the bases again without a message of its own, so the
+       decoded addresses after it are wrong.
+     - serious
+     - A request waits while a sync message waits, and acts after that
+       message has been taken.
+     - directed case of model/test_dte_model.py, ``test=sync``
+     - not yet run
+   * - S-3
+     - A sync clears the bases of the records then in E2, which are older
+       than its age and so ordered ahead of its message, and the message
+       enters the merge ahead of older records still in E2 and E3. The
+       decoder then applies old bases to records sent against zero.
+     - serious
+     - The sync is carried down the pipeline like a record. It is numbered at
+       E1, clears the bases at E2 ahead of the records of its cycle, and is
+       offered to the merge with the E3 output of that cycle.
+     - directed case of model/test_dte_model.py, ``test=sync``
+     - not yet run
+   * - S-4
+     - core_rst_n is asserted alone in mid-traffic. The lanes restart from
+       zero bases while the decoder keeps the bases of the last records it
+       saw, and nothing in the stream marks the restart.
+     - serious
+     - A core reset, like an ATB reset, restarts the stream with a loss sync,
+       a whole line of 0xFF bytes that no other part of the stream can
+       contain.
+     - ``test=reset_core``, directed case of model/test_dte_model.py
+     - not yet run
+   * - S-5
+     - cfg_rst_n is asserted in the middle of a clk_cfg cycle. The
+       asynchronous assertion reaches the synchronous-reset flip-flops of the
+       running domain untimed, so some registers can clear a cycle before
+       others, and the core domain can see a partly cleared range.
+     - serious
+     - Each reset_sync synchronizes assertion as well as release, the minimum
+       reset lengths include those cycles, and the reset paths are timed.
+     - timed reset paths of the constraints (signoff timing),
+       ``test=reset_cfg``
+     - not yet run
