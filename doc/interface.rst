@@ -344,9 +344,12 @@ stream.
 Each lane counts the records of its hart that it drops, in a 16-bit
 saturating counter. As soon as a cycle passes without a drop, or a flush or
 stop mark is set (section 6), a non-zero count is moved into one overflow
-message for that hart, and the counter restarts from zero. If an earlier
-overflow message of that hart is still waiting, the count keeps growing until
-that one has been taken.
+message for that hart, and the counter restarts from zero. The count is
+moved in the first cycle of that hart without a drop, takes that cycle's age,
+and goes ahead of that cycle's records. If an earlier overflow message of
+that hart is still waiting, the count cannot be moved, and every further
+record of that hart that passes the filters is dropped and counted until it
+can.
 
 An overflow message follows, in the stream, every record of its hart that was
 admitted before the first of the records that it counts, and precedes every
@@ -365,7 +368,9 @@ cycle c and precedes every record admitted in c or later.
 
 While a sync message has been requested but not yet taken by the packer, a
 further request waits and acts in a later cycle. Two requests never share one
-sync message unless both arrive before the first has acted.
+sync message unless both arrive before the first has acted. A loss sync
+request that meets a waiting sync request turns it into one loss sync, so a
+decoder must accept one or more loss sync lines in a row.
 
 A sync message always starts a line; the rest of the line before it is
 padded.
