@@ -63,6 +63,10 @@ rises. The interface of that domain accepts a transfer from the next rising
 edge on, the third after the reset input rises. Testbenches change a reset
 input just after a rising edge of its clock, so that this count is exact.
 
+At power-up all three reset inputs must be low together, each for at least
+its minimum length, because the domains read each other's state and no
+flip-flop has a defined value before its first reset.
+
 No interface accepts a transfer while the logic behind it is in reset.
 
 * While the core domain is in reset no record is admitted, ctl_stopped and
