@@ -39,4 +39,11 @@ package dte_pkg;
   localparam int ASYNC_DEPTH = 8;
   localparam int ATB_ID_BITS = 7;
 
+  // Encoder messages and counters
+  localparam int MESSAGE_BITS  = 8 * MESSAGE_BYTES;
+  localparam int LENGTH_BITS   = 5;
+  localparam int CHUNK_BITS    = 8 * LINE_BYTES;
+  localparam int COUNT_BITS    = 16;
+  localparam int DROP_BITS     = 32;
+
 endpackage

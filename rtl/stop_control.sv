@@ -1,0 +1,237 @@
+// ============================================================================
+// stop_control.sv: message ages, sync requests, flush and stop marks
+// ============================================================================
+
+module stop_control
+  import dte_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  // Requests
+  input  logic                      sync_request,
+  input  logic                      atb_sync_toggle,
+  input  logic                      atb_restart,
+  input  logic                      flush_request,
+  input  logic                      ctl_stop,
+
+  // Lanes
+  input  logic [HARTS-1:0]          lane_activity,
+  input  logic                      overflow_pending,
+  output logic                      admit_enable,
+  output logic [AGE_BITS-1:0]       cycle_age,
+  output logic                      mark_now,
+  output logic                      sync_now,
+  output logic                      sync_clear,
+
+  // Merge
+  output logic                      sync_valid,
+  output logic                      sync_loss,
+  output logic [AGE_BITS-1:0]       sync_age,
+  input  logic                      sync_take,
+  output logic [1:0]                mark_valid,
+  output logic [1:0][AGE_BITS-1:0]  mark_age,
+  input  logic [1:0]                mark_take,
+  output logic                      sync_busy,
+
+  // Packer
+  input  logic                      chunk_valid,
+  input  logic                      chunk_sync,
+  input  logic                      chunk_loss,
+  input  logic                      pack_stall,
+  input  logic                      flush_sent,
+  input  logic                      stop_sent,
+
+  // Status
+  output logic                      ctl_stopped,
+  output logic                      ctl_overflow,
+  output logic                      flush_done,
+  output logic                      marked
+);
+
+  // --------------------------------------------------------------------------
+  // Request edges
+  // --------------------------------------------------------------------------
+
+  logic stop_sample;
+  logic stop_previous;
+  logic flush_previous;
+  logic request_previous;
+  logic toggle_previous;
+  logic running;
+
+  // ctl_stop is a port, so it is registered at E0 beside the records.
+  always_ff @(posedge clk) begin
+    stop_sample <= ctl_stop;
+  end
+
+  // The toggle follows its input through reset, so that a level left from
+  // before the reset is not taken for a request.
+  always_ff @(posedge clk) begin
+    toggle_previous <= atb_sync_toggle;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop_previous    <= 1'b0;
+      flush_previous   <= 1'b0;
+      request_previous <= 1'b0;
+      running          <= 1'b0;
+    end else begin
+      stop_previous    <= stop_sample;
+      flush_previous   <= flush_request;
+      request_previous <= sync_request;
+      running          <= 1'b1;
+    end
+  end
+
+  logic [1:0] mark_set;
+  logic       sync_asked;
+
+  assign mark_set[0] = flush_request & ~flush_previous;
+  assign mark_set[1] = stop_sample & ~stop_previous;
+  assign sync_asked  = (sync_request & ~request_previous) | (atb_sync_toggle ^ toggle_previous);
+
+  // The record sampled with the first high ctl_stop is still admitted and
+  // covered by the stop mark.
+  assign admit_enable = running & ~(stop_sample & stop_previous);
+  assign mark_now     = |mark_set;
+
+  // --------------------------------------------------------------------------
+  // Message ages
+  // --------------------------------------------------------------------------
+
+  // A mark also advances the age, so that records admitted after it are
+  // never ordered ahead of it.
+  logic sync_act;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle_age <= '0;
+    end else if (|lane_activity | sync_act | mark_now) begin
+      cycle_age <= cycle_age + AGE_BITS'(1);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sync requests
+  // --------------------------------------------------------------------------
+
+  // A loss sync is owed from reset on. While a sync message is on its way to
+  // the packer, new requests wait.
+  logic sync_wanted;
+  logic loss_wanted;
+  logic sync_sent;
+
+  assign sync_act  = ~sync_busy & (sync_wanted | loss_wanted);
+  assign sync_sent = chunk_valid & (chunk_sync | chunk_loss) & ~pack_stall;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sync_wanted <= 1'b0;
+      loss_wanted <= 1'b1;
+      sync_busy   <= 1'b0;
+    end else begin
+      sync_wanted <= (sync_wanted & ~(sync_act & ~loss_wanted)) | sync_asked;
+      loss_wanted <= (loss_wanted & ~sync_act) | atb_restart;
+      if (sync_act) begin
+        sync_busy <= 1'b1;
+      end else if (sync_sent) begin
+        sync_busy <= 1'b0;
+      end
+    end
+  end
+
+  // Sync pipeline, E1 to E3 beside the records
+  logic                sync_e1_valid;
+  logic                sync_e1_loss;
+  logic [AGE_BITS-1:0] sync_e1_age;
+  logic                sync_e2_valid;
+  logic                sync_e2_loss;
+  logic [AGE_BITS-1:0] sync_e2_age;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sync_e1_valid <= 1'b0;
+      sync_e2_valid <= 1'b0;
+      sync_valid    <= 1'b0;
+    end else begin
+      sync_e1_valid <= sync_act;
+      sync_e2_valid <= sync_e1_valid;
+      if (sync_e2_valid) begin
+        sync_valid <= 1'b1;
+      end else if (sync_take) begin
+        sync_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sync_e1_loss <= loss_wanted;
+    sync_e1_age  <= cycle_age;
+    sync_e2_loss <= sync_e1_loss;
+    sync_e2_age  <= sync_e1_age;
+    if (sync_e2_valid) begin
+      sync_loss <= sync_e2_loss;
+      sync_age  <= sync_e2_age;
+    end
+  end
+
+  assign sync_now   = sync_act;
+  assign sync_clear = sync_e1_valid;
+
+  // --------------------------------------------------------------------------
+  // Marks
+  // --------------------------------------------------------------------------
+
+  // A mark that arrives while one of its kind still waits replaces it, since
+  // the newer mark covers everything the older one does.
+  logic [1:0]                mark_e1_valid;
+  logic [1:0]                mark_e2_valid;
+  logic [AGE_BITS-1:0]       mark_e1_age;
+  logic [AGE_BITS-1:0]       mark_e2_age;
+  logic [1:0]                mark_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_e1_valid <= '0;
+      mark_e2_valid <= '0;
+      mark_valid    <= '0;
+      mark_open     <= '0;
+    end else begin
+      mark_e1_valid <= mark_set;
+      mark_e2_valid <= mark_e1_valid;
+      mark_valid    <= mark_e2_valid | (mark_valid & ~mark_take);
+      mark_open     <= mark_set | (mark_open & ~{stop_sent, flush_sent});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mark_e1_age <= cycle_age;
+    mark_e2_age <= mark_e1_age;
+    for (int m = 0; m < 2; m++) begin
+      if (mark_e2_valid[m]) begin
+        mark_age[m] <= mark_e2_age;
+      end
+    end
+  end
+
+  assign marked = |mark_open;
+
+  // --------------------------------------------------------------------------
+  // Status
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_done   <= 1'b0;
+      ctl_stopped  <= 1'b0;
+      ctl_overflow <= 1'b0;
+    end else begin
+      flush_done   <= flush_request & (flush_done | flush_sent);
+      ctl_stopped  <= ctl_stop & (ctl_stopped | stop_sent);
+      ctl_overflow <= overflow_pending;
+    end
+  end
+
+endmodule
