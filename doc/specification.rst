@@ -942,6 +942,7 @@ atb_afvalid                1      in     port
 atb_afready                1      out    port
 atb_syncreq                1      in     port
 atb_sync_toggle            1      out    clk_atb level, to sync_2ff into clk_core
+atb_flush_request          1      out    atb_afvalid registered in clk_atb
 =========================  =====  =====  ===================================================
 
 9.4 Encoder to packer
@@ -1005,8 +1006,10 @@ and marked to config_regs for STATUS and DROPS.
 ------------
 
 The atb_master turns each rising edge of atb_syncreq into a change of the
-level atb_sync_toggle, in clk_atb. The top synchronizes atb_sync_toggle and
-atb_afvalid into clk_core with ``sync_2ff``. stop_control raises flush_done,
+level atb_sync_toggle, in clk_atb. atb_master also registers atb_afvalid as
+atb_flush_request, so that the crossing starts at a flip-flop. The top
+synchronizes atb_sync_toggle and atb_flush_request into clk_core with
+``sync_2ff``. stop_control raises flush_done,
 a clk_core level, when flush_sent arrives for an open flush request, and
 lowers it when the synchronized request falls. atb_master synchronizes
 flush_done into clk_atb and raises atb_afready for one cycle on its rising

@@ -25,6 +25,7 @@ module atb_master
   input  logic                   atb_ready,
   input  logic                   atb_afvalid,
   output logic                   atb_afready,
+  output logic                   atb_flush_request,
   input  logic                   atb_syncreq,
   output logic                   atb_sync_toggle
 );
@@ -111,6 +112,16 @@ module atb_master
 
   logic flush_done_synced;
   logic flush_done_previous;
+
+  // The request leaves clk_atb from a register, so that its path to the
+  // clk_core synchronizer does not carry the port's input delay.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      atb_flush_request <= 1'b0;
+    end else begin
+      atb_flush_request <= atb_afvalid;
+    end
+  end
 
   sync_2ff flush_sync (
     .clk (clk),

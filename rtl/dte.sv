@@ -142,11 +142,12 @@ module dte (
 
   logic atb_sync_toggle;
   logic atb_sync_toggle_core;
+  logic atb_flush_request;
   logic flush_request;
 
   sync_2ff u_flush_request_sync (
     .clk (core_clock),
-    .d   (atb_afvalid),
+    .d   (atb_flush_request),
     .q   (flush_request)
   );
 
@@ -320,8 +321,9 @@ module dte (
     .atb_ready        (atb_ready),
     .atb_afvalid      (atb_afvalid),
     .atb_afready      (atb_afready),
-    .atb_syncreq      (atb_syncreq),
-    .atb_sync_toggle  (atb_sync_toggle)
+    .atb_syncreq       (atb_syncreq),
+    .atb_sync_toggle   (atb_sync_toggle),
+    .atb_flush_request (atb_flush_request)
   );
 
   // Scan chains are stitched after placement

@@ -39,7 +39,8 @@ module trace_buffer
   input  logic                    atb_afvalid,
   output logic                    atb_afready,
   input  logic                    atb_syncreq,
-  output logic                    atb_sync_toggle
+  output logic                    atb_sync_toggle,
+  output logic                    atb_flush_request
 );
 
   // --------------------------------------------------------------------------
@@ -162,9 +163,10 @@ module trace_buffer
     .atb_valid       (atb_valid),
     .atb_ready       (atb_ready),
     .atb_afvalid     (atb_afvalid),
-    .atb_afready     (atb_afready),
-    .atb_syncreq     (atb_syncreq),
-    .atb_sync_toggle (atb_sync_toggle)
+    .atb_afready       (atb_afready),
+    .atb_flush_request (atb_flush_request),
+    .atb_syncreq       (atb_syncreq),
+    .atb_sync_toggle   (atb_sync_toggle)
   );
 
 endmodule
