@@ -331,10 +331,10 @@ bytes whose sign extension restores it: 0 to 6 bytes for the address and 0 to
 --------------------------
 
 A record sampled at rising edge n of clk_core is written into the burst FIFO
-at edge n + 7 when the merge and the packer do not have to wait for older
+at edge n + 8 when the merge and the packer do not have to wait for older
 messages or for line space. When both slots of one hart are admitted in one
 cycle and their two messages exceed 32 bytes together, the second is written
-at edge n + 8. No record is written later than edge n + 9 without
+at edge n + 9. No record is written later than edge n + 9 without
 contention.
 
 The merge takes up to MERGE_WIDTH messages and 32 bytes per clk_core cycle

@@ -9,7 +9,7 @@ package dte_pkg;
   localparam int HARTS         = 4;
   localparam int SLOTS         = 2 * HARTS;
   localparam int LINE_BYTES    = 32;
-  localparam int QUEUE_DEPTH   = 10;
+  localparam int QUEUE_DEPTH   = 12;
   localparam int AGE_BITS      = 8;
   localparam int MESSAGE_BYTES = 18;
   localparam int RANGES        = 4;

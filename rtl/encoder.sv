@@ -54,57 +54,53 @@ module encoder
   // --------------------------------------------------------------------------
 
   logic                                  admit_enable;
-  logic [AGE_BITS-1:0]                   cycle_age;
   logic                                  mark_now;
   logic                                  sync_now;
   logic                                  sync_clear;
-  logic [HARTS-1:0]                      lane_activity;
+  logic [HARTS-1:0][1:0]                 lane_count;
+  logic [HARTS-1:0][AGE_BITS-1:0]        sequence_base;
   logic [HARTS-1:0]                      lane_busy;
   logic [HARTS-1:0]                      lane_overflow;
 
-  logic [HARTS-1:0][1:0]                 take;
-  logic [HARTS-1:0][1:0]                 head_valid;
-  logic [HARTS-1:0][1:0]                 head_overflow;
-  logic [HARTS-1:0][1:0][AGE_BITS-1:0]   head_age;
-  logic [HARTS-1:0][1:0][LENGTH_BITS-1:0] head_length;
+  logic [HARTS-1:0][1:0]                   take;
+  logic [AGE_BITS-1:0]                       start;
+  logic [HARTS-1:0][2*MERGE_WIDTH-1:0]       position_found;
+  logic [HARTS-1:0][2*MERGE_WIDTH-1:0][3:0]  position_excess;
+  logic [HARTS-1:0][2*MERGE_WIDTH-1:0]       position_overflow;
   logic [HARTS-1:0][1:0][MESSAGE_BITS-1:0] head_message;
-  logic [HARTS-1:0]                      third_valid;
-  logic [HARTS-1:0][AGE_BITS-1:0]        third_age;
 
   for (genvar h = 0; h < HARTS; h++) begin : g_lane
     lane #(
       .HART (2'(h))
     ) u_lane (
-      .clk              (clk),
-      .rst_n            (rst_n),
-      .scan_enable      (scan_enable),
-      .record_valid     (rec_valid[2*h +: 2]),
-      .record_type      (rec_type[4*h +: 4]),
-      .record_size      (rec_size[4*h +: 4]),
-      .record_address   (rec_addr[2*ADDR_BITS*h +: 2*ADDR_BITS]),
-      .record_data      (rec_data[2*DATA_BITS*h +: 2*DATA_BITS]),
-      .record_index     (rec_index[2*INDEX_BITS*h +: 2*INDEX_BITS]),
-      .hart_enable      (hart_enable[h]),
-      .range_low        (range_low),
-      .range_high       (range_high),
-      .range_config     (range_config),
-      .admit_enable     (admit_enable),
-      .cycle_age        (cycle_age),
-      .mark_now         (mark_now),
-      .sync_now         (sync_now),
-      .sync_clear       (sync_clear),
-      .activity         (lane_activity[h]),
-      .take             (take[h]),
-      .head_valid       (head_valid[h]),
-      .head_overflow    (head_overflow[h]),
-      .head_age         (head_age[h]),
-      .head_length      (head_length[h]),
-      .head_message     (head_message[h]),
-      .third_valid      (third_valid[h]),
-      .third_age        (third_age[h]),
-      .busy             (lane_busy[h]),
-      .overflow_pending (lane_overflow[h]),
-      .drop_count       (drop_count[DROP_BITS*h +: DROP_BITS])
+      .clk                      (clk),
+      .rst_n                    (rst_n),
+      .scan_enable              (scan_enable),
+      .record_valid             (rec_valid[2*h +: 2]),
+      .record_type              (rec_type[4*h +: 4]),
+      .record_size              (rec_size[4*h +: 4]),
+      .record_address           (rec_addr[2*ADDR_BITS*h +: 2*ADDR_BITS]),
+      .record_data              (rec_data[2*DATA_BITS*h +: 2*DATA_BITS]),
+      .record_index             (rec_index[2*INDEX_BITS*h +: 2*INDEX_BITS]),
+      .hart_enable              (hart_enable[h]),
+      .range_low                (range_low),
+      .range_high               (range_high),
+      .range_config             (range_config),
+      .admit_enable             (admit_enable),
+      .mark_now                 (mark_now),
+      .sync_now                 (sync_now),
+      .sync_clear               (sync_clear),
+      .write_count              (lane_count[h]),
+      .sequence_base            (sequence_base[h]),
+      .take                     (take[h]),
+      .start                    (start),
+      .position_found           (position_found[h]),
+      .position_excess          (position_excess[h]),
+      .position_overflow        (position_overflow[h]),
+      .head_message             (head_message[h]),
+      .busy                     (lane_busy[h]),
+      .overflow_pending         (lane_overflow[h]),
+      .drop_count               (drop_count[DROP_BITS*h +: DROP_BITS])
     );
   end
 
@@ -114,44 +110,44 @@ module encoder
 
   logic                      sync_valid;
   logic                      sync_loss;
-  logic [AGE_BITS-1:0]       sync_age;
+  logic [AGE_BITS-1:0]       sync_sequence;
   logic                      sync_take;
   logic                      sync_busy;
   logic [1:0]                mark_valid;
-  logic [1:0][AGE_BITS-1:0]  mark_age;
+  logic [1:0]                mark_arriving;
+  logic [1:0][AGE_BITS-1:0]  mark_sequence;
   logic [1:0]                mark_take;
   logic                      merge_busy;
   logic                      merge_overflow;
 
   merge_arbiter u_merge (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_enable      (scan_enable),
-    .head_valid       (head_valid),
-    .head_overflow    (head_overflow),
-    .head_age         (head_age),
-    .head_length      (head_length),
-    .head_message     (head_message),
-    .third_valid      (third_valid),
-    .third_age        (third_age),
-    .take             (take),
-    .sync_valid       (sync_valid),
-    .sync_loss        (sync_loss),
-    .sync_age         (sync_age),
-    .sync_take        (sync_take),
-    .mark_valid       (mark_valid),
-    .mark_age         (mark_age),
-    .mark_take        (mark_take),
-    .chunk_valid      (chunk_valid),
-    .chunk_data       (chunk_data),
-    .chunk_length     (chunk_length),
-    .chunk_sync       (chunk_sync),
-    .chunk_loss       (chunk_loss),
-    .chunk_mark_flush (chunk_mark_flush),
-    .chunk_mark_stop  (chunk_mark_stop),
-    .pack_stall       (pack_stall),
-    .busy             (merge_busy),
-    .overflow_held    (merge_overflow)
+    .clk                      (clk),
+    .rst_n                    (rst_n),
+    .scan_enable              (scan_enable),
+    .start                    (start),
+    .position_found           (position_found),
+    .position_excess          (position_excess),
+    .position_overflow        (position_overflow),
+    .head_message             (head_message),
+    .take                     (take),
+    .sync_valid               (sync_valid),
+    .sync_loss                (sync_loss),
+    .sync_sequence            (sync_sequence),
+    .sync_take                (sync_take),
+    .mark_valid               (mark_valid),
+    .mark_arriving            (mark_arriving),
+    .mark_sequence            (mark_sequence),
+    .mark_take                (mark_take),
+    .chunk_valid              (chunk_valid),
+    .chunk_data               (chunk_data),
+    .chunk_length             (chunk_length),
+    .chunk_sync               (chunk_sync),
+    .chunk_loss               (chunk_loss),
+    .chunk_mark_flush         (chunk_mark_flush),
+    .chunk_mark_stop          (chunk_mark_stop),
+    .pack_stall               (pack_stall),
+    .busy                     (merge_busy),
+    .overflow_held            (merge_overflow)
   );
 
   // --------------------------------------------------------------------------
@@ -166,19 +162,20 @@ module encoder
     .atb_restart      (atb_restart),
     .flush_request    (flush_request),
     .ctl_stop         (ctl_stop),
-    .lane_activity    (lane_activity),
+    .lane_count       (lane_count),
+    .sequence_base    (sequence_base),
     .overflow_pending (|lane_overflow | merge_overflow),
     .admit_enable     (admit_enable),
-    .cycle_age        (cycle_age),
     .mark_now         (mark_now),
     .sync_now         (sync_now),
     .sync_clear       (sync_clear),
     .sync_valid       (sync_valid),
     .sync_loss        (sync_loss),
-    .sync_age         (sync_age),
+    .sync_sequence    (sync_sequence),
     .sync_take        (sync_take),
     .mark_valid       (mark_valid),
-    .mark_age         (mark_age),
+    .mark_arriving    (mark_arriving),
+    .mark_sequence    (mark_sequence),
     .mark_take        (mark_take),
     .sync_busy        (sync_busy),
     .chunk_valid      (chunk_valid),

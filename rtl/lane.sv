@@ -27,21 +27,19 @@ module lane
 
   // Stop control
   input  logic                              admit_enable,
-  input  logic [AGE_BITS-1:0]               cycle_age,
   input  logic                              mark_now,
   input  logic                              sync_now,
   input  logic                              sync_clear,
-  output logic                              activity,
+  output logic [1:0]                        write_count,
+  input  logic [AGE_BITS-1:0]               sequence_base,
 
   // Merge
   input  logic [1:0]                        take,
-  output logic [1:0]                        head_valid,
-  output logic [1:0]                        head_overflow,
-  output logic [1:0][AGE_BITS-1:0]          head_age,
-  output logic [1:0][LENGTH_BITS-1:0]       head_length,
+  input  logic [AGE_BITS-1:0]               start,
+  output logic [2*MERGE_WIDTH-1:0]          position_found,
+  output logic [2*MERGE_WIDTH-1:0][3:0]     position_excess,
+  output logic [2*MERGE_WIDTH-1:0]          position_overflow,
   output logic [1:0][MESSAGE_BITS-1:0]      head_message,
-  output logic                              third_valid,
-  output logic [AGE_BITS-1:0]               third_age,
 
   // Status
   output logic                              busy,
@@ -73,7 +71,25 @@ module lane
   // E1 admission
   // --------------------------------------------------------------------------
 
-  logic [1:0] match;
+  logic [1:0][RANGES-1:0] below_low;
+  logic [1:0][RANGES-1:0] above_high;
+  logic [1:0]             match;
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot_range
+    for (genvar r = 0; r < RANGES; r++) begin : g_range
+      lane_compare u_low (
+        .a       (range_low[r]),
+        .b       (port_address[s]),
+        .greater (below_low[s][r])
+      );
+
+      lane_compare u_high (
+        .a       (port_address[s]),
+        .b       (range_high[r]),
+        .greater (above_high[s][r])
+      );
+    end
+  end
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -84,8 +100,7 @@ module lane
         type_enabled = (port_type[s] == TYPE_LOAD  && range_config[r][1])
                      | (port_type[s] == TYPE_STORE && range_config[r][2])
                      | (port_type[s] == TYPE_AMO   && range_config[r][3]);
-        hit |= range_config[r][0] & type_enabled
-             & (port_address[s] >= range_low[r]) & (port_address[s] <= range_high[r]);
+        hit |= range_config[r][0] & type_enabled & ~below_low[s][r] & ~above_high[s][r];
       end
       match[s] = port_valid[s] & hart_enable & admit_enable & hit;
     end
@@ -146,15 +161,14 @@ module lane
     end
   end
 
-  assign activity = |admit | overflow_build;
-
   // --------------------------------------------------------------------------
   // E1 bases
   // --------------------------------------------------------------------------
 
-  // Bases are read at E1 so that E2 holds only the subtracts. The records in
-  // E1 write the last registers at the end of this cycle, so they are
-  // bypassed, and a sync acting now or one cycle ago clears what is left.
+  // Bases are read at E1 so that E2 holds only the forward select and the
+  // subtracts. The records in E1 write the last registers at the end of
+  // this cycle, so they are bypassed, and a sync acting now or one cycle ago
+  // clears what is left.
   logic [3:0][ADDR_BITS-1:0] last_address;
   logic [3:0][DATA_BITS-1:0] last_value;
   logic [1:0][1:0]           e1_size;
@@ -193,18 +207,15 @@ module lane
       base_address[s] = sync_now ? '0 : read_address[s];
       base_value[s]   = sync_now ? '0 : read_value[s];
     end
-
-    if (forward) begin
-      base_address[1] = port_address[0];
-      base_value[1]   = port_value[0];
-    end
   end
 
+  // Slot 1 takes slot 0 as its base only when slot 0 is admitted, which is
+  // known late in E1. The choice is registered and made in E2.
   assign forward = admit[0] & (port_size[1] == port_size[0]);
 
   // E1 registers
   logic [COUNT_BITS-1:0]      overflow_e1_count;
-  logic [AGE_BITS-1:0]        e1_age;
+  logic                       e1_forward;
   logic [1:0][1:0]            e1_type;
   logic [1:0][INDEX_BITS-1:0] e1_index;
   logic [1:0][ADDR_BITS-1:0]  e1_base_address;
@@ -224,7 +235,7 @@ module lane
 
   always_ff @(posedge clk) begin
     overflow_e1_count <= drop_total;
-    e1_age            <= cycle_age;
+    e1_forward        <= forward;
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_e1
@@ -305,7 +316,6 @@ module lane
 
   // E2 registers
   logic [COUNT_BITS-1:0]      overflow_e2_count;
-  logic [AGE_BITS-1:0]        e2_age;
   logic [1:0][1:0]            e2_type;
   logic [1:0][1:0]            e2_size;
   logic [1:0][INDEX_BITS-1:0] e2_index;
@@ -324,8 +334,15 @@ module lane
 
   always_ff @(posedge clk) begin
     overflow_e2_count <= overflow_e1_count;
-    e2_age            <= e1_age;
   end
+
+  logic [1:0][ADDR_BITS-1:0] delta_base_address;
+  logic [1:0][DATA_BITS-1:0] delta_base_value;
+
+  assign delta_base_address[0] = e1_base_address[0];
+  assign delta_base_value[0]   = e1_base_value[0];
+  assign delta_base_address[1] = e1_forward ? e1_address[0] : e1_base_address[1];
+  assign delta_base_value[1]   = e1_forward ? e1_value[0] : e1_base_value[1];
 
   for (genvar s = 0; s < 2; s++) begin : g_e2
     logic e2_clock;
@@ -347,8 +364,8 @@ module lane
       stored_type          <= e1_type[s];
       stored_size          <= e1_size[s];
       stored_index         <= e1_index[s];
-      stored_address_delta <= e1_address[s] - e1_base_address[s];
-      stored_value_delta   <= e1_value[s] - e1_base_value[s];
+      stored_address_delta <= e1_address[s] - delta_base_address[s];
+      stored_value_delta   <= e1_value[s] - delta_base_value[s];
     end
 
     assign e2_type[s]          = stored_type;
@@ -400,28 +417,35 @@ module lane
     );
   end
 
+  // Sequence numbers follow the stream order within this edge's writes:
+  // overflow message, slot 0, slot 1.
+  logic [1:0][AGE_BITS-1:0] record_sequence;
+
+  assign write_count        = 2'(overflow_e2_valid) + 2'(e2_valid[0]) + 2'(e2_valid[1]);
+  assign record_sequence[0] = sequence_base + AGE_BITS'(overflow_e2_valid);
+  assign record_sequence[1] = record_sequence[0] + AGE_BITS'(e2_valid[0]);
+
   lane_queue #(
     .HART (HART)
   ) u_queue (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_enable    (scan_enable),
-    .write_valid    (e2_valid),
-    .write_message  (message),
-    .write_length   (length),
-    .write_age      (e2_age),
-    .overflow_write (overflow_e2_valid),
-    .overflow_count (overflow_e2_count),
-    .take           (take),
-    .head_valid     (head_valid),
-    .head_overflow  (head_overflow),
-    .head_age       (head_age),
-    .head_length    (head_length),
-    .head_message   (head_message),
-    .third_valid    (third_valid),
-    .third_age      (third_age),
-    .count          (queue_count),
-    .overflow_valid (overflow_valid)
+    .clk                      (clk),
+    .rst_n                    (rst_n),
+    .scan_enable              (scan_enable),
+    .write_valid              (e2_valid),
+    .write_message            (message),
+    .write_length             (length),
+    .write_sequence           (record_sequence),
+    .overflow_write           (overflow_e2_valid),
+    .overflow_count           (overflow_e2_count),
+    .overflow_sequence        (sequence_base),
+    .take                     (take),
+    .start                    (start),
+    .position_found           (position_found),
+    .position_excess          (position_excess),
+    .position_overflow        (position_overflow),
+    .head_message             (head_message),
+    .count                    (queue_count),
+    .overflow_valid           (overflow_valid)
   );
 
   // --------------------------------------------------------------------------

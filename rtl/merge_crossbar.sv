@@ -37,6 +37,9 @@ module merge_crossbar
 
   // Slots are filled from slot 0 up, and each begins where the one before it
   // ends, so byte b belongs to the last valid slot that starts at or below b.
+  // Every message has at least 4 bytes, so slot r starts at byte 4r or later
+  // and is shifted only by the distance beyond that, over the few positions
+  // that a chunk of 32 bytes allows.
   logic [MERGE_WIDTH-1:0][5:0]            offset;
   logic [MERGE_WIDTH-1:0][CHUNK_BITS-1:0] placed;
   logic [MERGE_WIDTH-1:0][LINE_BYTES-1:0] starts;
@@ -45,8 +48,13 @@ module merge_crossbar
 
   always_comb begin
     for (int r = 0; r < MERGE_WIDTH; r++) begin
+      logic [4:0] shift;
       offset[r] = (r == 0) ? 6'd0 : slot_end[r-1];
-      placed[r] = CHUNK_BITS'(slot_message[r]) << {offset[r], 3'b000};
+      shift     = 5'(offset[r] - 6'(4 * r));
+      if ((LINE_BYTES - 4 - 4 * r < 16) || (14 * r < 16)) begin
+        shift[4] = 1'b0;
+      end
+      placed[r] = (CHUNK_BITS'(slot_message[r]) << (32 * r)) << {shift, 3'b000};
       for (int b = 0; b < LINE_BYTES; b++) begin
         starts[r][b] = slot_valid[r] & (6'(b) >= offset[r]);
       end

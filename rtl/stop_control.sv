@@ -1,52 +1,53 @@
 // ============================================================================
-// stop_control.sv: message ages, sync requests, flush and stop marks
+// stop_control.sv: sequence numbers, sync requests, flush and stop marks
 // ============================================================================
 
 module stop_control
   import dte_pkg::*;
 (
-  input  logic                      clk,
-  input  logic                      rst_n,
+  input  logic                                 clk,
+  input  logic                                 rst_n,
 
   // Requests
-  input  logic                      sync_request,
-  input  logic                      atb_sync_toggle,
-  input  logic                      atb_restart,
-  input  logic                      flush_request,
-  input  logic                      ctl_stop,
+  input  logic                                 sync_request,
+  input  logic                                 atb_sync_toggle,
+  input  logic                                 atb_restart,
+  input  logic                                 flush_request,
+  input  logic                                 ctl_stop,
 
   // Lanes
-  input  logic [HARTS-1:0]          lane_activity,
-  input  logic                      overflow_pending,
-  output logic                      admit_enable,
-  output logic [AGE_BITS-1:0]       cycle_age,
-  output logic                      mark_now,
-  output logic                      sync_now,
-  output logic                      sync_clear,
+  input  logic [HARTS-1:0][1:0]                lane_count,
+  output logic [HARTS-1:0][AGE_BITS-1:0]       sequence_base,
+  input  logic                                 overflow_pending,
+  output logic                                 admit_enable,
+  output logic                                 mark_now,
+  output logic                                 sync_now,
+  output logic                                 sync_clear,
 
   // Merge
-  output logic                      sync_valid,
-  output logic                      sync_loss,
-  output logic [AGE_BITS-1:0]       sync_age,
-  input  logic                      sync_take,
-  output logic [1:0]                mark_valid,
-  output logic [1:0][AGE_BITS-1:0]  mark_age,
-  input  logic [1:0]                mark_take,
-  output logic                      sync_busy,
+  output logic                                 sync_valid,
+  output logic                                 sync_loss,
+  output logic [AGE_BITS-1:0]                  sync_sequence,
+  input  logic                                 sync_take,
+  output logic [1:0]                           mark_valid,
+  output logic [1:0]                           mark_arriving,
+  output logic [1:0][AGE_BITS-1:0]             mark_sequence,
+  input  logic [1:0]                           mark_take,
+  output logic                                 sync_busy,
 
   // Packer
-  input  logic                      chunk_valid,
-  input  logic                      chunk_sync,
-  input  logic                      chunk_loss,
-  input  logic                      pack_stall,
-  input  logic                      flush_sent,
-  input  logic                      stop_sent,
+  input  logic                                 chunk_valid,
+  input  logic                                 chunk_sync,
+  input  logic                                 chunk_loss,
+  input  logic                                 pack_stall,
+  input  logic                                 flush_sent,
+  input  logic                                 stop_sent,
 
   // Status
-  output logic                      ctl_stopped,
-  output logic                      ctl_overflow,
-  output logic                      flush_done,
-  output logic                      marked
+  output logic                                 ctl_stopped,
+  output logic                                 ctl_overflow,
+  output logic                                 flush_done,
+  output logic                                 marked
 );
 
   // --------------------------------------------------------------------------
@@ -98,27 +99,12 @@ module stop_control
   assign mark_now     = |mark_set;
 
   // --------------------------------------------------------------------------
-  // Message ages
-  // --------------------------------------------------------------------------
-
-  // A mark also advances the age, so that records admitted after it are
-  // never ordered ahead of it.
-  logic sync_act;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cycle_age <= '0;
-    end else if (|lane_activity | sync_act | mark_now) begin
-      cycle_age <= cycle_age + AGE_BITS'(1);
-    end
-  end
-
-  // --------------------------------------------------------------------------
   // Sync requests
   // --------------------------------------------------------------------------
 
   // A loss sync is owed from reset on. While a sync message is on its way to
   // the packer, new requests wait.
+  logic sync_act;
   logic sync_wanted;
   logic loss_wanted;
   logic sync_sent;
@@ -143,12 +129,10 @@ module stop_control
   end
 
   // Sync pipeline, E1 to E3 beside the records
-  logic                sync_e1_valid;
-  logic                sync_e1_loss;
-  logic [AGE_BITS-1:0] sync_e1_age;
-  logic                sync_e2_valid;
-  logic                sync_e2_loss;
-  logic [AGE_BITS-1:0] sync_e2_age;
+  logic sync_e1_valid;
+  logic sync_e1_loss;
+  logic sync_e2_valid;
+  logic sync_e2_loss;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -168,12 +152,9 @@ module stop_control
 
   always_ff @(posedge clk) begin
     sync_e1_loss <= loss_wanted;
-    sync_e1_age  <= cycle_age;
     sync_e2_loss <= sync_e1_loss;
-    sync_e2_age  <= sync_e1_age;
     if (sync_e2_valid) begin
       sync_loss <= sync_e2_loss;
-      sync_age  <= sync_e2_age;
     end
   end
 
@@ -186,11 +167,9 @@ module stop_control
 
   // A mark that arrives while one of its kind still waits replaces it, since
   // the newer mark covers everything the older one does.
-  logic [1:0]                mark_e1_valid;
-  logic [1:0]                mark_e2_valid;
-  logic [AGE_BITS-1:0]       mark_e1_age;
-  logic [AGE_BITS-1:0]       mark_e2_age;
-  logic [1:0]                mark_open;
+  logic [1:0] mark_e1_valid;
+  logic [1:0] mark_e2_valid;
+  logic [1:0] mark_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -206,17 +185,47 @@ module stop_control
     end
   end
 
+  assign mark_arriving = mark_e2_valid;
+  assign marked        = |mark_open;
+
+  // --------------------------------------------------------------------------
+  // Sequence numbers
+  // --------------------------------------------------------------------------
+
+  // Every message is numbered in stream order as it enters the merge, at the
+  // E3 edge. The sync message of the edge comes first, then each lane in
+  // turn, and a mark covers every number below the one after the edge.
+  logic [AGE_BITS-1:0] next_sequence;
+  logic [AGE_BITS-1:0] edge_end;
+
+  always_comb begin
+    logic [AGE_BITS-1:0] number;
+    number = next_sequence + AGE_BITS'(sync_e2_valid);
+    for (int h = 0; h < HARTS; h++) begin
+      sequence_base[h] = number;
+      number           = number + AGE_BITS'(lane_count[h]);
+    end
+    edge_end = number;
+  end
+
   always_ff @(posedge clk) begin
-    mark_e1_age <= cycle_age;
-    mark_e2_age <= mark_e1_age;
-    for (int m = 0; m < 2; m++) begin
-      if (mark_e2_valid[m]) begin
-        mark_age[m] <= mark_e2_age;
-      end
+    if (!rst_n) begin
+      next_sequence <= '0;
+    end else begin
+      next_sequence <= edge_end;
     end
   end
 
-  assign marked = |mark_open;
+  always_ff @(posedge clk) begin
+    if (sync_e2_valid) begin
+      sync_sequence <= next_sequence;
+    end
+    for (int m = 0; m < 2; m++) begin
+      if (mark_e2_valid[m]) begin
+        mark_sequence[m] <= edge_end;
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Status

@@ -527,9 +527,11 @@ module latency_tb;
       string measured;
       string result;
 
-      plan = 7;
+      // The spare stage is spent on the merge select, so the plan is n+8,
+      // and n+9 for the second message of a pair over one line.
+      plan = 8;
       if (offers[i].partner >= 0 && offers[i].length + offers[offers[i].partner].length > LINE_BYTES) begin
-        plan = 8;
+        plan = 9;
       end
       latency = offers[i].written - offers[i].sampled;
       measured = $sformatf("n+%0d", latency);
