@@ -19,7 +19,8 @@ fixed design.
 
 A finding is serious when the design as planned gives a wrong or lost output
 or misses a target, and moderate when it uses up a margin or puts a target at
-risk. The findings are listed below. No covering test has been run yet.
+risk. The findings are listed below. Apart from the latency testbench, no
+covering test has been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +91,7 @@ risk. The findings are listed below. No covering test has been run yet.
      - The E6 registers drive the SRAM pins, so writes are at n+7, or n+8 for
        such a pair, with one stage spare.
      - tests/latency, with the 36-byte pair
-     - not yet run
+     - passed at n+9, with the stage spent by C-1
    * - DR-7
      - A long ATB stall fills the burst FIFO while the idle count runs. The
        idle pad moves an 8-bit line pointer onto the read pointer, the FIFO
@@ -242,3 +243,42 @@ Specification.
      - timed reset paths of the constraints (signoff timing),
        ``test=reset_cfg``
      - not yet run
+
+3 Review of the split merge select
+==================================
+
+Unit synthesis of the encoder showed the fault below. The architecture was
+changed to fix it, and the dte Design Specification describes the changed
+design. The change replaces the
+queue depth of DR-1 and the write edges of DR-6. The change itself is under
+review, and its findings are not yet available.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 27 17 9
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - C-1
+     - The merge selects the oldest heads and the lane queues pop them in one
+       cycle. In a unit placement at SS this loop has a worst slack of
+       -852 ps and is about twice the period long.
+     - serious
+     - The spare stage is spent on the merge. E4a registers a snapshot of
+       the next eight stream positions, E4b selects from it at the shift
+       taken in the previous cycle, and the lanes pop the registered takes
+       one edge later. Messages carry stream numbers given at E3, and the
+       lane queue grows to 12 entries for the five-cycle credit loop.
+     - latency testbench, placed timing report of the block
+     - latency 25 of 25 at n+8 or n+9, merge +7 ps in a unit placement,
+       block not yet placed
+   * - C-2
+     - findings of the review of this change
+     - \-
+     - \-
+     - \-
+     - not yet available

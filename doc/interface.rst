@@ -444,7 +444,9 @@ A line is never sent before all of its bytes are written.
 ------------------
 
 A flush (atb_afvalid) or a stop (a rising edge of ctl_stop) sets a mark. Every
-lane then moves a non-zero drop count into an overflow message at once. The
+lane then moves a non-zero drop count into an overflow message at once, unless
+an earlier overflow message of that hart still waits; such a count moves as
+soon as that one is taken, and is covered by the next mark only. The
 mark has the age of the cycle in which it is set, and covers every message of
 that age or older. The line that holds the last of them is padded after it.
 

@@ -58,42 +58,66 @@ Sizing parameter     ``MERGE_WIDTH``, 3 to 5, planned 4
 ---------------------------
 
 The units are listed below in the order in which they are built, hardest
-first. The cell counts are estimates for MERGE_WIDTH = 4 and are checked at
-the first synthesis. Files, clocks and unit boundaries are given in section 9.
+first. The plan estimates are for MERGE_WIDTH = 4. The unit synthesis
+figures come from Yosys and ABC with each unit synthesized alone, and are
+estimates too (section 1.4). Files, clocks and unit boundaries are given in
+section 9.
 
-=======================  ========================================================  ======
-Unit                     Function                                                  Cells
-=======================  ========================================================  ======
-packer                   fill-pointer loop, byte placement into two lines, byte    6,000
-                         masks, line pointer
-merge_arbiter            age order of the heads, oldest-first prefix, 8 to         7,000
-                         MERGE_WIDTH crossbar
-lane (x4)                range match, credits, last registers, deltas, trimming,   32,000
-                         message assembly, overflow register, queue
-burst_fifo               two SRAM groups, masked line writes, written-line         2,500
-                         pointer, line read, bank-group select
-async_fifo               8 entries of 128 data bits and the 7-bit ATB ID, Gray     2,600
-                         pointers
-atb_master               ATB data, ID and handshakes, flush, sync request          600
-axil_slave, config_regs  register map, range shadow and commit, status and         2,500
-                         counters
-stop_control             trace stop, flush and sync marks, idle padding, status    400
-wrappers                 sram_128x64, clock_gate, clock_mux, sync_2ff, reset_sync  small
-Total                                                                              53,600
-=======================  ========================================================  ======
+=======================  ===========================================  ========  ============
+Unit                     Function                                     Plan      Unit
+                                                                      estimate  synthesis
+                                                                      (cells)   (cells)
+=======================  ===========================================  ========  ============
+packer                   fill-pointer loop, byte placement into two   6,000     \-
+                         lines, byte masks, line pointer
+merge_arbiter            stream positions, snapshot, oldest-first     7,000     9,765
+                         prefix, 8 to MERGE_WIDTH crossbar
+lane (x4)                range match, credits, last registers,        32,000    72,740
+                         deltas, trimming, message assembly,                    (4 x 18,185)
+                         overflow register, queue
+burst_fifo               two SRAM groups, masked line writes,         2,500     \-
+                         written-line pointer, line read, bank-group
+                         select
+async_fifo               8 entries of 128 data bits and the 7-bit     2,600     \-
+                         ATB ID, Gray pointers
+atb_master               ATB data, ID and handshakes, flush, sync     600       \-
+                         request
+axil_slave, config_regs  register map, range shadow and commit,       2,500     \-
+                         status and counters
+stop_control             stream numbers, trace stop, flush and sync   400       \-
+                         marks, idle padding, status
+wrappers                 sram_128x64, clock_gate, clock_mux,          small     \-
+                         sync_2ff, reset_sync
+Total                                                                 53,600
+=======================  ===========================================  ========  ============
 
-The total corresponds to about 14,000 flip-flops, all of them scan flops, and
-40,000 logic cells. Merge width sets most of the area outside the lanes. A
-width of 3 to 5 is acceptable after trial synthesis, and the sustained
-throughput scales with it.
+The estimated total corresponds to about 14,000 flip-flops, all of them scan
+flops, and 40,000 logic cells. Merge width sets most of the area outside the
+lanes. A width of 3 to 5 is acceptable after trial synthesis, and the
+sustained throughput scales with it.
+
+Synthesized as one unit, the encoder (four lanes, merge arbiter and stop
+control) has 79,660 cells, about twice its estimate of 39,400 and fewer than
+the sum of its units synthesized apart. Each lane has 3,428 flip-flops, of
+which its 12 queue entries of 157 bits hold 1,884 (derived), and the four
+lanes together hold 13,712 (derived). With the other units at their
+estimates, the block comes to about 94,000 cells (derived), against the
+50,000 placed instances of the plan. The outline of section 6.1 still rests
+on the estimate and is recomputed from the synthesis of the whole block.
 
 1.4 Status of figures
 ---------------------
 
-No implementation run has been made yet. The figures in this document are
-those of the plan, figures derived from them (marked as derived), and
-estimates. Figures that rest on the typical-only SRAM model, with its access
-time of 218 ps, are estimates and are marked as such.
+The encoder units have been synthesized one at a time and placed quickly at
+SS. In that placement the worst slack is -52 ps for a lane and +7 ps for the
+merge arbiter with its crossbar. These figures are estimates, because a unit
+placement sees neither the wiring nor the clock tree of the block. The
+latency testbench has been run on the RTL (section 2.2).
+
+All other figures in this document are those of the plan, figures derived
+from them (marked as derived), and estimates. Figures that rest on the
+typical-only SRAM model, with its access time of 218 ps, are estimates and
+are marked as such.
 
 2 Pipeline
 ==========
@@ -106,38 +130,47 @@ stages below carry it to the SRAM write. The work of each stage is done in the
 cycle before the edge given, and its result is held in the registers of that
 edge.
 
-=======  ==========  ==============================================================
-Edge     Stage       Work
-=======  ==========  ==============================================================
-n        E0 port     rec_* and ctl_stop captured in port registers, with no logic
-                     before them
-n+1      E1 admit    four range compares per slot, admission by credits, age
-                     number, overflow message and sync numbered
-n+2      E2 delta    last-register read by access size, slot 0 to slot 1
-                     forwarding, 48-bit and 64-bit subtraction, last-register
-                     update, bases cleared by a sync
-n+3      E3 message  significant-byte count, message assembly, queue write (an
-                     empty queue presents the new message as its head)
-n+4      E4 select   age order of the heads, oldest-first prefix under MERGE_WIDTH
-                     messages and 32 bytes, selected messages popped
-n+5      E5 chunk    selected messages concatenated into one chunk of at most 32
-                     bytes, chunk length registered
-n+6      E6 pack     chunk rotated by the fill pointer into the current and next
-                     line, byte masks, pointer update
-n+7      write       SRAM wclk edge, with the E6 registers as the write inputs
-=======  ==========  ==============================================================
+=======  ==============  ==========================================================
+Edge     Stage           Work
+=======  ==============  ==========================================================
+n        E0 port         rec_* and ctl_stop captured in port registers, with no
+                         logic before them
+n+1      E1 admit        four range compares per slot, admission by credits,
+                         last-register read, overflow message built, sync acts
+n+2      E2 delta        slot 0 to slot 1 forwarding, 48-bit and 64-bit
+                         subtraction, last-register update, bases cleared by a
+                         sync
+n+3      E3 message      significant-byte count, message assembly, stream
+                         numbers, queue write
+n+4      E4a snapshot    next eight stream positions in each lane with their
+                         lengths, sync message, mark coverage, two-head checks
+n+5      E4b select      oldest-first prefix under MERGE_WIDTH messages and 32
+                         bytes from snapshot position shift on, takes and
+                         selected messages registered
+n+6      E5 chunk        selected messages concatenated into one chunk of at
+                         most 32 bytes, chunk length registered
+n+7      E6 pack         chunk rotated by the fill pointer into the current and
+                         next line, byte masks, pointer update
+n+8      write           SRAM wclk edge, with the E6 registers as the write inputs
+=======  ==============  ==========================================================
+
+The lane queues pop the takes of E4b one edge later, at n+6.
 
 2.2 Latency
 -----------
 
 When the messages of its cycle fit in one chunk, a record is written into the
-SRAM at edge n+7. When both slots of one hart are admitted in one cycle and
+SRAM at edge n+8. When both slots of one hart are admitted in one cycle and
 their two messages together exceed 32 bytes, the second message waits one
-cycle at E4 and is written at edge n+8. The requirement is edge n+9 without
+cycle at E4b and is written at edge n+9. The requirement is edge n+9 without
 contention, because the trace-stop logic of the cluster assumes this bound.
-One stage is therefore spare. The trial synthesis decides where it goes, and
-the merge select and the crossbar are the likeliest places. After that, no
-stage may be added between E0 and the write.
+The stage that it left spare is used by the merge (section 3.7). No stage
+may therefore be added anywhere between E0 and the write.
+
+The latency testbench, with a probe on the SRAM wrapper, measures these edges
+for 25 records, offered alone, in pairs and from several harts in one cycle.
+The second messages of the four pairs of 36 bytes were written at n+9, and
+the other 21 records at n+8.
 
 3 Encoder
 =========
@@ -159,18 +192,26 @@ sampled high.
 3.2 Credits and queue depth
 ---------------------------
 
-Each lane has a queue of 10 messages, written with up to two messages per
-cycle. The credits of a lane are its free queue entries less the records in
-E2 and E3, less one credit that is kept back for the overflow message.
+Each lane has a queue of 12 messages in four banks of three entries, written
+with up to two messages per cycle. Queue position q lies in bank
+(first + q) mod 4, where first is the bank of the oldest entry. The two
+writes of a cycle therefore go to two banks, and the first two entries of the
+four banks are queue positions 0 to 7, which are read for the merge without a
+pointer that depends on the take.
 
-The credit loop is four cycles long. A record admitted in cycle c is in E2 in
-cycle c+1 and in E3 in cycle c+2. It is a head, and can be selected and
-popped, in cycle c+3, and its entry is counted as free again by the admission
-of cycle c+4. A hart that offers two records per cycle therefore holds 8
-credits at all times. When an overflow message is taken, it uses one of the
-two places that the merge can give a lane in one cycle, so the queue drains
-one message less in that cycle. The kept credit covers that message. The need
-is 9 entries, and the queue of 10 leaves one entry of margin (derived).
+The credits of a lane are its free queue entries less the records in E2 and
+E3, less one credit that is kept back for the overflow message. An entry is
+counted as free by the admission of the cycle at whose end it is popped.
+
+The credit loop is five cycles long. A record admitted in cycle c is in E2 in
+cycle c+1 and in E3 in cycle c+2. It enters the snapshot in cycle c+3 and can
+be selected in cycle c+4. Its entry is popped at the end of cycle c+5, and
+the admission of that cycle counts it as free again. A hart that offers two
+records per cycle therefore holds 10 credits at all times. When an overflow
+message is taken, it uses one of the two places that the merge can give a
+lane in one cycle, so the queue drains one message less in that cycle. The
+kept credit covers that message. The need is 11 entries, and four banks of
+equal depth give 12, which leaves one entry of margin (derived).
 
 One hart alone at two records per cycle does not drop while the merge takes
 both of its heads in each cycle. This holds while each pair of messages fits
@@ -182,9 +223,12 @@ in 32 bytes and the burst FIFO has room for the lines.
 Each lane holds a last-address register of 48 bits and a last-value register
 of 64 bits for each of the four access sizes. The base of each record, the
 forwarding from slot 0 to slot 1, and the trimming of the deltas follow the
-dte Interface Specification, section 4.2. The last registers are read and
-updated at E2, and the forwarding applies only when slot 0 was admitted. The
-significant-byte count and the message assembly are done at E3.
+dte Interface Specification, section 4.2. The last registers are read at E1
+and written at the E2 edge. The records of the previous cycle have not yet
+written them at E1, so they are bypassed into the read. The forwarding
+applies only when slot 0 was admitted. That is known late in E1, and the
+choice is registered and applied at E2. The significant-byte count and the
+message assembly are done at E3.
 
 A record message has a two-byte header, the 16-bit trace index and the two
 trimmed deltas, so it is 4 to 18 bytes long. The message layout is given in
@@ -196,37 +240,43 @@ the dte Interface Specification, section 6.1.
 Each lane counts its drops in a 16-bit saturating counter. When a cycle passes
 without a drop, or a flush or stop mark is set, a non-zero count is moved into
 an overflow message of 4 bytes, and the counter restarts from zero. The
-message is built at E1 with the age number of that cycle. It is carried
-through E2 and E3 beside the records of that cycle, and is then held in a
-one-entry overflow register until the merge takes it. While a message is on
-its way or held, the counter keeps counting.
+message is built at E1 and carried through E2 and E3 beside the records of
+that cycle. At the E3 edge it takes its stream number ahead of the records of
+its hart, and it is then held in a one-entry overflow register until the
+merge takes it.
+
+No count can be moved while an earlier overflow message of the lane is on its
+way or held. In that time the lane drops all further records of its hart
+that pass the filters and counts them (dte Interface Specification, section
+4.4). A record admitted then would be younger than all drops in the count,
+yet would leave ahead of the overflow message that carries it.
 
 A lane presents its two oldest messages as its heads, taken from the overflow
-register and the queue together and placed by age. The overflow message is
-never presented before an older record that is still in E2 or E3. Because it
-travels with the records of its cycle, this holds for the records of all
-lanes, and the stream stays in strict age order.
+register and the queue together. The overflow register keeps the number of
+queue entries ahead of its message, which places the message among the heads
+in stream order.
 
-3.5 Age numbers
----------------
+3.5 Stream numbers
+------------------
 
-The age of a message is an admission sequence number of 8 bits. It advances
-only in cycles in which some lane admits a record or builds an overflow
-message, or in which a sync acts. The messages built in one cycle take the
-number of that cycle. Messages of one number are ordered as the dte Interface
-Specification, section 6.2, gives, with the sync first, then by hart, and
-within a hart the overflow message, then slot 0, then slot 1.
+Every message carries a stream number of 8 bits, given in stream order as the
+message is written at the E3 edge. Each E3 edge writes the messages of one
+age, in the order of the dte Interface Specification, section 6.2. The sync
+message comes first, then each hart in turn, and within a hart the overflow
+message, then slot 0, then slot 1. Stop control gives each lane the first
+number of its writes from the counts of the lanes before it, and
+consecutive messages carry consecutive numbers modulo 256. No number is given to a
+dropped record.
 
-The live numbers are those of messages that the merge has not yet taken.
-Because the merge takes messages in age order, every number between the
-oldest live number and the current one belongs to at least one live message.
-There are at most 61 live messages (derived), namely 10 in each queue, 4 in E2
-and E3 of each lane, one overflow message per lane and one sync message. The
-span of live numbers is therefore under 128, half the range of 8 bits, and
-comparison modulo 256 is exact. This holds however long the ATB stalls,
-because the number does not advance while all records are dropped. A mark is
-compared with ages only until its last message has left the merge, so it
-stays within the same span.
+The merge keeps start, the number of the oldest message not yet taken, and
+finds each message by its number. Because the merge takes messages in stream
+order, and a taken message is popped one edge later, the messages held at any
+time carry consecutive numbers. At most 53 messages are held, namely 12
+queue entries and one overflow register per lane and the sync message. A
+mark takes the number after the newest of them (section 3.8), which makes at
+most 54 live numbers (derived). Equality and offset comparisons modulo 256 are
+therefore exact. This holds however long the ATB stalls, because a lane
+without credits drops its records.
 
 3.6 Sync
 --------
@@ -240,17 +290,16 @@ Requests that arrive before a pending request has acted are merged with it,
 and a loss request merged with a sync request gives a loss sync.
 
 A sync acts in exactly one clk_core cycle and is carried down the pipeline
-like a record. A sync that acts in cycle c is numbered at E1 with the age
-number of cycle c. At E2, in cycle c+1, all lanes clear their last registers
-ahead of the records of cycle c, which are then encoded against zero. The sync
-message is offered to the merge with the E3 output of cycle c and is ordered
-first among the messages of its age. It is the first message of its chunk,
-and the packer pads the current line before it, so a sync message always
-starts a line and a decoder can begin there.
+like a record. The records admitted in the cycle in which it acts read zero
+bases at E1, and at the E2 edge all lanes clear the last registers that
+those records do not write. The sync message reaches the merge at the E3
+edge of those records and takes the first number of that edge. It is the
+first message of its chunk, and the packer pads the current line before it,
+so a sync message always starts a line and a decoder can begin there.
 
 From the cycle in which a sync acts until the packer has taken the chunk that
-holds its message, a further request waits. It then acts in the next cycle. Each act of a sync therefore has its own sync
-message.
+holds its message, a further request waits. It then acts in the next cycle.
+Each act of a sync therefore has its own sync message.
 
 A loss sync takes the same path and is sent as a chunk of length 0 with the
 loss flag. The packer pads the current line and then writes one whole line of
@@ -269,40 +318,77 @@ decoder can therefore find a loss sync line by looking for a beat of sixteen
 3.7 Merge arbiter
 -----------------
 
-The merge arbiter selects at E4 from the two heads of each lane and a pending
-sync message. It orders them by age and by the order of section 3.5, and takes
-the longest oldest-first prefix that holds at most MERGE_WIDTH messages and at
-most 32 bytes. The prefix also ends at these points:
+The merge arbiter takes messages in stream order from start (section 3.5),
+up to MERGE_WIDTH messages and 32 bytes per cycle. Selecting the oldest heads and
+popping them in the same cycle takes about twice the period, so the select
+loop is split over E4a and E4b, and the lanes pop one edge after the select.
 
-* before a head that follows, in that order, the third entry of a lane whose
-  two heads it has both taken, since the message of that entry is not visible
-  yet (each lane gives the age of its third entry for this comparison)
-* before a sync message that is not the first message of the prefix
-* after the last message that a pending flush or stop mark covers.
+At E4a each lane reports which of the eight stream numbers start to start + 7
+it holds, and the length of each, from the first eight entries of its queue
+and its overflow register. The merge adds the pending sync message and the
+coverage of each waiting flush or stop mark. Because a lane gives at most
+its two heads per cycle, the merge also works out for each possible shift
+which positions a selection starting there can reach, and which messages
+would be the second head of their lane. All of this is registered as the snapshot.
 
-The output stream is therefore in strict age order. The selected messages are
-popped at E4 and concatenated at E5 into one chunk of at most 32 bytes, with
-its length registered. The chunk carries the flags for a sync, a loss sync and
-the two marks given in section 9.4. While the packer stalls, the E5 registers
-and the merge hold, and the lanes go on admitting records as long as they
-have credits.
+At E4b the merge selects from the snapshot. The snapshot was taken before the
+selection of the previous cycle, which took its first shift positions, shift
+being the number of messages taken in that cycle. Slot r therefore holds
+snapshot position shift + r. The snapshot holds 2 x MERGE_WIDTH positions,
+because shift can be as large as MERGE_WIDTH. The selection is the longest run of slots
+from slot 0 that holds at most MERGE_WIDTH messages and at most 32 bytes, and
+it also ends at these points:
 
-The merge moves up to MERGE_WIDTH messages and 32 bytes per cycle. With
-MERGE_WIDTH = 4 it takes four messages per cycle when they average 8 bytes or
-less.
+* before a position that the snapshot lacks
+* before a message that would be the third of its lane in the selection
+* before a sync message that is not in slot 0, and after a loss sync, which
+  forms a chunk alone, without a mark
+* after the last message that a waiting flush or stop mark covers.
+
+The selection is exact, because every take is an oldest-first prefix of the
+remaining stream and lanes only append messages with higher numbers. A
+message written after the snapshot can fill only a position that the snapshot
+lacks, and the selection stops there, so no message is passed over. The
+output stream therefore follows the order of the dte Interface
+Specification, section 6.2.
+
+The takes are registered at the E4b edge, together with the selected
+messages, which are read from the heads of the lanes. The lanes pop the
+registered takes at the next edge and present their heads after those pops.
+The heads of a lane are then its first two messages from slot 0 on. The
+selected messages are concatenated at E5 by the crossbar into one chunk of at
+most 32 bytes, with its length registered. The chunk carries the flags for a
+sync, a loss sync and the two marks given in section 9.4. While the packer
+stalls, the merge takes nothing and its select and E5 registers hold, and the
+lanes go on admitting records as long as they have credits.
+
+With MERGE_WIDTH = 4 the merge takes four messages per cycle when they
+average 8 bytes or less.
 
 3.8 Marks, stop and idle
 ------------------------
 
 A flush request (atb_afvalid, synchronized into clk_core) or a trace stop (a
-rising edge of ctl_stop) sets a mark at the current age number. A mark set in
-a cycle covers all messages of that age or older. The sync message of the
-same cycle is therefore covered, as the marks are set after the sync acts.
-Each lane then moves a non-zero drop count into an overflow message at once.
-The merge flags the chunk that holds the last covered message, or sends a
-mark chunk of length 0, and the packer pads the line after it. The
-stop_control unit raises flush_done, and so atb_afready, or ctl_stopped, when
-that padded line and all lines before it have been accepted on ATB.
+rising edge of ctl_stop) sets a mark in the cycle in which it is seen. The
+mark is carried down the pipeline beside the messages of that cycle and
+reaches the merge at their E3 edge, where it takes the number after the last
+message numbered at that edge. It covers all messages numbered below it,
+which are the messages of its age and older. The sync message of the same
+cycle is therefore covered, as the marks are set after the sync acts.
+
+Each lane moves a non-zero drop count into an overflow message in the cycle
+in which the mark is set. A lane whose earlier overflow message still waits
+cannot move its count then (section 3.4). That count is moved later under
+the normal rule and is not covered by the mark. The merge flags the chunk
+that holds the last covered message, or sends a mark chunk of length 0, and
+the packer pads the line after it. The stop_control unit raises flush_done,
+and so atb_afready, or ctl_stopped, when that padded line and all lines
+before it have been accepted on ATB.
+
+A mark that arrives while one of its kind still waits replaces it, because
+the newer mark covers everything that the older one does. The replaced mark
+no longer bounds the selection from the cycle of the arrival on. Until the
+new mark does, each snapshot holds only messages that the new mark covers.
 
 stop_control also drives the idle pad. When the lanes, the pipeline and the
 merge have held no message for IDLE_FLUSH consecutive clk_core cycles, and
@@ -747,8 +833,8 @@ burst FIFO full from empty at the peak rate     411 cycles (399 at 95%)
 workload burst, 4 slots of 6-byte messages      24 bytes per cycle for 500
                                                 cycles
 burst FIFO at the end of the workload burst     187 lines held (196 at 95%)
-lane credits in use at two records per cycle    8, plus 1 kept, of 10 entries
-live age numbers                                61 at most, against 128
+lane credits in use at two records per cycle    10, plus 1 kept, of 12 entries
+live stream numbers                             54 at most, of 256
 ==============================================  ==============================
 
 A 256-line burst at one line per cycle leaves 96 lines free, so the burst
@@ -782,8 +868,8 @@ which the budgets count.
 8.3 Targets
 -----------
 
-The targets are listed below with the check that measures each. None has
-been measured yet.
+The targets are listed below with the check that measures each. Only the
+latency has been measured so far (section 2.2).
 
 .. list-table::
    :header-rows: 1
@@ -951,7 +1037,7 @@ atb_flush_request          1      out    atb_afvalid registered in clk_atb
 The encoder (lanes, merge arbiter and stop control) hands the packer one
 chunk per cycle from the E5 registers. The packer takes the chunk at an edge
 where chunk_valid is high and pack_stall is low. While pack_stall is high the
-E5 registers and everything before them in the merge hold.
+merge takes nothing, and its select and E5 registers hold.
 
 ==================  ======  ====  ==============================================
 Signal              Width   From  Meaning
