@@ -43,8 +43,8 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
+      "period_ns": null,
+      "target_ns": null
     }
   ],
   "reset": {
@@ -67,13 +67,34 @@
   "bench": {
     "top": "dte_tb",
     "files": [
+      "tb/dte_tb_pkg.sv",
+      "tb/record_driver.sv",
+      "tb/axi_driver.sv",
+      "tb/atb_sink.sv",
       "tb/dte_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "seconds": 2,
+    "plusargs": [
+      "+test=workload",
+      "+test=overload",
+      "+test=one_hart",
+      "+test=sync",
+      "+test=flush_stop",
+      "+test=stall_idle",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_atb",
+      "+test=reset_all",
+      "+test=config",
+      "+test=pairs"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dte_model.py",

@@ -1,0 +1,386 @@
+// ============================================================================
+// scoreboard.svh: offered records against the decoded trace stream
+// ============================================================================
+
+class scoreboard;
+
+  // --------------------------------------------------------------------------
+  // State
+  // --------------------------------------------------------------------------
+
+  record_t       entries [HARTS][$];
+  int            position [HARTS];
+  int            missing [HARTS][$];
+  int            group_remaining [HARTS][$];
+  int            group_consumed [HARTS][$];
+
+  config_event_t events [$];
+  live_t         initial_live;
+  window_t       windows [$];
+
+  longint        loss_cut [$];
+  bit            loss_optional [$];
+  longint        last_key;
+
+  int            loss_slack [HARTS];
+  int            optional_missing [HARTS];
+  longint        overflow_total [HARTS];
+  int            overflow_messages;
+  int            sync_messages;
+  int            loss_lines;
+  longint        decoded_records;
+
+  longint        covered_limit;
+  string         covered_by;
+
+  bit            collecting;
+  bit            verbose;
+  message_t      collected [$];
+
+  function new();
+    initial_live      = '0;
+    last_key          = -1;
+    overflow_messages = 0;
+    sync_messages     = 0;
+    loss_lines        = 0;
+    decoded_records   = 0;
+    covered_limit     = 0;
+    covered_by        = "";
+    collecting        = 0;
+    verbose           = 0;
+    foreach (position[h]) position[h] = 0;
+    foreach (loss_slack[h]) loss_slack[h] = 0;
+    foreach (optional_missing[h]) optional_missing[h] = 0;
+    foreach (overflow_total[h]) overflow_total[h] = 0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Offers and windows
+  // --------------------------------------------------------------------------
+
+  function void offer(record_t r);
+    entries[r.hart].push_back(r);
+  endfunction
+
+  function void add_config_event(longint lo, longint hi, live_t after);
+    config_event_t e;
+    e.lo    = lo;
+    e.hi    = hi;
+    e.after = after;
+    events.push_back(e);
+    if (verbose) $display("TRACE %0.3f ns setting changes for cycles %0d to %0d: harts %h", $realtime, lo, hi, after.hart_enable);
+  endfunction
+
+  function int add_window(longint lo, longint hi, int outcome);
+    window_t w;
+    w.lo      = lo;
+    w.hi      = hi;
+    w.outcome = outcome;
+    windows.push_back(w);
+    if (verbose) $display("TRACE %0.3f ns window from cycle %0d, outcome %0d", $realtime, lo, outcome);
+    return windows.size() - 1;
+  endfunction
+
+  function void close_window(int number, longint hi);
+    windows[number].hi = hi;
+  endfunction
+
+  function void expect_loss(longint cut, bit optional);
+    loss_cut.push_back(cut);
+    loss_optional.push_back(optional);
+  endfunction
+
+  function void clear_overflow_totals();
+    foreach (overflow_total[h]) overflow_total[h] = 0;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Judgement
+  // --------------------------------------------------------------------------
+
+  function int judge(record_t r);
+    bit    optional;
+    bit    old_admits;
+    bit    new_admits;
+    bit    in_window;
+    live_t previous;
+
+    if (r.access_type == 3) return FILTERED;
+
+    optional = 0;
+    foreach (windows[i]) begin
+      if (r.cycle >= windows[i].lo && r.cycle <= windows[i].hi) begin
+        if (windows[i].outcome == FILTERED) return FILTERED;
+        optional = 1;
+      end
+    end
+
+    // A record sampled inside a register write's window may see either setting
+    previous = initial_live;
+    in_window = 0;
+    foreach (events[i]) begin
+      if (!in_window) begin
+        if (r.cycle < events[i].lo) break;
+        if (r.cycle <= events[i].hi) begin
+          in_window     = 1;
+          old_admits = admits(previous, r);
+          new_admits = admits(events[i].after, r);
+        end else begin
+          previous = events[i].after;
+        end
+      end
+    end
+    if (!in_window) begin
+      old_admits = admits(previous, r);
+      new_admits = old_admits;
+    end
+
+    if (!old_admits && !new_admits) return FILTERED;
+    if (old_admits != new_admits || optional) return OPTIONAL;
+    return MANDATORY;
+  endfunction
+
+  function string describe(record_t r);
+    return $sformatf("hart %0d slot %0d cycle %0d index %04h type %0d size %0d address %012h value %016h",
+                     r.hart, r.slot % 2, r.cycle, r.index, r.access_type, r.size, r.address, r.value);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Accounting of records that did not arrive
+  // --------------------------------------------------------------------------
+
+  // Entries from position up to stop are passed over; each mandatory one is a
+  // drop, covered by the oldest overflow count still open or left missing.
+  // An optional one may have been filtered or dropped.
+  function void pass_over(int h, int stop);
+    for (int i = position[h]; i < stop; i++) begin
+      int outcome;
+      outcome = judge(entries[h][i]);
+      if (outcome == OPTIONAL && group_remaining[h].size() == 0) optional_missing[h]++;
+      if (outcome == MANDATORY || (outcome == OPTIONAL && group_remaining[h].size() > 0)) begin
+        if (group_remaining[h].size() > 0) begin
+          group_remaining[h][0]--;
+          group_consumed[h][0]++;
+          if (group_remaining[h][0] == 0) begin
+            void'(group_remaining[h].pop_front());
+            void'(group_consumed[h].pop_front());
+          end
+        end else if (outcome == MANDATORY) begin
+          missing[h].push_back(i);
+        end
+      end
+    end
+    if (stop > position[h]) position[h] = stop;
+  endfunction
+
+  function void pop_optional_losses();
+    while (loss_optional.size() > 0 && loss_optional[0]) begin
+      void'(loss_cut.pop_front());
+      void'(loss_optional.pop_front());
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Decoded messages
+  // --------------------------------------------------------------------------
+
+  function void on_record(message_t m);
+    int      h;
+    int      found;
+    record_t e;
+    longint  key;
+    int      optional_before;
+
+    if (collecting) collected.push_back(m);
+    if (verbose) $display("TRACE %0.3f ns record hart %0d index %04h", $realtime, m.hart, m.index);
+    pop_optional_losses();
+    h     = m.hart;
+    found = -1;
+    for (int i = position[h]; i < entries[h].size(); i++) begin
+      if (entries[h][i].index == m.index) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("record not offered, filtered or out of order: hart %0d index %04h type %0d size %0d address %012h value %016h",
+                     m.hart, m.index, m.access_type, m.size, m.address, m.value));
+      return;
+    end
+
+    e = entries[h][found];
+    if (e.access_type != m.access_type || e.size != m.size || e.address != m.address || e.value != m.value)
+      fail($sformatf("record decoded wrongly: expected %s, seen type %0d size %0d address %012h value %016h",
+                     describe(e), m.access_type, m.size, m.address, m.value));
+    if (judge(e) == FILTERED)
+      fail($sformatf("filtered record admitted: %s", describe(e)));
+
+    if (e.cycle < covered_limit)
+      fail($sformatf("record sent after the %s that covers it had completed: %s", covered_by, describe(e)));
+
+    key = e.cycle * SLOTS + e.slot;
+    if (key <= last_key)
+      fail($sformatf("record out of age order: %s", describe(e)));
+    last_key = key;
+
+    // Optional records passed over earlier may only be drops counted by an
+    // overflow message that arrives before the next record beyond them.
+    optional_before = optional_missing[h];
+    pass_over(h, found);
+    if (optional_missing[h] == optional_before) optional_missing[h] = 0;
+    if (group_remaining[h].size() > 1 || (group_remaining[h].size() == 1 && group_consumed[h][0] == 0))
+      fail($sformatf("overflow message of hart %0d sent ahead of a record older than its drops: %s", h, describe(e)));
+    position[h] = found + 1;
+    loss_slack[h] = 0;
+    entries[h][found].decoded = 1;
+    decoded_records++;
+  endfunction
+
+  function void on_overflow(int h, int count);
+    message_t m;
+    int       known;
+
+    if (collecting) begin
+      m       = '{default: 0};
+      m.kind  = KIND_OVERFLOW;
+      m.hart  = h;
+      m.value = 64'(count);
+      collected.push_back(m);
+    end
+    overflow_messages++;
+    if (verbose) $display("TRACE %0.3f ns overflow hart %0d count %0d", $realtime, h, count);
+    overflow_total[h] += count;
+    if (count == 0) fail($sformatf("overflow message of hart %0d with count 0", h));
+
+    // A count that kept growing while an older overflow message waited can
+    // be moved after a loss sync, so it may include drops from before it.
+    if (loss_slack[h] > 0) begin
+      known = missing[h].size();
+      if (count > known && count - known <= loss_slack[h]) begin
+        missing[h].delete();
+        loss_slack[h] = 0;
+        return;
+      end
+      loss_slack[h] = 0;
+    end
+
+    if (group_remaining[h].size() > 0) begin
+      group_remaining[h].push_back(count);
+      group_consumed[h].push_back(0);
+      return;
+    end
+    known = missing[h].size();
+    if (known >= count) begin
+      fail($sformatf("hart %0d: overflow count %0d arrives after %0d records that it cannot cover, first %s",
+                     h, count, known, describe(entries[h][missing[h][0]])));
+      missing[h].delete();
+      return;
+    end
+    missing[h].delete();
+    if (count - known <= optional_missing[h]) begin
+      optional_missing[h] = 0;
+      return;
+    end
+    group_remaining[h].push_back(count - known - optional_missing[h]);
+    group_consumed[h].push_back(known + optional_missing[h]);
+    optional_missing[h] = 0;
+  endfunction
+
+  function void on_sync();
+    message_t m;
+    if (collecting) begin
+      m      = '{default: 0};
+      m.kind = KIND_SYNC;
+      collected.push_back(m);
+    end
+    sync_messages++;
+  endfunction
+
+  function void on_loss();
+    longint   cut;
+    message_t m;
+
+    if (collecting) begin
+      m      = '{default: 0};
+      m.kind = KIND_LOSS;
+      collected.push_back(m);
+    end
+    loss_lines++;
+    if (verbose) $display("TRACE %0.3f ns loss sync line", $realtime);
+    if (loss_cut.size() == 0) begin
+      fail("loss sync line with no reset before it");
+      return;
+    end
+    cut = loss_cut.pop_front();
+    void'(loss_optional.pop_front());
+    for (int h = 0; h < HARTS; h++) begin
+      int p;
+      p             = position[h];
+      loss_slack[h] = missing[h].size();
+      while (p < entries[h].size() && entries[h][p].cycle < cut) begin
+        if (!entries[h][p].decoded && judge(entries[h][p]) != FILTERED) loss_slack[h]++;
+        p++;
+      end
+      position[h]         = p;
+      optional_missing[h] = 0;
+      missing[h].delete();
+      group_remaining[h].delete();
+      group_consumed[h].delete();
+    end
+    last_key = -1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Coverage of flush, stop and end of test
+  // --------------------------------------------------------------------------
+
+  // A flush or stop that completes covers every record sampled before limit:
+  // none of them may arrive later. Those not yet decoded must be drops,
+  // whose overflow message may still follow.
+  function void check_covered(longint limit, string what);
+    if (verbose) $display("TRACE %0.3f ns %s covers cycles before %0d", $realtime, what, limit);
+    if (limit > covered_limit) begin
+      covered_limit = limit;
+      covered_by    = what;
+    end
+  endfunction
+
+  // Every mandatory record sampled before limit must have been decoded or
+  // counted by an overflow message that has already arrived.
+  function void settle(longint limit, string what);
+    for (int h = 0; h < HARTS; h++) begin
+      int p;
+      p = position[h];
+      while (p < entries[h].size() && entries[h][p].cycle < limit) p++;
+      pass_over(h, p);
+      for (int i = missing[h].size() - 1; i >= 0; i--) begin
+        if (entries[h][missing[h][i]].cycle < limit) begin
+          fail($sformatf("%s: record neither sent nor counted: %s", what, describe(entries[h][missing[h][i]])));
+          missing[h].delete(i);
+        end
+      end
+    end
+  endfunction
+
+  function void check_final();
+    settle(NEVER, "end of test");
+    pop_optional_losses();
+    if (loss_cut.size() > 0) fail($sformatf("%0d resets without a loss sync line", loss_cut.size()));
+    for (int h = 0; h < HARTS; h++) begin
+      int open;
+      open = 0;
+      foreach (group_remaining[h][i]) open += group_remaining[h][i];
+      if (open > 0) fail($sformatf("hart %0d: overflow counts exceed the missing records by %0d", h, open));
+    end
+  endfunction
+
+  function longint count_decoded(longint lo, longint hi);
+    longint n;
+    n = 0;
+    for (int h = 0; h < HARTS; h++)
+      foreach (entries[h][i])
+        if (entries[h][i].decoded && entries[h][i].cycle >= lo && entries[h][i].cycle <= hi) n++;
+    return n;
+  endfunction
+
+endclass
