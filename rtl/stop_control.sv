@@ -103,7 +103,8 @@ module stop_control
   // --------------------------------------------------------------------------
 
   // A loss sync is owed from reset on. While a sync message is on its way to
-  // the packer, new requests wait.
+  // the packer, new requests wait, and a sync and a loss sync that both wait
+  // act as one loss sync.
   logic sync_act;
   logic sync_wanted;
   logic loss_wanted;
@@ -118,7 +119,7 @@ module stop_control
       loss_wanted <= 1'b1;
       sync_busy   <= 1'b0;
     end else begin
-      sync_wanted <= (sync_wanted & ~(sync_act & ~loss_wanted)) | sync_asked;
+      sync_wanted <= (sync_wanted & ~sync_act) | sync_asked;
       loss_wanted <= (loss_wanted & ~sync_act) | atb_restart;
       if (sync_act) begin
         sync_busy <= 1'b1;

@@ -55,8 +55,15 @@ module dte_tb;
     end
   end
 
-  // scan_clk is held still, because every run is in func mode
-  initial scan_clk = 0;
+  // scan_clk runs at its own period, although the root muxes keep it out of
+  // every register while scan_mode is low
+  initial begin
+    scan_clk = 0;
+    forever begin
+      #5.0;
+      scan_clk = !scan_clk;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Design and bench units
