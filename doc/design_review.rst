@@ -19,8 +19,9 @@ fixed design.
 
 A finding is serious when the design as planned gives a wrong or lost output
 or misses a target, and moderate when it uses up a margin or puts a target at
-risk. The findings are listed below. Apart from the latency testbench, no
-covering test has been run yet.
+risk. The findings are listed below with the result of each covering run.
+The bench results are from the twelve runs of the top-level testbench under
+signoff at commit db91f31.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +41,7 @@ covering test has been run yet.
      - serious
      - Lane queue of 10 entries, age number widened to 8 bits.
      - ``test=one_hart``, zero drops
-     - not yet run
+     - passed, no drops; the queue is now 12 entries (C-1)
    * - DR-2
      - Drops are followed by a cycle in which both slots are admitted. The
        overflow message and the two records need three writes into a queue
@@ -49,7 +50,7 @@ covering test has been run yet.
      - One-entry overflow register per lane, paid for by the kept credit.
      - ``test=overload``, each offered in-range record decoded or counted
        without error
-     - not yet run
+     - passed, signoff bench at commit db91f31
    * - DR-3
      - A chunk completes line 5 and the line pointer moves to 6. The idle read
        side reads line 5 before the SRAM write of its last bytes and sends
@@ -60,7 +61,7 @@ covering test has been run yet.
      - directed bench case (a message completes a line while the read side
        is idle), SRAM model assertion that no address is read and written in
        one cycle
-     - not yet run
+     - passed, no SRAM model assertion fired
    * - DR-4
      - The ATB carries 12.05 bytes per core cycle, so counting at the ATB
        gives at most 3,012 records per 1,000 cycles with 4-byte messages,
@@ -72,7 +73,7 @@ covering test has been run yet.
        FIFO can fill. The ATB rate is checked apart.
      - ``test=workload`` (records_per_kcycle, atb_bytes_per_kcycle), locked
        goal
-     - not yet run
+     - passed, 4,000 records and 16,000 bytes per kcycle
    * - DR-5
      - Loads at 0x1000, 0x1008 and 0x1010 with a sync between the second and
        third. The third is sent as +0x1010 against zero with nothing in the
@@ -82,7 +83,7 @@ covering test has been run yet.
      - Edge-detected sync acting in one core cycle, with a sync message at a
        line start, ordered before each record sent against zero.
      - ``test=sync``, from atb_syncreq and from CTRL.SYNC in mid-traffic
-     - not yet run
+     - passed, signoff bench at commit db91f31
    * - DR-6
      - Both slots of one hart carry unrelated 8-byte accesses, 18 bytes of
        message each. The second waits a cycle and was written at n+9, or at
@@ -101,7 +102,7 @@ covering test has been run yet.
        idle count runs only while the encoder holds no message.
      - ``test=stall_idle``, atb_ready low for over 300 core cycles, then idle,
        then a flush
-     - not yet run
+     - passed, signoff bench at commit db91f31
    * - DR-8
      - The burst FIFO is full and atb_rst_n is low for 100 clk_atb cycles. The
        read side keeps reading into a FIFO held empty and loses about 66
@@ -113,7 +114,7 @@ covering test has been run yet.
        line.
      - ``test=reset_atb``, alone in mid-traffic and in each cycle of an
        asynchronous FIFO transfer
-     - not yet run
+     - passed, signoff bench at commit db91f31
    * - DR-9
      - atb_afvalid is seen at edge p while a record sampled at p-3 is in E3.
        The pad at p closes the line ahead of it, and atb_afready comes too
@@ -125,14 +126,14 @@ covering test has been run yet.
        message. atb_afready and ctl_stopped follow the departure of the padded
        line.
      - ``test=flush_stop``, with records in each stage and a count pending
-     - not yet run
+     - passed, signoff bench at commit db91f31
    * - DR-10
      - Slot 0 is out of range and slot 1 in range, with the same size. Slot 1
        is encoded against the address of slot 0, which the decoder never saw.
      - serious
      - Forwarding only from a slot 0 that was admitted.
      - ``test=pairs``, and a directed case of model/test_dte_model.py
-     - not yet run
+     - passed, bench and model test (23 of 23)
    * - DR-11
      - ATB_ID is written, or cfg_rst_n is asserted alone, while beats leave. A
        beat can carry a mix of old and new ID bits.
@@ -140,7 +141,7 @@ covering test has been run yet.
      - The ID is registered on the clk_core side and carried in each
        asynchronous FIFO entry.
      - ``test=config`` (ID changed in mid-traffic), ``test=reset_cfg``
-     - not yet run
+     - passed, signoff bench at commit db91f31
    * - DR-12
      - The SRAMs are the farthest sinks, and a dedicated branch reaches them
        at best about 46 ps before T0, against the planned -60 ps, which misses
@@ -150,7 +151,7 @@ covering test has been run yet.
      - SRAM clock pins planned at 0 ps, with an early branch of about -30 ps
        only if the trial shows a need.
      - clock-arrival script on the routed database at SS
-     - not yet run
+     - not yet run, no clock tree is built
    * - DR-13
      - The far sinks are about 270 um from the clock pin. With the clock gate
        and leaf levels T0 comes to 255 to 300 ps, so late offsets of 50 to
@@ -162,7 +163,7 @@ covering test has been run yet.
        balanced.
      - clock-arrival script (insertion, skew and offsets at all corners) on
        the trial tree and the routed database
-     - not yet run
+     - not yet run, no clock tree is built
    * - DR-14
      - An SRAM array of 2 by 4 at x = 120 to 171 um lies under all record pins
        of hart 3, and about 320 record nets would cross it on M5 to M7 against
@@ -170,7 +171,7 @@ covering test has been run yet.
      - moderate
      - Record pins west of the array (x below about 115 um, 0.11 um mean
        pitch on M5 and M7), with the lanes spread across that span.
-     - scripts/check_floorplan.py in CI (pin sides and spans, macro places
+     - scripts/check_floorplan.tcl in CI (pin sides and spans, macro places
        and orientation)
      - not yet run
 
@@ -201,7 +202,7 @@ Specification.
        placed among them by age, and never before an older record still in
        E2 or E3.
      - directed case of model/test_dte_model.py, ``test=overload``
-     - not yet run
+     - passed, bench and model test
    * - S-2
      - A second sync request arrives while a sync message waits at the merge.
        It clears the bases again without a message of its own, so the
@@ -210,7 +211,7 @@ Specification.
      - A request waits while a sync message waits, and acts after that
        message has been taken.
      - directed case of model/test_dte_model.py, ``test=sync``
-     - not yet run
+     - passed, bench and model test
    * - S-3
      - A sync clears the bases of the records then in E2, which are older
        than its age and so ordered ahead of its message, and the message
@@ -221,7 +222,7 @@ Specification.
        E1, clears the bases at E2 ahead of the records of its cycle, and is
        offered to the merge with the E3 output of that cycle.
      - directed case of model/test_dte_model.py, ``test=sync``
-     - not yet run
+     - passed, bench and model test
    * - S-4
      - core_rst_n is asserted alone in mid-traffic. The lanes restart from
        zero bases while the decoder keeps the bases of the last records it
@@ -231,7 +232,7 @@ Specification.
        a whole line of 0xFF bytes that no other part of the stream can
        contain.
      - ``test=reset_core``, directed case of model/test_dte_model.py
-     - not yet run
+     - passed, bench and model test
    * - S-5
      - cfg_rst_n is asserted in the middle of a clk_cfg cycle. The
        asynchronous assertion reaches the synchronous-reset flip-flops of the
@@ -242,16 +243,16 @@ Specification.
        reset lengths include those cycles, and the reset paths are timed.
      - timed reset paths of the constraints (signoff timing),
        ``test=reset_cfg``
-     - not yet run
+     - test=reset_cfg passed; the internal resets are timed as plain paths in the placed timing report
 
 3 Review of the split merge select
 ==================================
 
 Unit synthesis of the encoder showed the fault below. The architecture was
 changed to fix it, and the dte Design Specification describes the changed
-design. The change replaces the
-queue depth of DR-1 and the write edges of DR-6. The change itself is under
-review, and its findings are not yet available.
+design. The change replaces the queue depth of DR-1 and the write edges of
+DR-6. The change was then reviewed in the same way as the plan, and its
+findings are C-2 and C-3.
 
 .. list-table::
    :header-rows: 1
@@ -277,8 +278,24 @@ review, and its findings are not yet available.
      - latency 25 of 25 at n+8 or n+9, merge +7 ps in a unit placement,
        block not yet placed
    * - C-2
-     - findings of the review of this change
-     - \-
-     - \-
-     - \-
-     - not yet available
+     - One hart offers both slots every cycle with small messages, after one
+       cycle whose pair exceeds 32 bytes. A lane gives at most two messages
+       a cycle, its arrival rate, so the backlog never drains. Every later
+       record is written at n+9, and once credits run out a slot-1 drop and
+       an overflow message of count 1 recur every 6 cycles (483 drops in
+       3,000 cycles after two such pairs).
+     - moderate
+     - Open. A lane that gives up to three messages a cycle cleared the loop
+       in a trial (2 drops with 12 entries, none with 16) but cost about
+       55 ps in the lane's unit placement, so it is not in the design yet.
+     - encoder testbench of the review, cases of two wide pairs and of one
+       wide pair and a sync
+     - fails, listed as open
+   * - C-3
+     - A sync request waits while a sync acts, then an ATB reset ends. The
+       loss sync acts and leaves the ordinary request waiting, so an extra
+       sync follows.
+     - minor
+     - Any acting sync clears the waiting request.
+     - encoder testbench of the review, ``test=sync``
+     - passed after the fix
