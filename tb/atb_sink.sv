@@ -28,9 +28,11 @@ module atb_sink
   // --------------------------------------------------------------------------
 
   // Modes: 0 always ready, 1 random at ready_percent, 2 held low, 3 random
-  // stalls of stall_min to stall_max cycles between runs of run_max cycles
+  // stalls of stall_min to stall_max cycles between runs of run_max cycles,
+  // 4 ready for beat_budget more beats, then held low
   int     ready_mode    = 0;
   int     ready_percent = 100;
+  int     beat_budget   = 0;
   int     stall_min     = 100;
   int     stall_max     = 400;
   int     run_max       = 300;
@@ -114,6 +116,7 @@ module atb_sink
         0: atb_ready = 1;
         1: atb_ready = ($urandom_range(99) < ready_percent);
         2: atb_ready = 0;
+        4: atb_ready = (beat_budget > 0);
         default: begin
           if (phase_left <= 0) begin
             phase_ready = !phase_ready;
@@ -192,6 +195,7 @@ module atb_sink
     end
     if (atb_valid && atb_ready) begin
       beats++;
+      if (ready_mode == 4 && beat_budget > 0) beat_budget--;
       foreach (mark_beat[i]) if (beats == mark_beat[i]) mark_cycle[i] = cycle;
       decoder.take_beat(atb_data);
     end

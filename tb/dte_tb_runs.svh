@@ -105,6 +105,40 @@ task automatic run_one_hart();
   if (board.overflow_messages != 0)
     fail($sformatf("%0d overflow messages with one hart at two records per cycle", board.overflow_messages));
   check_drops("after one hart at full rate");
+
+  // Third message of one lane behind a selection of one. The first two
+  // messages exceed 32 bytes together, so the merge takes one, and the next
+  // four positions hold the lane's second, another lane's, then the lane's
+  // third and fourth messages, of which only two are its heads.
+  reg_write(REG_IDLE_FLUSH, 16);
+  plan_from_decoder();
+  for (int h = 0; h < HARTS; h++) begin
+    for (int shape = 0; shape < 2; shape++) begin
+      for (int gap = 0; gap < 3; gap++) begin
+        cycle_plan_t first;
+        cycle_plan_t second;
+        longint      case_start;
+        if ((shape == 0 && h == HARTS - 1) || (shape == 1 && h == 0)) continue;
+
+        first  = empty_cycle();
+        second = empty_cycle();
+        first.slot[2 * h]     = sized_record(h, 18);
+        first.slot[2 * h + 1] = sized_record(h, 16);
+        if (shape == 0) first.slot[2 * h + 2] = sized_record(h + 1, 4);
+        else second.slot[2 * h - 2] = sized_record(h - 1, 4);
+        second.slot[2 * h]     = sized_record(h, 4);
+        second.slot[2 * h + 1] = sized_record(h, 4);
+
+        case_start = core_edge + 1;
+        play(first, gap);
+        play(second, 80);
+        wait_script();
+        if (board.count_decoded(case_start, core_edge) != 5)
+          fail($sformatf("third message of hart %0d behind a selection of one: %0d of 5 records decoded (shape %0d gap %0d)",
+                         h, board.count_decoded(case_start, core_edge), shape, gap));
+      end
+    end
+  end
 endtask
 
 // ----------------------------------------------------------------------------
@@ -153,6 +187,26 @@ task automatic run_sync();
   // Commit and sync in one write
   reg_write(REG_CTRL, CTRL_SYNC | CTRL_COMMIT | 32'hF);
   core_wait(400);
+
+  // Syncs behind one to four records in every cycle. The merge keeps up by
+  // taking one cycle's records per selection, so a sync message reaches the
+  // first slot right after a selection of that many messages.
+  setup_full(4'hF);
+  atb.ready_mode = 0;
+  for (int count = 1; count <= 4; count++) begin
+    records.idle();
+    records.traffic.repeat_percent = 100;
+    records.traffic.size_weight    = '{0, 0, 0, 1};
+    for (int k = 0; k < count; k++) records.traffic.rate[k] = 100;
+    core_wait(40);
+    for (int i = 0; i < 8; i++) begin
+      if (i % 2 == 0) sync_from_atb();
+      else sync_from_register();
+      core_wait(30 + $urandom_range(20));
+    end
+    records.idle();
+    core_wait(200);
+  end
 endtask
 
 // ----------------------------------------------------------------------------
@@ -305,6 +359,9 @@ endtask
 
 task automatic run_reset_core();
   longint      first_after [3];
+  longint      held_after;
+  longint      beats;
+  bit [31:0]   status;
   longint      fall;
   cycle_plan_t plan;
 
@@ -342,7 +399,47 @@ task automatic run_reset_core();
     check_drops("after a core reset");
     check_model_registers("after a core reset");
   end
+
+  // A beat held on a stalled ATB across a core reset, accepted once the
+  // reset has ended in both domains, then the asynchronous FIFO filled again
+  traffic_mixed(30);
+  atb.ready_mode = 2;
+  core_wait(200);
+  if (!atb_valid) fail("no beat held on a stalled ATB before a core reset");
+  core_reset_pulse(held_after);
+  core_wait(40);
+  atb.ready_mode = 0;
+  core_wait(150);
+  atb.ready_mode = 2;
   core_wait(300);
+  atb.ready_mode    = 1;
+  atb.ready_percent = 60;
+  core_wait(300);
+
+  // A flush whose padded line has one beat accepted and one held must wait
+  records.idle();
+  atb.ready_mode = 0;
+  core_wait(100);
+  flush_and_wait();
+  core_wait(50);
+  play_one(4, make_slot(1, 3, 48'h7FFF_8000_1000, 64'h55));
+  core_wait(30);
+  beats           = atb.beats;
+  atb.beat_budget = 1;
+  atb.ready_mode  = 4;
+  fork
+    flush_and_wait();
+    begin
+      core_wait(150);
+      if (atb.beats != beats + 1)
+        fail($sformatf("%0d beats accepted with a budget of one", atb.beats - beats));
+      if (atb.flush_done) fail("atb_afready before the second beat of the padded line was accepted");
+      reg_read(REG_STATUS, status);
+      if (status[3:2] != 2'b10)
+        fail($sformatf("STATUS reads %08h with half of the padded line sent", status));
+      atb.ready_mode = 0;
+    end
+  join
   records.idle();
   core_wait(60);
   flush_and_wait();
@@ -573,6 +670,53 @@ task automatic run_config();
   end
   reg_write(REG_CTRL, CTRL_COMMIT | 32'hF);
   core_wait(300);
+
+  range_sweep();
+endtask
+
+// Every range alone, on all eight slots, against addresses that differ from
+// LOW or HIGH in one bit. The three bound pairs give each bound bit both
+// values, and LOW - 1 and HIGH + 1 differ from their bound in bit 0 alone,
+// so each bit is also compared equal above a difference in bit 0.
+task automatic range_sweep();
+  bit [47:0]   low [3];
+  bit [47:0]   high [3];
+  bit [47:0]   probe [$];
+  cycle_plan_t plan;
+
+  low  = '{48'h5555_5555_5555, 48'h0000_0000_0000, 48'hAAAA_AAAA_AAAB};
+  high = '{48'hAAAA_AAAA_AAAA, 48'h5555_5555_5554, 48'hFFFF_FFFF_FFFF};
+
+  records.idle();
+  atb.ready_mode = 0;
+  core_wait(100);
+
+  for (int r = 0; r < RANGES; r++) begin
+    for (int i = 0; i < 3; i++) begin
+      for (int other = 0; other < RANGES; other++)
+        if (other != r) reg_write(REG_CFG + 8'(4 * other), 0);
+      set_range(r, low[i], high[i], CFG_ALL);
+      reg_write(REG_CTRL, CTRL_COMMIT | 32'hF);
+
+      probe.delete();
+      for (int k = 0; k < 48; k++) begin
+        probe.push_back(low[i] ^ (48'd1 << k));
+        probe.push_back(high[i] ^ (48'd1 << k));
+      end
+      probe.push_back(low[i] - 48'd1);
+      probe.push_back(low[i]);
+      probe.push_back(high[i]);
+      probe.push_back(high[i] + 48'd1);
+
+      foreach (probe[p]) begin
+        plan = empty_cycle();
+        for (int k = 0; k < SLOTS; k++) plan.slot[k] = make_slot(p % 3, 3, probe[p], 64'h77);
+        play(plan, 3);
+      end
+      wait_script();
+      core_wait(20);
+    end
+  end
 endtask
 
 // ----------------------------------------------------------------------------
