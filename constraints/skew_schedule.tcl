@@ -10,11 +10,11 @@ set skew_schedule {
     offset -60
     sinks {
       u_trace_buffer.packer.fill_pointer*/CLK
-      u_trace_buffer.packer.line_pointer*/CLK
-      u_trace_buffer.packer.next_line_pointer*/CLK
     }
-    reason "The pointers launch the rotate and mask logic of the one-cycle
-            pack loop, while the registered chunk length into them has slack."
+    reason "The fill pointer launches the rotate and mask logic of the
+            one-cycle pack loop, while the registered chunk length into it
+            has slack. The line pointers stay balanced, because their own
+            update from the stall and read-pointer compare has none to lend."
   }
   S2 {
     offset 30

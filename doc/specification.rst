@@ -777,9 +777,11 @@ and are held to it like the other scheduled sinks.
 =====  ==============================  ======  ===================================================
 Group  Sinks                           Offset  Reason
 =====  ==============================  ======  ===================================================
-S1     fill-pointer and line-pointer   -60 ps  the pointers launch the rotate and mask logic of
-       registers of the packer                 the one-cycle pack loop, while the registered chunk
-                                               length into them has slack
+S1     fill-pointer registers of the   -60 ps  the fill pointer launches the rotate and mask
+       packer                                  logic of the one-cycle pack loop, while the
+                                               registered chunk length into it has slack; the
+                                               line pointers stay balanced, because their own
+                                               update path has no slack to lend (run 006)
 S2     E6 line data, mask, address     +30 ps  they capture the rotate and mask logic later, and
        and enable registers, the               their path to the SRAM pins is short
        SRAM write inputs
