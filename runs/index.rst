@@ -20,6 +20,7 @@ Run   Stage reached        WNS (ps)    TNS (ps)      Hold (ps)  Overflow  DRC   
 004   placed report        -86.7       -19,653       8.9        0.194     \-     16,368
 005   floorplan check      \-          \-            \-         \-        \-     \-
 006   placed report        +4.6        0             8.9        0.194     \-     16,397
+007   synthesis, width 3   \-          \-            \-         \-        \-     15,800
 ====  ===================  ==========  ============  =========  ========  =====  ==========
 
 No run has been routed yet, so there is no DRC count.
