@@ -128,8 +128,10 @@ ci-signoff:
 
 ci-place: place
 
-ci-early: ci-place
-	signoff run signoff/dte.toml --early $(BUILD)/global_place.odb
+# The early check reads the placed database once the chains are stitched,
+# so that the scan ports have paths to judge.
+ci-early: ci-place scan_stitch
+	signoff run signoff/dte.toml --early $(BUILD)/scan_stitch.odb
 
 ci-floorplan: ci-place
 	$(MAKE) check_floorplan

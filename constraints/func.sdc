@@ -193,3 +193,11 @@ set scan_data [get_ports scan_out*]
 # scan_out carries no function in mission mode and is timed in shift mode.
 set_max_delay 941 -ignore_clock_latency -to $scan_data
 set_false_path -hold -to $scan_data
+
+# Chain heads
+set scan_heads [get_ports scan_in*]
+# Bound the chain inputs to one core period with no hold check, because
+# scan_in reaches only SI pins, which scan_enable at 0 deselects, and the
+# first flop of a chain may lie in any of the three clock trees.
+set_max_delay 941 -ignore_clock_latency -from $scan_heads
+set_false_path -hold -from $scan_heads

@@ -97,6 +97,12 @@ modes  = ["func"]
 reason = "sync request toggle from clk_atb into clk_core"
 
 [[crossing]]
+scheme = "other"
+from   = ["scan_in*"]
+modes  = ["func"]
+reason = "scan chain inputs reach only SI pins, which scan_enable at 0 deselects in mission mode"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "cfg_rst_n", "atb_rst_n"]
 modes  = ["func"]
