@@ -128,15 +128,15 @@ shift    1          1            scan shift at scan_clk through 16 chains, from
 In shift mode all clock roots of the block take scan_clk, and all clock
 gates are open. Lockup latches are placed where a chain passes from one clock
 tree to another, so that shift timing does not depend on the skew between the
-trees. In func
-mode scan_out has no meaning.
+trees. In func mode scan_out has no meaning.
 
 7 Hand-off views
 ================
 
-``make views`` builds the hand-off views from the routed database into
-build/dte/. The files are listed below. None of them is kept in the
-repository.
+The hand-off views will be built from the routed database into build/dte/
+by a ``views`` target of the Makefile, which does not exist yet because no
+routed database exists. The planned files are listed below. None of them is
+kept in the repository.
 
 ================  =========================  ============================================
 View              File                       Content
