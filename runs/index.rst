@@ -21,6 +21,7 @@ Run   Stage reached        WNS (ps)    TNS (ps)      Hold (ps)  Overflow  DRC   
 005   floorplan check      \-          \-            \-         \-        \-     \-
 006   placed report        +4.6        0             8.9        0.194     \-     16,397
 007   synthesis, width 3   \-          \-            \-         \-        \-     15,800
+008   floorplan check      +4.6        0             8.9        0.194     \-     16,397
 ====  ===================  ==========  ============  =========  ========  =====  ==========
 
 No run has been routed yet, so there is no DRC count.

@@ -367,14 +367,29 @@ proc clock_root {net} {
   return ""
 }
 
+# The next chain cell on a net, looking through the buffers that timing
+# repair may put on a scan path after stitching.
 proc next_scan_cell {net} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set pin  [[$iterm getMTerm] getName]
-    set cell [[$inst getMaster] getName]
-    if {$pin eq "SI" || ([string match DLL* $cell] && $pin eq "D")} {
-      return $inst
+  set frontier [list $net]
+  for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach cursor $frontier {
+      foreach iterm [$cursor getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set pin  [[$iterm getMTerm] getName]
+        set cell [[$inst getMaster] getName]
+        if {$pin eq "SI" || ([string match DLL* $cell] && $pin eq "D")} {
+          return $inst
+        }
+        if {[string match BUF* $cell]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
     }
+    set frontier $next
   }
   return ""
 }

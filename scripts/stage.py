@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import fcntl
 import hashlib
 import os
 import subprocess
@@ -41,6 +42,12 @@ def main():
     missing = [path for path in options.inputs if not os.path.isfile(path)]
     if missing:
         sys.exit(f"{options.name}: missing inputs {' '.join(missing)}")
+
+    # Every checkout on the machine shares the build folder, so a stage holds
+    # it alone from the hash of its inputs to its stamp.
+    os.makedirs(options.build, exist_ok=True)
+    lock = open(os.path.join(options.build, ".lock"), "w")
+    fcntl.flock(lock, fcntl.LOCK_EX)
 
     stamp_dir = os.path.join(options.build, "stamps")
     log_dir = os.path.join(options.build, "logs")
