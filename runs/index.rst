@@ -22,6 +22,7 @@ Run   Stage reached        WNS (ps)    TNS (ps)      Hold (ps)  Overflow  DRC   
 006   placed report        +4.6        0             8.9        0.194     \-     16,397
 007   synthesis, width 3   \-          \-            \-         \-        \-     15,800
 008   floorplan check      +4.6        0             8.9        0.194     \-     16,397
+009   early check (CI)     \-          \-            \-         \-        \-     \-
 ====  ===================  ==========  ============  =========  ========  =====  ==========
 
 No run has been routed yet, so there is no DRC count.
