@@ -1,9 +1,10 @@
 # ============================================================================
-# Makefile: dte implementation flow through placement
+# Makefile: dte implementation flow, checks and sign-off
 # ============================================================================
 
 TOP          := dte
 BUILD        := build/$(TOP)
+FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIBS     := $(PLATFORM_DIR)/lib/NLDM
 
@@ -19,7 +20,7 @@ $(shell mkdir -p "$$(readlink -m build)/$(TOP)")
 RTL_FILES    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SETUP        := flow/setup.tcl
 
-export TOP PLATFORM_DIR RTL_FILES
+export TOP PLATFORM_DIR RTL_FILES FLOW_HOME
 export FLOW_DIR        := flow
 export BUILD_DIR       := $(BUILD)
 export LIB_DIR         := $(BUILD)/lib
@@ -31,7 +32,8 @@ export QT_QPA_PLATFORM := offscreen
 STAGE        := $(PYTHON) scripts/stage.py --build $(BUILD)
 RUN_OPENROAD := $(OPENROAD) -threads $(THREADS) -no_init -exit
 
-.PHONY: synth floorplan scan_swap place ci scan_stitch detail_place placed check_floorplan libs
+.PHONY: synth floorplan scan_swap place ci scan_stitch detail_place placed check_floorplan libs corner_libs \
+        clock_tree clock_repair global_route detail_route eco final gds views signoff
 
 # ----------------------------------------------------------------------------
 # Slow corner libraries
@@ -45,7 +47,25 @@ LIB_NAMES := $(foreach vt,LVT RVT,$(foreach group,AO_$(vt)_SS_nldm_211120 INVBUF
              fakeregfile_128x64.lib
 LIBS      := $(addprefix $(LIB_DIR)/,$(LIB_NAMES))
 
+# Fast and typical views, read from the clock tree on
+CORNER_LIB_NAMES := $(foreach corner,FF TT,$(subst _SS_,_$(corner)_,$(filter asap7sc7p5t_%,$(LIB_NAMES))))
+CORNER_LIBS      := $(addprefix $(LIB_DIR)/,$(CORNER_LIB_NAMES))
+
+# SLVT views, read from the clock tree on for clock cells and repair
+SLVT_LIB_NAMES := $(foreach corner,SS FF TT,$(subst _RVT_$(corner)_,_SLVT_$(corner)_,$(filter %_RVT_$(corner)_nldm_211120.lib %_RVT_$(corner)_nldm_220122.lib %_RVT_$(corner)_nldm_220123.lib,$(subst _SS_,_$(corner)_,$(LIB_NAMES)))))
+SLVT_LIBS      := $(addprefix $(LIB_DIR)/slvt/,$(SLVT_LIB_NAMES))
+
 libs: $(LIBS)
+
+corner_libs: $(CORNER_LIBS) $(SLVT_LIBS)
+
+$(LIB_DIR)/slvt/%.lib: $(KIT_LIBS)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(LIB_DIR)/slvt/%.lib: $(KIT_LIBS)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(LIB_DIR)/%.lib: $(KIT_LIBS)/%.lib.gz
 	@mkdir -p $(@D)
@@ -104,6 +124,50 @@ placed: detail_place
 	  -- $(RUN_OPENROAD) flow/placed_report.tcl
 	@cat $(BUILD)/reports/placed_summary.rpt
 
+clock_tree: detail_place corner_libs
+	$(STAGE) clock_tree --env SDC_FILE,SKEW_SCHEDULE \
+	  --inputs $(BUILD)/placed.odb $(SETUP) flow/slvt.tcl flow/clock_tree.tcl $(SDC) $(SKEW_SCHEDULE) $(SLVT_LIBS) \
+	  --outputs $(BUILD)/clock_tree.odb \
+	  -- $(RUN_OPENROAD) flow/clock_tree.tcl
+
+clock_repair: clock_tree corner_libs
+	FLOW_CORNERS="slow fast" $(STAGE) clock_repair --env SDC_FILE,FLOW_CORNERS \
+	  --inputs $(BUILD)/clock_tree.odb $(SETUP) flow/slvt.tcl flow/clock_repair.tcl $(SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
+	  --outputs $(BUILD)/clock_repair.odb \
+	  -- $(RUN_OPENROAD) flow/clock_repair.tcl
+
+global_route: clock_repair
+	FLOW_CORNERS="slow fast" $(STAGE) global_route --env SDC_FILE,FLOW_CORNERS \
+	  --inputs $(BUILD)/clock_repair.odb $(SETUP) flow/slvt.tcl flow/global_route.tcl $(SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
+	  --outputs $(BUILD)/global_route.odb \
+	  -- $(RUN_OPENROAD) flow/global_route.tcl
+
+detail_route: global_route
+	$(STAGE) detail_route \
+	  --inputs $(BUILD)/global_route.odb $(SETUP) flow/slvt.tcl flow/detail_route.tcl \
+	  --outputs $(BUILD)/detail_route.odb \
+	  -- $(RUN_OPENROAD) flow/detail_route.tcl
+
+ECO_EDITS := $(sort $(wildcard flow/eco/*.tcl))
+
+eco: detail_route
+	FLOW_CORNERS="slow fast" $(STAGE) eco --env SDC_FILE,FLOW_CORNERS \
+	  --inputs $(BUILD)/detail_route.odb $(SETUP) flow/slvt.tcl flow/eco.tcl $(ECO_EDITS) $(SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
+	  --outputs $(BUILD)/eco.odb \
+	  -- $(RUN_OPENROAD) flow/eco.tcl
+
+final: eco
+	$(STAGE) final --env SDC_FILE \
+	  --inputs $(BUILD)/eco.odb $(SETUP) flow/slvt.tcl flow/final.tcl $(SDC) \
+	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef \
+	  -- $(RUN_OPENROAD) flow/final.tcl
+
+gds: final
+	$(STAGE) gds --env TOP,PLATFORM_DIR \
+	  --inputs $(BUILD)/final.def flow/gds.sh \
+	  --outputs $(BUILD)/final.gds \
+	  -- bash flow/gds.sh $(BUILD)
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -124,7 +188,7 @@ check_floorplan:
 ci: ci-signoff ci-place ci-early ci-floorplan
 
 ci-signoff:
-	signoff run signoff/dte.toml --only lock,design,bench,mutants -j 4
+	signoff run signoff/dte.toml --only lock,design,bench,mutants,coverage -j 4
 
 ci-place: place
 
@@ -139,6 +203,19 @@ ci-floorplan: ci-place
 # ----------------------------------------------------------------------------
 # Own tests
 # ----------------------------------------------------------------------------
+
+SIGNOFF_DB ?= $(BUILD)/final.odb
+
+.PHONY: scan_shift check_clocks check_area
+
+check_clocks: corner_libs
+	CHECK_DB=$(SIGNOFF_DB) THREADS=$(THREADS) $(RUN_OPENROAD) scripts/check_clocks.tcl
+
+check_area:
+	CHECK_DB=$(SIGNOFF_DB) START_DB=$(BUILD)/floorplan.odb $(RUN_OPENROAD) scripts/check_area.tcl
+
+scan_shift:
+	bash tests/scan/run.sh --netlist $(BUILD)/final.v --chains $(BUILD)/scan_chains.txt
 
 latency:
 	bash tests/latency/run.sh

@@ -196,6 +196,9 @@ set_false_path -hold -to $scan_data
 
 # Chain heads
 set scan_heads [get_ports scan_in*]
+# The chain inputs take clk_core only so that the bound below starts from a
+# timed port.
+set_input_delay 0 -clock clk_core $scan_heads
 # Bound the chain inputs to one core period with no hold check, because
 # scan_in reaches only SI pins, which scan_enable at 0 deselects, and the
 # first flop of a chain may lie in any of the three clock trees.

@@ -8,16 +8,24 @@ set build_dir    $::env(BUILD_DIR)
 set top          $::env(TOP)
 
 # ----------------------------------------------------------------------------
-# Slow corner timing views
+# Timing views
 # ----------------------------------------------------------------------------
 
-# The cell libraries come first, because the first library read sets the
-# units of every later command (ps and fF). The SRAM view is typical only.
+# Stages up to placement time the slow corner alone. From the clock tree on,
+# FLOW_CORNERS adds the fast one for hold. The cell libraries come first,
+# because the first library read sets the units of every later command (ps
+# and fF). The SRAM view is typical only, so both corners read it.
 source $platform_dir/liberty_suppressions.tcl
-foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*VT_SS_*.lib]] {
-  read_liberty $lib
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow"}]
+set corner_tags {slow SS fast FF typical TT}
+define_corners {*}$corners
+foreach corner $corners {
+  set tag [dict get $corner_tags $corner]
+  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*VT_${tag}_*.lib]] {
+    read_liberty -corner $corner $lib
+  }
+  read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
 }
-read_liberty $lib_dir/fakeregfile_128x64.lib
 
 # ----------------------------------------------------------------------------
 # Cells used by the flow

@@ -223,6 +223,7 @@ module dte_tb;
   logic [2:0] core_history    = 3'b111;
   bit         core_checking   = 0;
   longint     overflow_cycles = 0;
+  int         stopped_syncs   = 0;
 
   always @(posedge clk_core) begin
     #(period_ns - 0.040);
@@ -236,7 +237,8 @@ module dte_tb;
         0: if (ctl_stopped) fail("ctl_stopped high with no stop");
         1: if (ctl_stopped) begin
           board.check_covered(stop_first + 1, "stop");
-          stop_state = 2;
+          stopped_syncs = board.sync_messages;
+          stop_state    = 2;
         end
         2: if (!ctl_stopped) fail("ctl_stopped fell while ctl_stop was high");
         default: begin
@@ -315,7 +317,7 @@ module dte_tb;
 
   task automatic check_drops(string what);
     for (int h = 0; h < HARTS; h++)
-      reg_check(REG_DROPS + 8'(4 * h), 32'(board.overflow_total[h]), what);
+      reg_check(REG_DROPS + 8'(4 * h), 32'(board.drops(h)), what);
   endtask
 
   task automatic set_range(int r, bit [47:0] low, bit [47:0] high, bit [3:0] config_bits);
@@ -525,6 +527,20 @@ module dte_tb;
 
   task automatic sync_from_register();
     reg_write(REG_CTRL, CTRL_SYNC | 32'(registers.live.hart_enable));
+  endtask
+
+  // The same, giving the last core edge before axi_bvalid was seen
+  task automatic sync_write(output longint response_edge);
+    longint    write_edge;
+    longint    read_edge;
+    bit [31:0] data;
+    bit [31:0] unused;
+    bit        sync;
+    bit        commit;
+    data = CTRL_SYNC | 32'(registers.live.hart_enable);
+    axi.transfer(1, REG_CTRL, data, 4'hF, 0, 0, 0, 8'h00, 0, write_edge, response_edge, read_edge, unused);
+    registers.write(REG_CTRL, data, 4'hF, sync, commit);
+    sync_expected++;
   endtask
 
   // --------------------------------------------------------------------------

@@ -83,6 +83,49 @@ task automatic run_overload();
   check_drops("after overload");
   reg_read(REG_STATUS, status);
   if (status[1]) fail("STATUS.OVERFLOW high after every overflow message was sent");
+
+  saturated_count();
+endtask
+
+// One hart drops both slots in every cycle behind a stalled ATB, for more
+// drops than the 16-bit overflow count holds. Its one overflow message must
+// carry 65535, while DROPS0 keeps the exact number.
+task automatic saturated_count();
+  longint    drops_before;
+  longint    traffic_end;
+  int        saturated_before;
+  bit [31:0] drops;
+
+  records.idle();
+  core_wait(20);
+  setup_full(4'hF);
+  core_wait(20);
+  reg_read(REG_DROPS, drops);
+  drops_before     = drops;
+  saturated_before = board.saturated_messages;
+
+  traffic_wide(0);
+  records.traffic.type_weight = '{1, 1, 1, 0};
+  records.traffic.rate[0]     = 100;
+  records.traffic.rate[1]     = 100;
+  atb.ready_mode              = 2;
+  core_wait(33600);
+  records.idle();
+  traffic_end = core_edge + 1;
+  core_wait(20);
+  atb.ready_mode = 0;
+  core_wait(200);
+  flush_and_wait();
+  core_wait(50);
+
+  board.settle(traffic_end, "after a saturated overflow count");
+  if (board.saturated_messages != saturated_before + 1)
+    fail($sformatf("%0d overflow messages of count 65535 after more than 65535 drops of one hart",
+                   board.saturated_messages - saturated_before));
+  reg_read(REG_DROPS, drops);
+  if (drops - drops_before <= 65535)
+    fail($sformatf("only %0d drops of hart 0 while the ATB was stalled", drops - drops_before));
+  check_drops("after a saturated overflow count");
 endtask
 
 // ----------------------------------------------------------------------------
@@ -281,6 +324,66 @@ task automatic run_flush_stop();
   core_wait(20);
   resume_trace();
   core_wait(50);
+
+  sync_meets_marks();
+endtask
+
+// A register sync, a flush and a stop over light traffic, so that the
+// current line is open. The stop and the flush are started at eight offsets
+// from the write, in opposite order, which makes each meet the sync in one
+// cycle at one of them. A sync whose write was answered before the stop or
+// the flush request was first sampled acted before that mark was set, so its
+// message must have left before the mark completed.
+task automatic sync_meets_marks();
+  longint response_edge;
+  int     syncs_before;
+  int     before_stop;
+  int     after_stop;
+  int     before_flush;
+  int     after_flush;
+
+  traffic_mixed(4);
+  atb.ready_mode = 0;
+  before_stop    = 0;
+  after_stop     = 0;
+  before_flush   = 0;
+  after_flush    = 0;
+  core_wait(100);
+
+  for (int offset = 0; offset < 8; offset++) begin
+    syncs_before = board.sync_messages;
+    fork
+      sync_write(response_edge);
+      begin
+        core_wait(offset);
+        stop_trace();
+        wait_stopped(5000);
+      end
+      begin
+        core_wait(7 - offset);
+        flush_and_wait();
+      end
+    join
+    if (board.verbose)
+      $display("TRACE %0.3f ns sync answered at edge %0d, stop sampled at edge %0d, flush requested at edge %0d",
+               $realtime, response_edge, stop_first, atb.flush_limit);
+    if (response_edge < stop_first) before_stop++;
+    else after_stop++;
+    if (response_edge < atb.flush_limit) before_flush++;
+    else after_flush++;
+    if (response_edge < stop_first && stopped_syncs == syncs_before)
+      fail($sformatf("sync answered at edge %0d not sent before the stop sampled at edge %0d had completed",
+                     response_edge, stop_first));
+    if (response_edge < atb.flush_limit && atb.flush_syncs == syncs_before)
+      fail($sformatf("sync answered at edge %0d not sent before the flush requested at edge %0d had completed",
+                     response_edge, atb.flush_limit));
+    core_wait(20);
+    resume_trace();
+    core_wait(40 + $urandom_range(40));
+  end
+  if (before_stop == 0 || after_stop == 0 || before_flush == 0 || after_flush == 0)
+    fail($sformatf("offsets do not straddle the sync: answered before the stop %0d, after %0d, before the flush %0d, after %0d",
+                   before_stop, after_stop, before_flush, after_flush));
 endtask
 
 // ----------------------------------------------------------------------------

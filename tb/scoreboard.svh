@@ -13,6 +13,7 @@ class scoreboard;
   int            missing [HARTS][$];
   int            group_remaining [HARTS][$];
   int            group_consumed [HARTS][$];
+  bit            group_saturated [HARTS][$];
 
   config_event_t events [$];
   live_t         initial_live;
@@ -25,6 +26,8 @@ class scoreboard;
   int            loss_slack [HARTS];
   int            optional_missing [HARTS];
   longint        overflow_total [HARTS];
+  longint        saturated_extra [HARTS];
+  int            saturated_messages;
   int            overflow_messages;
   int            sync_messages;
   int            loss_lines;
@@ -38,20 +41,22 @@ class scoreboard;
   message_t      collected [$];
 
   function new();
-    initial_live      = '0;
-    last_key          = -1;
-    overflow_messages = 0;
-    sync_messages     = 0;
-    loss_lines        = 0;
-    decoded_records   = 0;
-    covered_limit     = 0;
-    covered_by        = "";
-    collecting        = 0;
-    verbose           = 0;
+    initial_live       = '0;
+    last_key           = -1;
+    overflow_messages  = 0;
+    saturated_messages = 0;
+    sync_messages      = 0;
+    loss_lines         = 0;
+    decoded_records    = 0;
+    covered_limit      = 0;
+    covered_by         = "";
+    collecting         = 0;
+    verbose            = 0;
     foreach (position[h]) position[h] = 0;
     foreach (loss_slack[h]) loss_slack[h] = 0;
     foreach (optional_missing[h]) optional_missing[h] = 0;
     foreach (overflow_total[h]) overflow_total[h] = 0;
+    foreach (saturated_extra[h]) saturated_extra[h] = 0;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -92,6 +97,12 @@ class scoreboard;
 
   function void clear_overflow_totals();
     foreach (overflow_total[h]) overflow_total[h] = 0;
+    foreach (saturated_extra[h]) saturated_extra[h] = 0;
+  endfunction
+
+  // Drops accounted so far, which the DROPS registers must equal
+  function longint drops(int h);
+    return overflow_total[h] + saturated_extra[h];
   endfunction
 
   // --------------------------------------------------------------------------
@@ -149,6 +160,19 @@ class scoreboard;
   // Accounting of records that did not arrive
   // --------------------------------------------------------------------------
 
+  // Each overflow message opens a group of drops that it still has to cover
+  function void open_group(int h, int remaining, int consumed, bit saturated);
+    group_remaining[h].push_back(remaining);
+    group_consumed[h].push_back(consumed);
+    group_saturated[h].push_back(saturated);
+  endfunction
+
+  function void close_group(int h);
+    void'(group_remaining[h].pop_front());
+    void'(group_consumed[h].pop_front());
+    void'(group_saturated[h].pop_front());
+  endfunction
+
   // Entries from position up to stop are passed over; each mandatory one is a
   // drop, covered by the oldest overflow count still open or left missing.
   // An optional one may have been filtered or dropped.
@@ -159,12 +183,13 @@ class scoreboard;
       if (outcome == OPTIONAL && group_remaining[h].size() == 0) optional_missing[h]++;
       if (outcome == MANDATORY || (outcome == OPTIONAL && group_remaining[h].size() > 0)) begin
         if (group_remaining[h].size() > 0) begin
-          group_remaining[h][0]--;
+          // A saturated count covers every drop of its hart beyond its 65535
+          // up to the next record, unless a later count follows it.
+          if (group_remaining[h][0] == 0 && group_remaining[h].size() > 1) close_group(h);
+          if (group_remaining[h][0] > 0) group_remaining[h][0]--;
+          else saturated_extra[h]++;
           group_consumed[h][0]++;
-          if (group_remaining[h][0] == 0) begin
-            void'(group_remaining[h].pop_front());
-            void'(group_consumed[h].pop_front());
-          end
+          if (group_remaining[h][0] == 0 && !group_saturated[h][0]) close_group(h);
         end else if (outcome == MANDATORY) begin
           missing[h].push_back(i);
         end
@@ -230,6 +255,7 @@ class scoreboard;
     if (optional_missing[h] == optional_before) optional_missing[h] = 0;
     if (group_remaining[h].size() > 1 || (group_remaining[h].size() == 1 && group_consumed[h][0] == 0))
       fail($sformatf("overflow message of hart %0d sent ahead of a record older than its drops: %s", h, describe(e)));
+    if (group_remaining[h].size() == 1 && group_remaining[h][0] == 0) close_group(h);
     position[h] = found + 1;
     loss_slack[h] = 0;
     entries[h][found].decoded = 1;
@@ -239,6 +265,7 @@ class scoreboard;
   function void on_overflow(int h, int count);
     message_t m;
     int       known;
+    int       consumed;
 
     if (collecting) begin
       m       = '{default: 0};
@@ -251,6 +278,7 @@ class scoreboard;
     if (verbose) $display("TRACE %0.3f ns overflow hart %0d count %0d", $realtime, h, count);
     overflow_total[h] += count;
     if (count == 0) fail($sformatf("overflow message of hart %0d with count 0", h));
+    if (count == 65535) saturated_messages++;
 
     // A count that kept growing while an older overflow message waited can
     // be moved after a loss sync, so it may include drops from before it.
@@ -265,11 +293,18 @@ class scoreboard;
     end
 
     if (group_remaining[h].size() > 0) begin
-      group_remaining[h].push_back(count);
-      group_consumed[h].push_back(0);
+      open_group(h, count, 0, count == 65535);
       return;
     end
     known = missing[h].size();
+    if (count == 65535) begin
+      consumed = known + optional_missing[h];
+      if (known > count) saturated_extra[h] += known - count;
+      missing[h].delete();
+      open_group(h, (consumed >= count) ? 0 : count - consumed, consumed, 1);
+      optional_missing[h] = 0;
+      return;
+    end
     if (known >= count) begin
       fail($sformatf("hart %0d: overflow count %0d arrives after %0d records that it cannot cover, first %s",
                      h, count, known, describe(entries[h][missing[h][0]])));
@@ -281,8 +316,7 @@ class scoreboard;
       optional_missing[h] = 0;
       return;
     end
-    group_remaining[h].push_back(count - known - optional_missing[h]);
-    group_consumed[h].push_back(known + optional_missing[h]);
+    open_group(h, count - known - optional_missing[h], known + optional_missing[h], 0);
     optional_missing[h] = 0;
   endfunction
 
@@ -326,6 +360,7 @@ class scoreboard;
       missing[h].delete();
       group_remaining[h].delete();
       group_consumed[h].delete();
+      group_saturated[h].delete();
     end
     last_key = -1;
   endfunction

@@ -1,0 +1,59 @@
+# ============================================================================
+# clock_repair.tcl: setup and hold repair on the built clock trees
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+
+read_db $build_dir/clock_tree.odb
+source $::env(FLOW_DIR)/slvt.tcl
+set_parasitic_estimates
+set_dont_use $dont_use_cells
+
+# The port budgets count from the mean register arrival once the tree is
+# built, so the constraints are read again with the flag set.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+check_constrained_endpoints
+
+# scan_enable is left free while hold is repaired, so that the shift paths
+# from chain to chain get their buffers in the same pass.
+unset_case_analysis [get_ports scan_enable]
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin 10 -repair_tns 100
+report_worst_slack -max
+
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+
+# The margin covers the difference between placement estimates and the
+# extracted routes. The SRAM inputs need about 50 ps of hold at every corner.
+repair_timing -hold -hold_margin 15 -max_buffer_percent 15
+report_worst_slack -min
+
+set_case_analysis 0 [get_ports scan_enable]
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supply_pins
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_db $build_dir/clock_repair.odb

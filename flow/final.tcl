@@ -1,0 +1,42 @@
+# ============================================================================
+# final.tcl: fill, final database, netlist and parasitics
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+
+read_db $build_dir/eco.odb
+source $::env(FLOW_DIR)/slvt.tcl
+set_parasitic_estimates
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Filler cells carry only the supply rails, so they go in after routing.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+check_supply_pins
+
+# ----------------------------------------------------------------------------
+# Outputs
+# ----------------------------------------------------------------------------
+
+write_db      $build_dir/final.odb
+write_def     $build_dir/final.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final.v
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef    $build_dir/final.spef
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area

@@ -1,0 +1,63 @@
+# ============================================================================
+# global_route.tcl: global routing and repair on routed parasitics
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+
+read_db $build_dir/clock_repair.odb
+source $::env(FLOW_DIR)/slvt.tcl
+set_parasitic_estimates
+set_dont_use $dont_use_cells
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Routing resources
+# ----------------------------------------------------------------------------
+
+# Signals stay on M2 to M7, clocks on M4 to M7. A quarter of each layer is
+# held back for the detailed router, as the platform does.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+global_route \
+  -congestion_iterations    100 \
+  -congestion_report_file   $build_dir/reports/congestion.rpt \
+  -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Repair on routed estimates
+# ----------------------------------------------------------------------------
+
+# Only the changed nets are routed again.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_enable]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 15
+set_case_analysis 0 [get_ports scan_enable]
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+
+global_connect
+check_supply_pins
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $build_dir/global_route.odb
