@@ -168,6 +168,30 @@ gds: final
 	  --outputs $(BUILD)/final.gds \
 	  -- bash flow/gds.sh $(BUILD)
 
+# Hand-off views: one session for each corner's timing view
+views: final corner_libs
+	@mkdir -p $(BUILD)/views
+	for corner in slow fast typical; do \
+	  FLOW_CORNERS=$$corner $(RUN_OPENROAD) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(BUILD)/final.v $(BUILD)/final.spef constraints/func.sdc constraints/shift.sdc $(BUILD)/views/
+	cp $(BUILD)/final.gds $(BUILD)/views/$(TOP).gds
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every check runs, and the target fails at the end if any of them failed.
+signoff: gds corner_libs
+	@status=0; \
+	signoff run signoff/dte.toml -j 4 || status=1; \
+	$(MAKE) check_clocks || status=1; \
+	$(MAKE) check_area   || status=1; \
+	$(MAKE) scan_shift   || status=1; \
+	$(MAKE) latency      || status=1; \
+	$(MAKE) xcheck       || status=1; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------

@@ -288,6 +288,13 @@ findings are C-2 and C-3.
      - Open. A lane that gives up to three messages a cycle cleared the loop
        in a trial (2 drops with 12 entries, none with 16) but cost about
        55 ps in the lane's unit placement, so it is not in the design yet.
+       A second trial limits the third head to messages of at most 10 bytes
+       and keeps 6 bits of the stream number in each queue entry. It leaves
+       2 drops, once, after two wide pairs and none after one, returns to
+       n+8 once the burst ends, and meets 941 ps in the lane's unit
+       placement after repair (+40 ps), for 4.5% more cells in each lane.
+       It changes the lane's heads and the merge rule, so it waits for its
+       own review and a full layout run.
      - encoder testbench of the review, cases of two wide pairs and of one
        wide pair and a sync
      - fails, listed as open
