@@ -159,7 +159,7 @@ eco: detail_route
 final: eco
 	$(STAGE) final --env SDC_FILE \
 	  --inputs $(BUILD)/eco.odb $(SETUP) flow/slvt.tcl flow/final.tcl $(SDC) \
-	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef \
+	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/reports/final.png \
 	  -- $(RUN_OPENROAD) flow/final.tcl
 
 gds: final

@@ -15,8 +15,6 @@ set_parasitic_estimates
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 detailed_route \
-  -bottom_routing_layer   [lindex $signal_layers 0] \
-  -top_routing_layer      [lindex $signal_layers 1] \
   -droute_end_iter        64 \
   -output_drc             $build_dir/reports/detail_route_drc.rpt \
   -save_guide_updates \

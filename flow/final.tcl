@@ -13,7 +13,8 @@ set_parasitic_estimates
 # ----------------------------------------------------------------------------
 
 # Filler cells carry only the supply rails, so they go in after routing.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each Vt flavour needs its own, since the placer keeps implants apart.
+filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect
 check_placement -verbose
 check_supply_pins
@@ -40,3 +41,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# Supply straps are hidden, since they would cover every cell.
+save_image -resolution 0.2 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $build_dir/reports/final.png
