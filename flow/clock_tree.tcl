@@ -11,6 +11,7 @@ read_constraints $::env(SDC_FILE)
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
+set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
@@ -34,37 +35,312 @@ foreach inst [$block getInsts] {
 puts "clock_tree: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
 
 # ----------------------------------------------------------------------------
-# Trees
+# Clock roots
 # ----------------------------------------------------------------------------
 
-# Each clock root mux drives a buffered trunk from its pin to the centre of
-# its sinks and a balanced tree below it. Every clock gate is a sink of the
-# tree above it and the root of its own. Muxes, gates and buffers are SLVT,
-# which takes about 75 ps off the insertion at SS.
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(AO22x2|ICGx2)_ASAP7_75t_L$} $master -> base]} {
-    if {$master eq "AO22x2_ASAP7_75t_L" && ![string match *clock_mux* [$inst getName]]} {
-      continue
-    }
-    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {[[$inst getMaster] getName] eq "AO22x2_ASAP7_75t_L" && [string match *clock_mux* [$inst getName]]} {
+    $inst swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
   }
 }
 
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+# ----------------------------------------------------------------------------
+# clk_core tree
+# ----------------------------------------------------------------------------
+
+# The core tree is placed here rather than by the tree builder, which pads
+# the ungated registers to the gated branches and stacks three levels under
+# every gate. From the mux beside the pin, two repeaters carry the clock to
+# the centre of the core. An H of four quadrant buffers, split at the sink
+# medians so that each quadrant drives the same number of gates, feeds taps
+# of up to eight gates each. Every clock gate drives its leaf buffers itself,
+# and the ungated leaves get group buffers in place of a gate. All cells are
+# SLVT, and every path has the same seven stages below the mux.
+set trunk_cell    BUFx12f_ASAP7_75t_SL
+set tree_cell     BUFx16f_ASAP7_75t_SL
+set tap_cell      BUFx16f_ASAP7_75t_SL
+set group_cell    BUFx16f_ASAP7_75t_SL
+set leaf_cell     BUFx12_ASAP7_75t_SL
+set big_leaf_cell BUFx16f_ASAP7_75t_SL
+set gate_cell     ICGx8DC_ASAP7_75t_SL
+
+# The gates become ICGx8DC, which drives 40 fF in about 35 ps at SS against
+# 55 ps for ICGx5, so that a gate drives its leaves without a buffer of its
+# own. Leaves of more than big_leaf_size flip-flops get the larger buffer.
+
+set leaf_size     48
+set leaf_span     [expr {100 * $dbu}]
+set big_leaf_size 30
+set group_size    8
+set group_span    [expr {80 * $dbu}]
+set tap_size      8
+set tap_span      [expr {60 * $dbu}]
+set trunk_count   2
+
+# Taps are moved part of the way towards their quadrant buffer, so that
+# more of the wire hangs on the taps, which drive fewer loads.
+set tap_pull      0.3
+
+# Leaves whose far pins see more slew than this at SS are split in two, to
+# keep the clock pins under the 60 ps of the typical corner.
+set leaf_slew     50.0
+
+set clock_buffers 0
+
+proc location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centroid {items} {
+  set x 0
+  set y 0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 1]}]
+    set y [expr {$y + [lindex $item 2]}]
+  }
+  set count [llength $items]
+  return [list [expr {round(double($x) / $count)}] [expr {round(double($y) / $count)}]]
+}
+
+# Splits items {iterm x y} at the median of the longer side until each part
+# holds at most size items within a half perimeter of span.
+proc bisect {items size span} {
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 1]
+    lappend ys [lindex $item 2]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] == 1 || ([llength $items] <= $size && $width + $height <= $span)} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 $half-1] $size $span] [bisect [lrange $sorted $half end] $size $span]]
+}
+
+# New buffer centred on x y driving the loads; returns {input x y}
+proc drive {cell x y loads label} {
+  global block db clock_buffers
+  incr clock_buffers
+  set master [$db findMaster $cell]
+  set buffer [odb::dbInst_create $block $master ${label}_$clock_buffers]
+  set core [$block getCoreArea]
+  set left [expr {max([$core xMin], min($x - [$master getWidth] / 2, [$core xMax] - [$master getWidth]))}]
+  set bottom [expr {max([$core yMin], min($y - [$master getHeight] / 2, [$core yMax] - [$master getHeight]))}]
+  $buffer setLocation $left $bottom
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${label}_net_$clock_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $loads {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  return [list [$buffer findITerm A] $x $y]
+}
+
+proc inputs_of {items} {
+  set iterms {}
+  foreach item $items {
+    lappend iterms [lindex $item 0]
+  }
+  return $iterms
+}
+
+# Moves the cells of the given inputs by weight towards x y
+proc pull {items x y weight} {
+  foreach item $items {
+    set inst [[lindex $item 0] getInst]
+    lassign [$inst getLocation] left bottom
+    $inst setLocation [expr {round($left + ($x - [lindex $item 1]) * $weight)}] \
+      [expr {round($bottom + ($y - [lindex $item 2]) * $weight)}]
+  }
+}
+
+# Leaf buffers of the flip-flops on one net; the inputs stay on the net
+proc build_leaves {net} {
+  global leaf_size leaf_span big_leaf_size leaf_cell big_leaf_cell
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend items [concat [list $iterm] [location $iterm]]
+    }
+  }
+  set leaves {}
+  foreach cluster [bisect $items $leaf_size $leaf_span] {
+    set cell [expr {[llength $cluster] > $big_leaf_size ? $big_leaf_cell : $leaf_cell}]
+    set leaf [drive $cell {*}[centroid $cluster] [inputs_of $cluster] clock_leaf]
+    [lindex $leaf 0] connect $net
+    lappend leaves $leaf
+  }
+  return $leaves
+}
+
+set core_net [$block findNet core_clock]
+set gates {}
+foreach iterm [$core_net getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gates [$iterm getInst]
+  }
+}
+
+# Gate of every flip-flop, checked once the tree is built
+set gate_of {}
+foreach gate $gates {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      dict set gate_of [[$iterm getInst] getName] [$gate getName]
+    }
+  }
+}
+
+# Leaves and gates
+set group_inputs {}
+set ungated_leaves [build_leaves $core_net]
+foreach gate $gates {
+  set leaves [build_leaves [[$gate findITerm GCLK] getNet]]
+  set xs {}
+  set ys {}
+  foreach leaf $leaves {
+    lappend xs [lindex $leaf 1]
+    lappend ys [lindex $leaf 2]
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $gate swapMaster [$db findMaster $gate_cell]
+  $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y - [[$gate getMaster] getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  lappend group_inputs [list [$gate findITerm CLK] $x $y]
+}
+
+# Groups of ungated leaves
+foreach cluster [bisect $ungated_leaves $group_size $group_span] {
+  lappend group_inputs [drive $group_cell {*}[centroid $cluster] [inputs_of $cluster] clock_group]
+}
+
+# Quadrants: west and east halves at the median x, each at its median y
+set sorted [lsort -integer -index 1 $group_inputs]
+set half [expr {[llength $sorted] / 2}]
+set quadrant_inputs {}
+foreach side [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]] {
+  set by_y [lsort -integer -index 2 $side]
+  set middle [expr {[llength $by_y] / 2}]
+  foreach quadrant [list [lrange $by_y 0 $middle-1] [lrange $by_y $middle end]] {
+    set taps {}
+    foreach cluster [bisect $quadrant $tap_size $tap_span] {
+      lappend taps [drive $tap_cell {*}[centroid $cluster] [inputs_of $cluster] clock_tap]
+    }
+    lassign [centroid $taps] x y
+    pull $taps $x $y $tap_pull
+    lappend quadrant_inputs [drive $tree_cell $x $y [inputs_of $taps] clock_quadrant]
+  }
+}
+
+# Root at the core centre and trunk from the mux
+set core [$block getCoreArea]
+set root_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set root_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set input [lindex [drive $tree_cell $root_x $root_y [inputs_of $quadrant_inputs] clock_root] 0]
+foreach iterm [$core_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lassign [location $iterm] mux_x mux_y
+  }
+}
+for {set index [expr {$trunk_count - 1}]} {$index >= 0} {incr index -1} {
+  set fraction [expr {double($index) / $trunk_count}]
+  set x [expr {round($mux_x + ($root_x - $mux_x) * $fraction)}]
+  set y [expr {round($mux_y + ($root_y - $mux_y) * $fraction)}]
+  set input [lindex [drive $trunk_cell $x $y [list $input] clock_trunk] 0]
+}
+$input connect $core_net
+
+# Leaves over the slew limit
+set_propagated_clock [all_clocks]
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set split 0
+  foreach leaf [$block getInsts] {
+    if {![string match clock_leaf_* [$leaf getName]]} {
+      continue
+    }
+    set items {}
+    set worst 0.0
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+        lappend items [concat [list $iterm] [location $iterm]]
+      }
+    }
+    if {$worst <= $leaf_slew || [llength $items] < 2} {
+      continue
+    }
+    lassign [bisect $items [expr {([llength $items] + 1) / 2}] 1e12] kept moved
+    set extra [drive [[$leaf getMaster] getName] {*}[centroid $moved] [inputs_of $moved] clock_leaf]
+    [lindex $extra 0] connect [[$leaf findITerm A] getNet]
+    lassign [centroid $kept] x y
+    $leaf setLocation [expr {$x - [[$leaf getMaster] getWidth] / 2}] [expr {$y - [[$leaf getMaster] getHeight] / 2}]
+    incr split
+  }
+  puts "clock_tree: slew round $round split $split leaves"
+  if {$split == 0} {
+    break
+  }
+}
+puts "clock_tree: clk_core tree of $clock_buffers buffers, [llength $gates] gates as $gate_cell"
+
+# Every flip-flop must still sit under its own gate
+foreach {flop gate} $gate_of {
+  set net [[[$block findInst $flop] findITerm CLK] getNet]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set above [[[$driver findITerm A] getNet] getITerms]
+  set found 0
+  foreach iterm $above {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] getName] eq $gate} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    error "clock_tree: $flop is no longer clocked through $gate"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# clk_cfg and clk_atb trees
+# ----------------------------------------------------------------------------
+
+# With a net list the tree builder leaves the core tree alone, and a net
+# behind a gate gets a tree only when it is listed.
+set other_nets {cfg_clock atb_clock}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[[$inst findITerm CLK] getNet] getName] in {atb_clock cfg_clock}} {
+    lappend other_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 clock_tree_synthesis \
+  -clk_nets                     $other_nets \
   -root_buf                     BUFx12_ASAP7_75t_SL \
-  -buf_list                     $clock_buffers \
+  -buf_list                     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -sink_clustering_size         30 \
   -sink_clustering_max_diameter 60 \
   -apply_ndr                    none
 
-repair_clock_nets
 estimate_parasitics -placement
 report_clock_latency -clock clk_core
 
