@@ -293,8 +293,18 @@ findings are C-2 and C-3.
        2 drops, once, after two wide pairs and none after one, returns to
        n+8 once the burst ends, and meets 941 ps in the lane's unit
        placement after repair (+40 ps), for 4.5% more cells in each lane.
-       It changes the lane's heads and the merge rule, so it waits for its
-       own review and a full layout run.
+       Its review found that it does not close the finding. A lone hart
+       whose pairs are 4 and 14 bytes, with a sync every 25 cycles, still
+       drops 61 records in 500 cycles and writes 57 at n+10, because the
+       third head is then 14 bytes. With a third head of 14 bytes that case
+       and the review's boundary cases give no drops, and the lane and the
+       merge meet 941 ps in unit placement (+41 ps and +7 ps). Pairs of 8
+       and 14 bytes with a sync every 25 cycles still drop 25 records in 500
+       cycles at any head width, because a backlog of one message then needs
+       36 bytes in one cycle. So the interface specification's rule that a
+       lone hart never drops while each cycle's two messages fit 32 bytes
+       needs a condition, or the finding stays open. The trial is not in the
+       design.
      - encoder testbench of the review, cases of two wide pairs and of one
        wide pair and a sync
      - fails, listed as open

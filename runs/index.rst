@@ -7,9 +7,11 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. Timing is
-setup at SS with 5% OCV and ideal clocks, hold with ideal clocks, both at
-the last stage reached. Overflow is the global placer's final overflow, and
-area is that of the standard cells at that stage.
+setup at SS with 5% OCV, and hold, at the last stage reached: with ideal
+clocks up to run 009, with propagated clocks from run 010, and from signoff
+on extracted parasitics in run 012. Overflow is the global placer's final
+overflow up to run 009 and the global router's from run 011, DRC is the
+detailed router's count, and area is that of the standard cells.
 
 ====  ===================  ==========  ============  =========  ========  =====  ==========
 Run   Stage reached        WNS (ps)    TNS (ps)      Hold (ps)  Overflow  DRC    Area (um2)
@@ -23,6 +25,12 @@ Run   Stage reached        WNS (ps)    TNS (ps)      Hold (ps)  Overflow  DRC   
 007   synthesis, width 3   \-          \-            \-         \-        \-     15,800
 008   floorplan check      +4.6        0             8.9        0.194     \-     16,397
 009   early check (CI)     \-          \-            \-         \-        \-     \-
+010   clock tree           -213.1      \-            -432.8     \-        \-     \-
+011   GDS                  +92.7       0             -28.6      0         0      20,608
+012   signoff run          -55.6       -12,570       -176.8     0         0      20,608
+013   global route         -38.8       -4,809        -42.6      0         \-     20,227
 ====  ===================  ==========  ============  =========  ========  =====  ==========
 
-No run has been routed yet, so there is no DRC count.
+Run 011's timing is the flow's own extraction, which signoff read about
+150 ps worse on the same layout (run 012). Run 013 is a trial of the own
+clock tree, taken through global routing only.

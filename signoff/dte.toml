@@ -9,9 +9,13 @@ design         = "design.json"
 patience       = 4
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# A partial run may judge an earlier stage's database (-D stage=global_route).
+[vars]
+stage = "final"
+
 [files]
 synth = "build/dte/synth.v"
-odb   = "build/dte/final.odb"
+odb   = "build/dte/$stage.odb"
 gds   = "build/dte/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -97,12 +101,6 @@ modes  = ["func"]
 reason = "sync request toggle from clk_atb into clk_core"
 
 [[crossing]]
-scheme = "other"
-from   = ["scan_in*"]
-modes  = ["func"]
-reason = "scan chain inputs reach only SI pins, which scan_enable at 0 deselects in mission mode"
-
-[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "cfg_rst_n", "atb_rst_n"]
 modes  = ["func"]
@@ -131,8 +129,3 @@ reason = "ATBYTES is always 15 and both AXI responses are always OKAY"
 what   = "unread_input"
 names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "AXI4-Lite byte address bits below the word are ignored"
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock tree to another"

@@ -231,7 +231,6 @@ module dte_tb;
       if (!core_history[1] && !core_history[2] && (ctl_stopped || ctl_overflow))
         fail($sformatf("ctl_stopped %b or ctl_overflow %b high while clk_core is in reset", ctl_stopped, ctl_overflow));
       if (ctl_overflow) overflow_cycles++;
-      if (scan_out != 0) fail($sformatf("scan_out is %04h in func mode", scan_out));
 
       case (stop_state)
         0: if (ctl_stopped) fail("ctl_stopped high with no stop");

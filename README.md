@@ -7,65 +7,80 @@ address ranges become delta messages, are merged oldest first, packed into
 256-bit lines in a burst FIFO of eight two-clock 128x64 SRAMs, and leave on a
 128-bit AMBA ATB master. A 32-bit AXI4-Lite slave sets the ranges and enables.
 
-![placement of dte](doc/images/placed.png)
+![routed layout of dte](doc/images/routed.png)
 
-The picture is the placed database of run 006: the SRAM array at the
+The picture is the routed database of run 011: the SRAM array at the
 northeast, the record pins along the north edge west of it, the ATB pins on
 the east edge and the AXI4-Lite, control and scan pins on the south edge.
 
 ## Status
 
-The block is **not signed off**. It is placed at full size with its scan
-chains stitched, and meets setup at the slow corner with ideal clocks. No
-clock tree, routing or GDS exists yet, so every layout, timing and deck check
-of `signoff` is open and listed in `signoff/pending`. The RTL is not frozen.
+The block is **not signed off**. It is routed at full size to a GDS, and the
+whole `signoff` run has been made once on that layout (run 012). The
+gate-level, power and IR checks were run again after a testbench fix. Its misses
+stand in `signoff/pending` with their figures. The RTL is **not frozen**: the
+review finding C-2 (a lane's backlog after a wide pair) has a trial fix whose
+review asks for a change to the interface specification first, and freezing
+before that decision would fix an outline that the fix would outgrow.
 
 The table gives each target against its measured result. Figures come from
-commit 669405e unless the run column names another commit. Figures resting on
-the typical-only SRAM model are estimates.
+commit 98f099e, unless the run column
+names another commit. Figures resting on the typical-only SRAM model are
+estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup, SS, 5% OCV, placed, ideal clocks | within 5% of 941 ps at placement; met after routing | +4.6 ps, and +4.6 ps with the skew offsets as ideal latencies | run 006 |
-| clk_cfg and clk_atb setup, same conditions | met | +189.2 ps and +190.3 ps | run 006 |
-| setup in shift mode, hold at SS and FF | met after routing | not run | open |
+| setup, func, SS, 5% OCV, extracted | met | -55.6 ps, 790 endpoints (merge select from the lane queues) | signoff, run 012 |
+| hold, func, SS, TT and FF | met | -76.9, -67.4 and -63.6 ps, mostly shift paths between gated and ungated flops | signoff, run 012 |
+| hold, shift | met | -176.8 ps at SS, functional D paths timed with scan_enable high | signoff, run 012 |
+| clk_core insertion | at most 350 ps from its pin | 532 ps at SS (stock tree); 347 ps with the own tree, unrouted | check_clocks, run 010; run 013 |
+| skew among unscheduled flops | under 80 ps | 97.7 ps at SS (stock tree); 70 ps with the own tree, unrouted | check_clocks, run 010; run 013 |
+| clock-pin slew | at most 60 ps at TT | 129 ps on 111 of 17,964 pins (stock tree) | signoff clocks, run 012 |
+| scheduled offsets | within 30 ps of plan | S2 met; S1, S3 and S4 off by up to 123 ps | check_clocks, run 010 |
+| hold buffers | under 8% of cell area | 6.97% (17,542 buffers) | check_area, run 011 |
+| SLVT share | at most 35% of cells | 3.6% of cells | check_area, run 011 |
+| outline | width 1.6 times height, start at 54% | 233.28 x 145.80 um (1.600), 54.04% | check_area, run 011 |
+| signal layers | M1 to M7 | M2 to M7 routed, no overflow, no router violation | run 011 |
+| DRC | no class beyond a stock block's | seven rule classes open (M2, M3, V1, V7 spacing and enclosure, M6 width) | signoff drc, run 012 |
+| IR drop | under 2.5% per rail | 1.45% (10.1 mV), estimate, with 94.0 mW of workload power | signoff ir, after run 012 |
 | record port to SRAM write | at most 9 cycles | n+8, and n+9 for the second message of a pair over 32 bytes | latency testbench, 25 of 25 |
-| throughput, bench_records_per_kcycle | at least 3,800 | 4,000 | signoff bench, commit db91f31 |
-| ATB beats while lines wait | at least 95% of clk_atb cycles | 100% (16,000 bytes per 1,000 cycles) | signoff bench, commit db91f31 |
-| testbench, twelve runs | all pass | 18 of 18 items | signoff bench, commit 828364c |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | signoff mutants, commit 828364c |
-| outline | width 1.6 times height, start at 54% | 233.3 x 145.8 um (1.600), 54.04% before placement, 56.8% placed | run 006, floorplan check |
-| SLVT share | at most 35% of cells | 0% (LVT and RVT only) | run 006 |
-| signal layers | M1 to M7 | M2 to M7 set; not routed | floorplan check |
-| size | about 50,000 placed instances | 121,375 placed, 112,498 synthesized | runs 006 and 007, open |
-| insertion delay, skew, offsets | at most 350 ps, under 80 ps, within 30 ps of plan | no clock tree yet | open |
-| hold buffers | under 8% of cell area | no hold repair yet | open |
-| IR drop | under 2.5% per rail | not run | open |
+| throughput, bench_records_per_kcycle | at least 3,800 | 4,000 | signoff bench, run 012 |
+| testbench, coverage, mutants | pass, 90% lines and branches | 18 of 18; 100% lines, 99.2% branches; 29 of 30 and 20 of 20 | signoff, run 012 |
+| gate-level simulation | the bench passes on the final netlist | 24 of 24 items | signoff gatesim, after run 012 |
+| equivalence, crossings, structure | pass | pass on the routed netlist | signoff, run 012 |
+| scan chains | every chain shifts | 16 of 16 on the placed netlist | scan_shift, tests/scan |
+| size | about 50,000 placed instances | 121,375 placed, 112,498 synthesized | runs 006 and 007 |
 
 Closed:
 
 - Specification, interface specification, review tables and integration
-  notes in doc/.
-- Reference model with its own test (23 passed), and the directed vectors in
-  tests/cases/.
-- Full RTL with MERGE_WIDTH 4, the merge select spread over the spare stage.
-- The self-checking testbench, its twelve runs passing under signoff, and
-  mutants above their bars.
-- Latency testbench and four-state check in tests/.
-- Constraints for func and shift modes, signoff configuration, the skew
-  schedule, and the flow through placement with scan stitching.
+  notes in doc/. Reference model (23 tests) and directed vectors.
+- Full RTL with MERGE_WIDTH 4. Testbench with twelve runs, coverage in CI.
+- Flow from synthesis to GDS, one script a stage with content-checked
+  checkpoints: clock trees with the skew schedule built after the tree,
+  repair on the tree at SS and FF, global and detailed routing, an ECO stage
+  (empty), fill and GDS.
+- Own checks in `make signoff`: clock arrivals at every corner and mode,
+  hold buffer and SLVT shares and the outline, the scan-shift simulation,
+  the latency testbench and the four-state check. Each was seen to fail on
+  a bad input.
 
 Open:
 
-- Size: 121,375 placed instances against about 50,000 (run 007 gives the
-  cause). MERGE_WIDTH 3 would come nearer but cannot reach the throughput.
-- A lane gives at most two messages a cycle, so at full rate one pair over
-  32 bytes leaves a backlog that never drains and leads to recurring drops
-  (doc/design_review.rst, C-2).
-- Clock trees with the skew schedule, routing, GDS, the whole signoff run,
-  the clock-arrival script, the scan-shift simulation and coverage.
-- The four-state check elaborates the RTL through Yosys first, because Icarus
-  cannot compile some of the encoder's packed-array indexing.
+- Clock tree: the stock tree builder gives 532 ps of insertion and 98 ps of
+  skew (run 010), and that skew costs 17,542 hold buffers. An own trunk and
+  quadrant tree reached 277 to 347 ps with 70 ps of skew on its own and cut
+  the hold buffers to 2,111 after repair (run 013). The stage script builds
+  it from commit 9cd83af on, but no routed run with it is signed off yet,
+  and the SRAM taps and S1 still miss their offsets with it.
+- Timing: setup -55.6 ps and hold misses in both modes; slew at the clock
+  mux select pins, whose net (scan_mode) is never buffered.
+- DRC: seven rule classes and 21 wire pieces missing from the GDS, all
+  where the GDS reader joined short M2 paths.
+- C-2 and the RTL freeze, as above. Size: 121,375 placed instances against
+  about 50,000.
+- The four-state check elaborates the RTL through Yosys first, because
+  Icarus cannot compile some of the encoder's packed-array indexing.
 
 ## Building and testing
 
@@ -73,17 +88,22 @@ The test command is:
 
     make ci
 
-It runs `signoff run signoff/dte.toml --only lock,design,bench,mutants`, the
-flow through global placement, `signoff run --early` on the placed database,
-and the floorplan check. `.ci/run` runs it for continuous integration.
+It runs `signoff run signoff/dte.toml --only lock,design,bench,mutants,coverage`,
+the flow through global placement, `signoff run --early` on the stitched
+database, and the floorplan check. `.ci/run` runs it for continuous
+integration.
 
-Other targets are `make synth`, `make place` (through global placement),
-`make placed` (scan stitching, setup repair, detailed placement and the
-placed timing report), `make latency`, `make xcheck` and `make model`.
+`make gds` builds the layout from synthesis to GDS, one stage at a time, and
+`make views` writes the hand-off views. `make signoff` builds the GDS and then
+runs the whole `signoff` run and the own checks: `check_clocks` (clock
+arrivals at every corner and mode), `check_area` (hold buffers, SLVT share,
+outline and starting utilization), `scan_shift`, `latency` and `xcheck`. It
+fails at the end if any of them failed. Other targets are `make placed` (the
+placed timing report) and `make model`.
 Builds go to `build/`, which can be a link to a scratch folder.
 
 The tools are used as installed: `signoff` (the project's sign-off command),
-Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3.11, and
+Yosys with read_slang, OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3.11, and
 the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Contents
@@ -94,10 +114,10 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | sim/ | behavioural model of the SRAM macro |
 | tb/ | self-checking top-level testbench |
 | model/ | Python reference encoder and decoder, vector generator |
-| tests/ | vectors, latency testbench, four-state check |
+| tests/ | vectors, latency testbench, four-state check, scan-shift simulation |
 | constraints/ | SDC for the func and shift modes, skew schedule |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
-| scripts/ | stage content check, floorplan check |
+| scripts/ | stage content check, floorplan, clock and area checks |
 | signoff/ | signoff configuration, locked limits, pending list |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table and run records |
