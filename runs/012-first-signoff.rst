@@ -55,6 +55,12 @@ merge log has exactly 21 warnings of the form::
 The reader's option for joined paths gives the same merged M2 geometry, so
 it is not yet known which piece the check misses.
 
+Routing: the routing check found 18,428 corner spacing violations (1,809 on
+M2, 12,812 on M3, 3,607 on M4, 197 on M5, 3 on M6) and 37 end-of-line and
+spacing violations, where the detailed router had ended with none. Many
+involve the skew schedule's delay buffer nets (``S2_11_clock`` and others).
+The cause is not yet found.
+
 Gate level: every run failed on one testbench check, that scan_out stays
 low in func mode::
 
@@ -64,3 +70,33 @@ The interface specification says that scan_out carries the last flip-flop
 of each chain in func mode and has no meaning, so the check was wrong and
 is removed. Power and IR drop need the workload on the final netlist, so
 they did not run.
+
+The run ended::
+
+    SIGNOFF FAIL dte (not signed off): 11 passed; failed: placement, macros,
+    grid, antenna, corners, parasitics, sdc, constrained, exceptions; open:
+    gatesim, routing, power, ir, drc, lvs, slack, clocks, electrical, record
+
+Every check in the failed list failed only on its own pending row, because
+it passed. With those rows removed and the testbench fixed, the gate-level
+runs passed 24 of 24, power read 94.0 mW and IR drop 1.45% (10.1 mV), both
+estimates that rest on the SRAM's typical view and its stated 2 mW.
+
+Own checks
+==========
+
+The own checks ran after the signoff run in the same ``make signoff``:
+
+============  ======  ==========================================================
+Check         Result  Figures
+============  ======  ==========================================================
+check_clocks  fail    func SS: insertion 512.8 ps, skew 111.0 ps, T0 383.6 ps,
+                      S1 -20.7, S2 +37.6, S3 and S4 +49.8 ps mean offsets
+check_area    pass    hold buffers 6.97%, SLVT 3.6%, 233.28 x 145.80 um, 54.04%
+scan_shift    pass    16 of 16 chains on the final netlist, 22,120 shift cycles
+latency       pass    25 of 25
+xcheck        pass    5 passed, 0 failed: no control output unknown after reset
+============  ======  ==========================================================
+
+``make signoff`` then stopped with ``Error 1``, as it must while a check
+fails. It took about 100 minutes, of which the signoff run took 77.

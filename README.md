@@ -33,14 +33,15 @@ estimates.
 | setup, func, SS, 5% OCV, extracted | met | -55.6 ps, 790 endpoints (merge select from the lane queues) | signoff, run 012 |
 | hold, func, SS, TT and FF | met | -76.9, -67.4 and -63.6 ps, mostly shift paths between gated and ungated flops | signoff, run 012 |
 | hold, shift | met | -176.8 ps at SS, functional D paths timed with scan_enable high | signoff, run 012 |
-| clk_core insertion | at most 350 ps from its pin | 532 ps at SS (stock tree); 347 ps with the own tree, unrouted | check_clocks, run 010; run 013 |
-| skew among unscheduled flops | under 80 ps | 97.7 ps at SS (stock tree); 70 ps with the own tree, unrouted | check_clocks, run 010; run 013 |
+| clk_core insertion | at most 350 ps from its pin | 512.8 ps at SS, routed stock tree; 347 ps with the own tree, unrouted | check_clocks, runs 012 and 013 |
+| skew among unscheduled flops | under 80 ps | 111.0 ps at SS, routed stock tree; 70 ps with the own tree, unrouted | check_clocks, runs 012 and 013 |
 | clock-pin slew | at most 60 ps at TT | 129 ps on 111 of 17,964 pins (stock tree) | signoff clocks, run 012 |
-| scheduled offsets | within 30 ps of plan | S2 met; S1, S3 and S4 off by up to 123 ps | check_clocks, run 010 |
+| scheduled offsets | within 30 ps of plan | S1, S2, S3 and S4 off by up to 98.6 ps | check_clocks, run 012 |
 | hold buffers | under 8% of cell area | 6.97% (17,542 buffers) | check_area, run 011 |
 | SLVT share | at most 35% of cells | 3.6% of cells | check_area, run 011 |
 | outline | width 1.6 times height, start at 54% | 233.28 x 145.80 um (1.600), 54.04% | check_area, run 011 |
-| signal layers | M1 to M7 | M2 to M7 routed, no overflow, no router violation | run 011 |
+| signal layers | M1 to M7 | M2 to M7 routed, no overflow, no violation left by the router | run 011 |
+| routing rules | no violation | 18,428 corner spacing and 37 end-of-line and spacing violations | signoff routing, run 012 |
 | DRC | no class beyond a stock block's | seven rule classes open (M2, M3, V1, V7 spacing and enclosure, M6 width) | signoff drc, run 012 |
 | IR drop | under 2.5% per rail | 1.45% (10.1 mV), estimate, with 94.0 mW of workload power | signoff ir, after run 012 |
 | record port to SRAM write | at most 9 cycles | n+8, and n+9 for the second message of a pair over 32 bytes | latency testbench, 25 of 25 |
@@ -48,7 +49,7 @@ estimates.
 | testbench, coverage, mutants | pass, 90% lines and branches | 18 of 18; 100% lines, 99.2% branches; 29 of 30 and 20 of 20 | signoff, run 012 |
 | gate-level simulation | the bench passes on the final netlist | 24 of 24 items | signoff gatesim, after run 012 |
 | equivalence, crossings, structure | pass | pass on the routed netlist | signoff, run 012 |
-| scan chains | every chain shifts | 16 of 16 on the placed netlist | scan_shift, tests/scan |
+| scan chains | every chain shifts | 16 of 16 on the final netlist | scan_shift, run 012 |
 | size | about 50,000 placed instances | 121,375 placed, 112,498 synthesized | runs 006 and 007 |
 
 Closed:
@@ -75,8 +76,10 @@ Open:
   and the SRAM taps and S1 still miss their offsets with it.
 - Timing: setup -55.6 ps and hold misses in both modes; slew at the clock
   mux select pins, whose net (scan_mode) is never buffered.
-- DRC: seven rule classes and 21 wire pieces missing from the GDS, all
-  where the GDS reader joined short M2 paths.
+- Routing and DRC: signoff's routing check finds 18,428 corner spacing
+  violations that the detailed router did not report. The deck finds seven
+  rule classes, and 21 wire pieces are missing from the GDS, all where the
+  GDS reader joined short M2 paths.
 - C-2 and the RTL freeze, as above. Size: 121,375 placed instances against
   about 50,000.
 - The four-state check elaborates the RTL through Yosys first, because
