@@ -53,5 +53,22 @@ to 47 um away, and the SRAM clock pins see 208 ps of slew at SS. S1 still
 ends up late, and S2's late offset has no room left under 350 ps once T0
 is 315 ps.
 
-Next: take the tree into the stage script, give the SRAM taps a branch of
-their own, and find why S1 gets delay buffers instead of an early tap.
+The trial database was then routed with the repository's detailed route,
+ECO and final stages. Detailed routing ended with no violations, and the
+own clock script read it as follows (func, SS, extracted)::
+
+    insertion, late, max                       420.9  <= 350  fail
+    skew, unscheduled flip-flops                78.8  < 80    pass
+    T0, mean of unscheduled flip-flops         301.4  -       report
+    S1  -60 planned, -5.3 to +47.1 built       fail
+    S2  +30 planned, +26.7 to +86.8 built      fail
+    S3 and S4  0 planned, +2.7 to +55.6 built  fail
+
+T0 now sits on the plan's 300 ps and the unscheduled skew meets its limit,
+but the late sinks of S2 (up to 420.9 ps) and the far SRAM taps break the
+insertion limit. The flow's own extraction read hold at -21.8 ps after fill
+on this layout. No signoff run was made on it.
+
+Next: the tree is in the stage script from commit 9cd83af on. Give the
+SRAM taps a branch of their own, keep S2's late offset under the insertion
+limit, and find why S1 gets delay buffers instead of an early tap.

@@ -33,8 +33,8 @@ estimates.
 | setup, func, SS, 5% OCV, extracted | met | -55.6 ps, 790 endpoints (merge select from the lane queues) | signoff, run 012 |
 | hold, func, SS, TT and FF | met | -76.9, -67.4 and -63.6 ps, mostly shift paths between gated and ungated flops | signoff, run 012 |
 | hold, shift | met | -176.8 ps at SS, functional D paths timed with scan_enable high | signoff, run 012 |
-| clk_core insertion | at most 350 ps from its pin | 512.8 ps at SS, routed stock tree; 347 ps with the own tree, unrouted | check_clocks, runs 012 and 013 |
-| skew among unscheduled flops | under 80 ps | 111.0 ps at SS, routed stock tree; 70 ps with the own tree, unrouted | check_clocks, runs 012 and 013 |
+| clk_core insertion | at most 350 ps from its pin | 512.8 ps at SS, routed stock tree; 420.9 ps with the own tree routed, at an S2 sink | check_clocks, runs 012 and 013 |
+| skew among unscheduled flops | under 80 ps | 111.0 ps at SS, routed stock tree; 78.8 ps with the own tree routed (T0 301.4 ps) | check_clocks, runs 012 and 013 |
 | clock-pin slew | at most 60 ps at TT | 129 ps on 111 of 17,964 pins (stock tree) | signoff clocks, run 012 |
 | scheduled offsets | within 30 ps of plan | S1, S2, S3 and S4 off by up to 98.6 ps | check_clocks, run 012 |
 | hold buffers | under 8% of cell area | 6.97% (17,542 buffers) | check_area, run 011 |
@@ -71,9 +71,10 @@ Open:
 - Clock tree: the stock tree builder gives 532 ps of insertion and 98 ps of
   skew (run 010), and that skew costs 17,542 hold buffers. An own trunk and
   quadrant tree reached 277 to 347 ps with 70 ps of skew on its own and cut
-  the hold buffers to 2,111 after repair (run 013). The stage script builds
-  it from commit 9cd83af on, but no routed run with it is signed off yet,
-  and the SRAM taps and S1 still miss their offsets with it.
+  the hold buffers to 2,111 after repair (run 013). Routed, it meets the
+  skew limit (78.8 ps) with T0 at 301 ps, but S2's late sinks reach 421 ps
+  and S1, S3 and S4 miss their offsets. The stage script builds it from
+  commit 9cd83af on; no signoff run has been made on it.
 - Timing: setup -55.6 ps and hold misses in both modes; slew at the clock
   mux select pins, whose net (scan_mode) is never buffered.
 - Routing and DRC: signoff's routing check finds 18,428 corner spacing
