@@ -275,6 +275,9 @@ module dte_tb;
 
   int sync_expected = 0;
 
+  // Last core edge before axi_bvalid of the latest register write
+  longint last_response_edge = 0;
+
   task automatic reg_write(bit [7:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF,
                            int aw_delay = 0, int w_delay = 0);
     longint    write_edge;
@@ -291,6 +294,7 @@ module dte_tb;
     registers.write(address, data, strobe, sync, commit);
     if (registers.live != previous) board.add_config_event(write_edge - 1, response_edge, registers.live);
     if (sync) sync_expected++;
+    last_response_edge = response_edge;
   endtask
 
   task automatic reg_read(bit [7:0] address, output bit [31:0] data);
@@ -530,16 +534,8 @@ module dte_tb;
 
   // The same, giving the last core edge before axi_bvalid was seen
   task automatic sync_write(output longint response_edge);
-    longint    write_edge;
-    longint    read_edge;
-    bit [31:0] data;
-    bit [31:0] unused;
-    bit        sync;
-    bit        commit;
-    data = CTRL_SYNC | 32'(registers.live.hart_enable);
-    axi.transfer(1, REG_CTRL, data, 4'hF, 0, 0, 0, 8'h00, 0, write_edge, response_edge, read_edge, unused);
-    registers.write(REG_CTRL, data, 4'hF, sync, commit);
-    sync_expected++;
+    reg_write(REG_CTRL, CTRL_SYNC | 32'(registers.live.hart_enable));
+    response_edge = last_response_edge;
   endtask
 
   // --------------------------------------------------------------------------
