@@ -439,21 +439,9 @@ proc tap_pins {iterms candidates target label} {
   set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
   set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
 
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
-  set buffer [odb::dbInst_create $::block $master ${label}_clock_tap]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $::block ${label}_clock]
-  $output setSigType CLOCK
-  [$buffer findITerm Y] connect $output
-  foreach iterm $iterms {
-    if {[$iterm getNet] ne "NULL"} {
-      $iterm disconnect
-    }
-    $iterm connect $output
-  }
+  set input  [lindex [drive BUFx4_ASAP7_75t_SL $x $y $iterms ${label}_clock_tap] 0]
+  set buffer [$input getInst]
 
-  set input [$buffer findITerm A]
   set best {}
   foreach net $candidates {
     if {[$input getNet] ne "NULL"} {
@@ -478,19 +466,11 @@ set delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f
 # strength is chosen to land nearest the target arrival.
 proc delay_pins {iterms target label} {
   set net [[lindex $iterms 0] getNet]
-  set box [[[lindex $iterms 0] getInst] getBBox]
+  lassign [location [lindex $iterms 0]] x y
+  set input  [lindex [drive BUFx2_ASAP7_75t_SL $x $y $iterms ${label}_clock_delay] 0]
+  set buffer [$input getInst]
+  $input connect $net
   set db [ord::get_db]
-  set buffer [odb::dbInst_create $::block [$db findMaster BUFx2_ASAP7_75t_SL] ${label}_clock_delay]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $::block ${label}_clock]
-  $output setSigType CLOCK
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
 
   set best {}
   foreach cell $::delay_cells {
