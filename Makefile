@@ -33,7 +33,7 @@ STAGE        := $(PYTHON) scripts/stage.py --build $(BUILD)
 RUN_OPENROAD := $(OPENROAD) -threads $(THREADS) -no_init -exit
 
 .PHONY: synth floorplan scan_swap place ci scan_stitch detail_place placed check_floorplan libs corner_libs \
-        clock_tree clock_repair global_route detail_route eco final gds views signoff
+        clock_tree clock_repair global_route detail_route extract eco final gds views signoff
 
 # ----------------------------------------------------------------------------
 # Slow corner libraries
@@ -148,11 +148,19 @@ detail_route: global_route
 	  --outputs $(BUILD)/detail_route.odb \
 	  -- $(RUN_OPENROAD) flow/detail_route.tcl
 
+# Extraction drops the router's patches from its own session's database, so
+# it runs apart and hands the ECO stage a SPEF.
+extract: detail_route
+	$(STAGE) extract \
+	  --inputs $(BUILD)/detail_route.odb $(SETUP) flow/slvt.tcl flow/extract.tcl \
+	  --outputs $(BUILD)/detail_route.spef \
+	  -- $(RUN_OPENROAD) flow/extract.tcl
+
 ECO_EDITS := $(sort $(wildcard flow/eco/*.tcl))
 
-eco: detail_route
+eco: extract
 	FLOW_CORNERS="slow fast" $(STAGE) eco --env SDC_FILE,FLOW_CORNERS \
-	  --inputs $(BUILD)/detail_route.odb $(SETUP) flow/slvt.tcl flow/eco.tcl $(ECO_EDITS) $(SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
+	  --inputs $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef $(SETUP) flow/slvt.tcl flow/eco.tcl $(ECO_EDITS) $(SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
 	  --outputs $(BUILD)/eco.odb \
 	  -- $(RUN_OPENROAD) flow/eco.tcl
 

@@ -304,10 +304,14 @@ findings are C-2 and C-3.
        36 bytes in one cycle. So the interface specification's rule that a
        lone hart never drops while each cycle's two messages fit 32 bytes
        needs a condition, or the finding stays open. The trial is not in the
-       design.
+       design. Decision: the lane keeps two heads, and the interface
+       specification (section 4.3) states the condition under which a lone
+       hart never drops and what a backlog does; the drops are counted and
+       reported in overflow messages (its section 4.4).
      - encoder testbench of the review, cases of two wide pairs and of one
        wide pair and a sync
-     - fails, listed as open
+     - accepted: the two-head lane still drops in the review's cases, and
+       the interface specification now says so
    * - C-3
      - A sync request waits while a sync acts, then an ATB reset ends. The
        loss sync acts and leaves the ordinary request waiting, so an extra

@@ -338,9 +338,25 @@ at edge n + 9. No record is written later than edge n + 9 without
 contention.
 
 The merge takes up to MERGE_WIDTH messages and 32 bytes per clk_core cycle
-(MERGE_WIDTH is 4). One hart alone at two records per cycle never drops while
-the two messages of each cycle fit 32 bytes together and the ATB drains the
-stream.
+(MERGE_WIDTH is 4), and a lane offers it at most its two oldest messages per
+cycle, which is also the most that one hart can give it. One hart alone at
+two records per cycle therefore never drops while the two messages of each
+cycle fit 32 bytes together, no sync message takes the room that the pair
+needs, and the ATB drains the stream.
+
+A cycle that breaks this condition leaves the lane one message behind. While
+the hart keeps offering two records per cycle the backlog stands, and every
+later record of the hart is written one edge later, at n + 9. It drains in
+the first cycle in which the hart offers fewer than two records, or in which
+the backlog and the next message fit the merge together. A second such cycle
+while the backlog stands leaves two messages behind. Once the lane's credits
+run out it drops records, counts them and sends overflow messages (section
+4.4), which recur for as long as the hart stays at its full rate. This is the
+weakness of review finding C-2 (dte Design Review, section 3), kept by
+decision: a lane that offers three messages per cycle cleared the review's
+cases in a trial, for about 5.6% more cells in each lane, and still dropped
+with pairs of 8 and 14 bytes and a sync every 25 cycles, where a backlog of
+one message needs 36 bytes in one cycle.
 
 4.4 Drops and overflow messages
 -------------------------------

@@ -16,17 +16,36 @@ read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 check_constrained_endpoints
 
-# scan_enable is left free while hold is repaired, so that the shift paths
-# from chain to chain get their buffers in the same pass.
-unset_case_analysis [get_ports scan_enable]
-
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Slew and load
+# ----------------------------------------------------------------------------
+
+# scan_mode selects the three clock muxes across the core. Held by case
+# analysis, it got no port buffer and no repair, so it is given a port
+# buffer here and repaired with the test inputs free, like scan_enable at
+# placement.
+set scan_mode_pin [[[ord::get_db_block] findBTerm scan_mode] getBBox]
+insert_buffer -buffer_cell $port_buffer -net scan_mode -buffer_name scan_mode_port_buffer \
+  -location [list [ord::dbu_to_microns [$scan_mode_pin xMin]] [ord::dbu_to_microns [$scan_mode_pin yMax]]]
+unset_case_analysis [get_ports {scan_mode scan_enable}]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
+report_check_types -max_slew -max_capacitance -violators
+
+# scan_enable stays free until hold is repaired, so that the shift paths from
+# chain to chain get their buffers in the same pass.
 
 # ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# Global routing read setup 47 ps worse than this stage's estimates on the
+# own tree (run 013: +8.5 ps here, -38.8 ps at global route), so the margin
+# covers that gap.
+repair_timing -setup -setup_margin 40 -repair_tns 100
 report_worst_slack -max
 
 # ----------------------------------------------------------------------------

@@ -425,10 +425,98 @@ proc core_mean_arrival {scheduled} {
   return [expr {$total / $count}]
 }
 
-# Drives the given clock pins from a new buffer beside them, whose input
-# taps one of the candidate nets. Each candidate is tried and the one that
-# lands nearest the target arrival is kept.
-proc tap_pins {iterms candidates target label} {
+# Loads of a net
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Input of the buffer or clock gate that drives the net, NULL at a root
+proc driver_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        return [$inst findITerm A]
+      }
+      if {[string match ICG* $master]} {
+        return [$inst findITerm CLK]
+      }
+    }
+  }
+  return NULL
+}
+
+# Drive points of a set of flip-flop clock pins. Wherever every load of a net
+# is in the set, its pins are replaced by the input of the buffer or gate
+# that drives the net, so that one edit moves the whole branch and the leaf
+# buffers still drive the flip-flops. Returns, for each net that holds
+# points, the points and the sinks below them.
+proc drive_points {sinks} {
+  set below {}
+  foreach sink $sinks {
+    dict set below $sink [list $sink]
+  }
+  while {1} {
+    set by_net {}
+    dict for {point under} $below {
+      dict lappend by_net [$point getNet] $point
+    }
+    set next {}
+    set climbed 0
+    dict for {net points} $by_net {
+      set input [driver_input $net]
+      if {$input ne "NULL" && [llength [loads_of $net]] == [llength $points]} {
+        set under {}
+        foreach point $points {
+          lappend under {*}[dict get $below $point]
+        }
+        dict set next $input $under
+        incr climbed
+      } else {
+        foreach point $points {
+          dict set next $point [dict get $below $point]
+        }
+      }
+    }
+    set below $next
+    if {!$climbed} {
+      break
+    }
+  }
+  set sets {}
+  dict for {point under} $below {
+    dict lappend sets [$point getNet] [list $point $under]
+  }
+  set result {}
+  dict for {net entries} $sets {
+    set points {}
+    set under {}
+    foreach entry $entries {
+      lappend points [lindex $entry 0]
+      lappend under {*}[lindex $entry 1]
+    }
+    lappend result [list $points $under]
+  }
+  return $result
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [arrival $iterm]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+# Centre of the given pins, moved by dx
+proc pins_centre {iterms dx} {
   set xs {}
   set ys {}
   foreach iterm $iterms {
@@ -436,10 +524,17 @@ proc tap_pins {iterms candidates target label} {
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
     lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
-  set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+  return [list [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0) + $dx}] \
+    [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]]
+}
 
-  set input  [lindex [drive BUFx4_ASAP7_75t_SL $x $y $iterms ${label}_clock_tap] 0]
+# Drives the given points from a new buffer beside them, whose input taps one
+# of the candidate nets. Each candidate is tried and the one that brings the
+# sinks nearest the target arrival is kept. The rounds below may also put one
+# or two small buffers ahead of the tap, for steps finer than a tree level:
+# the options run from the lowest net without delay to the root with one.
+proc tap_pins {points sinks candidates target label cell dx} {
+  set input  [lindex [drive $cell {*}[pins_centre $points $dx] $points ${label}_clock_tap] 0]
   set buffer [$input getInst]
 
   set best {}
@@ -448,41 +543,99 @@ proc tap_pins {iterms candidates target label} {
       $input disconnect
     }
     $input connect $net
-    set error [expr {abs([arrival [lindex $iterms 0]] - $target)}]
+    set error [expr {abs([mean_arrival $sinks] - $target)}]
     if {$best eq "" || $error < [lindex $best 1]} {
       set best [list $net $error]
     }
   }
   $input disconnect
   $input connect [lindex $best 0]
-  lappend ::schedule_sets [list $label $iterms $target tap $buffer $candidates \
-    [lsearch -exact $candidates [lindex $best 0]]]
+
+  set options [list [list [lindex $candidates 0] 0]]
+  foreach net [lrange $candidates 1 end] {
+    lappend options [list $net 2] [list $net 1] [list $net 0]
+  }
+  lappend ::schedule_sets [list $label $sinks $points $target tap [list $buffer {}] $options \
+    [lsearch -exact $options [list [lindex $best 0] 0]]]
 }
 
-# Delay buffers from the weakest, so that a later index arrives earlier
-set delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
-
-# Delays the given load pins of one net behind a new buffer, whose drive
-# strength is chosen to land nearest the target arrival.
-proc delay_pins {iterms target label} {
-  set net [[lindex $iterms 0] getNet]
-  lassign [location [lindex $iterms 0]] x y
-  set input  [lindex [drive BUFx2_ASAP7_75t_SL $x $y $iterms ${label}_clock_delay] 0]
-  set buffer [$input getInst]
-  $input connect $net
-  set db [ord::get_db]
-
-  set best {}
-  foreach cell $::delay_cells {
-    $buffer swapMaster [$db findMaster $cell]
-    set error [expr {abs([arrival [lindex $iterms 0]] - $target)}]
-    if {$best eq "" || $error < [lindex $best 1]} {
-      set best [list $cell $error]
-    }
+# Moves a tap to the given option {net delay_buffers}
+proc move_tap {state option label} {
+  lassign $state buffer chain
+  set input [$buffer findITerm A]
+  if {[llength $chain] > 0} {
+    remove_chain $chain [list $input]
   }
-  $buffer swapMaster [$db findMaster [lindex $best 0]]
-  lappend ::schedule_sets [list $label $iterms $target delay $buffer $::delay_cells \
-    [lsearch -exact $::delay_cells [lindex $best 0]]]
+  $input disconnect
+  $input connect [lindex $option 0]
+  set chain [build_chain [list $input] [list BUFx2_ASAP7_75t_SL [lindex $option 1]] $label]
+  return [list $buffer $chain]
+}
+
+# Delay chains from the longest, so that a later index arrives earlier
+set delay_choices {
+  {BUFx2_ASAP7_75t_SL 4} {BUFx2_ASAP7_75t_SL 3} {BUFx2_ASAP7_75t_SL 2} {BUFx4_ASAP7_75t_SL 2}
+  {BUFx2_ASAP7_75t_SL 1} {BUFx4_ASAP7_75t_SL 1} {BUFx8_ASAP7_75t_SL 1} {none 0}
+}
+
+# A chain of buffers beside the first point, from the points' net to the
+# points; returns the buffers from the one that drives the points upwards.
+proc build_chain {points choice label} {
+  lassign $choice cell count
+  if {$count == 0} {
+    return {}
+  }
+  set net [[lindex $points 0] getNet]
+  lassign [location [lindex $points 0]] x y
+  set loads $points
+  set buffers {}
+  for {set index 0} {$index < $count} {incr index} {
+    set input [lindex [drive $cell $x $y $loads ${label}_clock_delay] 0]
+    lappend buffers [$input getInst]
+    set loads [list $input]
+  }
+  [lindex $loads 0] connect $net
+  return $buffers
+}
+
+proc remove_chain {buffers points} {
+  if {[llength $buffers] == 0} {
+    return
+  }
+  set net [[[lindex $buffers end] findITerm A] getNet]
+  set outputs {}
+  foreach buffer $buffers {
+    lappend outputs [[$buffer findITerm Y] getNet]
+  }
+  foreach point $points {
+    $point disconnect
+    $point connect $net
+  }
+  foreach buffer $buffers {
+    odb::dbInst_destroy $buffer
+  }
+  foreach output $outputs {
+    odb::dbNet_destroy $output
+  }
+}
+
+# Delays the given points behind a chain of buffers, whose length and drive
+# strength are chosen to bring the sinks nearest the target arrival.
+proc delay_pins {points sinks target label} {
+  set best {}
+  set index 0
+  foreach choice $::delay_choices {
+    set buffers [build_chain $points $choice $label]
+    set error [expr {abs([mean_arrival $sinks] - $target)}]
+    remove_chain $buffers $points
+    if {$best eq "" || $error < [lindex $best 1]} {
+      set best [list $index $error]
+    }
+    incr index
+  }
+  set index [lindex $best 0]
+  set buffers [build_chain $points [lindex $::delay_choices $index] $label]
+  lappend ::schedule_sets [list $label $sinks $points $target delay $buffers $::delay_choices $index]
 }
 
 # Nearest unscheduled flip-flop on the ungated core tree
@@ -547,15 +700,36 @@ foreach {group spec} $skew_schedule {
   dict set group_iterms $group $iterms
 }
 
+estimate_parasitics -placement
 set mean [core_mean_arrival $scheduled]
 puts [format "clock_tree: T0, mean arrival of unscheduled flip-flops, %.1f ps" $mean]
 
-# Candidates are judged on the parasitics estimated before the edits, with
-# the new nets unloaded by wire, because a fresh estimate of the whole design
-# for each trial is far too slow. The result is reported on a new estimate.
+# Every set is judged on the arrivals of the finished tree before any edit.
+# A trial edit leaves its own nets without wire, because a fresh estimate of
+# the whole design for each trial is far too slow; the rounds below correct
+# the choices on a fresh estimate each.
+set flop_sets {}
+foreach {group spec} $skew_schedule {
+  set target [expr {$mean + [dict get $spec offset]}]
+  set sinks {}
+  foreach iterm [dict get $group_iterms $group] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend sinks $iterm
+    }
+  }
+  set index 0
+  foreach entry [drive_points $sinks] {
+    lassign $entry points under
+    lappend flop_sets [list "${group}_$index" $points $under $target [mean_arrival $under]]
+    incr index
+  }
+}
+
 set schedule_sets {}
 
-# SRAM clock pins of one macro share a tap where their offsets agree.
+# SRAM clock pins of one macro share a tap where their offsets agree. The tap
+# stands left of the pins, off the macro, and is strong enough to keep the
+# clock pins' slew near that of the flip-flops.
 set sram_sets {}
 foreach {group spec} $skew_schedule {
   set offset [dict get $spec offset]
@@ -571,72 +745,51 @@ dict for {key iterms} $sram_sets {
   lassign $key inst_name offset
   lassign [[$block findInst $inst_name] getLocation] x y
   set neighbour [nearest_free_sink $x $y $scheduled]
-  tap_pins $iterms [ungated_nets $neighbour] [expr {$mean + $offset}] "sram_$index"
+  tap_pins $iterms $iterms [ungated_nets $neighbour] [expr {$mean + $offset}] "sram_$index" \
+    BUFx12f_ASAP7_75t_SL [expr {-3 * $dbu}]
   incr index
 }
 
-# Flip-flops, by the net that clocks them
-foreach {group spec} $skew_schedule {
-  set target [expr {$mean + [dict get $spec offset]}]
-  set sets {}
-  foreach iterm [dict get $group_iterms $group] {
-    if {![[[$iterm getInst] getMaster] isBlock]} {
-      dict lappend sets [[$iterm getNet] getName] $iterm
+# Flip-flops: a set that is late is tapped from higher up its own ungated
+# branch, and one that is early is delayed.
+foreach entry $flop_sets {
+  lassign $entry label points sinks target now
+  if {abs($now - $target) <= 10.0} {
+    lappend schedule_sets [list $label $sinks $points $target left NULL {} 0]
+  } elseif {$now < $target} {
+    delay_pins $points $sinks $target $label
+  } else {
+    set candidates [lrange [ungated_nets [lindex $points 0]] 1 end]
+    if {[llength $candidates] == 0} {
+      error "clock_tree: $label has no ungated net above it to tap"
     }
-  }
-
-  set index 0
-  dict for {key iterms} $sets {
-    set label "${group}_$index"
-    incr index
-    set first [lindex $iterms 0]
-    set now [arrival $first]
-    if {abs($now - $target) <= 10.0} {
-      lappend schedule_sets [list $label $iterms $target left NULL {} 0]
-    } elseif {$now < $target} {
-      delay_pins $iterms $target $label
-    } else {
-      set candidates [lrange [ungated_nets $first] 1 end]
-      if {[llength $candidates] == 0} {
-        error "clock_tree: $label sinks on $key have no ungated net above them to tap"
-      }
-      tap_pins $iterms $candidates $target $label
-    }
+    tap_pins $points $sinks $candidates $target $label BUFx4_ASAP7_75t_SL 0
   }
 }
 
-# Each set that misses its target by more than 15 ps moves one step, a tap
-# to the next net up or down its chain and a delay buffer to the next drive
-# strength, until none moves.
-proc mean_arrival {iterms} {
-  set total 0.0
-  foreach iterm $iterms {
-    set total [expr {$total + [arrival $iterm]}]
-  }
-  return [expr {$total / [llength $iterms]}]
-}
-
-for {set round 1} {$round <= 4} {incr round} {
+# Each set that misses its target by more than 12 ps moves one step along its
+# options, on a fresh estimate each round, until none moves. Larger steps
+# overshot and kept sets swinging about their targets.
+for {set round 1} {$round <= 16} {incr round} {
   estimate_parasitics -placement
   set moved 0
   set updated {}
   foreach entry $schedule_sets {
-    lassign $entry label iterms target kind buffer choices index
-    set error [expr {[mean_arrival $iterms] - $target}]
-    set step [expr {$error > 15.0 ? 1 : ($error < -15.0 ? -1 : 0)}]
-    set next [expr {$index + $step}]
-    if {$kind ne "left" && $step != 0 && $next >= 0 && $next < [llength $choices]} {
+    lassign $entry label sinks points target kind buffer choices index
+    set error [expr {[mean_arrival $sinks] - $target}]
+    set step [expr {$error > 12.0 ? 1 : ($error < -12.0 ? -1 : 0)}]
+    set next [expr {max(0, min([llength $choices] - 1, $index + $step))}]
+    if {$kind ne "left" && $next != $index} {
       set index $next
       incr moved
       if {$kind eq "tap"} {
-        set input [$buffer findITerm A]
-        $input disconnect
-        $input connect [lindex $choices $index]
+        set buffer [move_tap $buffer [lindex $choices $index] $label]
       } else {
-        $buffer swapMaster [[ord::get_db] findMaster [lindex $choices $index]]
+        remove_chain $buffer $points
+        set buffer [build_chain $points [lindex $choices $index] $label]
       }
     }
-    lappend updated [list $label $iterms $target $kind $buffer $choices $index]
+    lappend updated [list $label $sinks $points $target $kind $buffer $choices $index]
   }
   set schedule_sets $updated
   puts "clock_tree: schedule round $round moved $moved sets"
@@ -647,16 +800,119 @@ for {set round 1} {$round <= 4} {incr round} {
 
 estimate_parasitics -placement
 foreach entry $schedule_sets {
-  lassign $entry label iterms target kind buffer choices index
+  lassign $entry label sinks points target kind buffer choices index
   set times {}
-  foreach iterm $iterms {
+  foreach iterm $sinks {
     lappend times [arrival $iterm]
   }
   set action [expr {$kind eq "left" ? "left on its net" : \
-    ($kind eq "tap" ? "tapped from [[lindex $choices $index] getName]" : "delayed by [lindex $choices $index]")}]
-  puts [format "clock_tree: %-10s %3d sinks %6.1f to %6.1f ps, target %6.1f ps, %s" $label [llength $iterms] \
-    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $target $action]
+    ($kind eq "tap" ? "tapped from [[lindex $choices $index 0] getName] behind [lindex $choices $index 1] delay buffers" : "delayed by [lindex $choices $index]")}]
+  puts [format "clock_tree: %-10s %3d sinks %2d points %6.1f to %6.1f ps, target %6.1f ps, %s" $label \
+    [llength $sinks] [llength $points] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $target $action]
 }
+
+# ----------------------------------------------------------------------------
+# scan_clk to the clock muxes
+# ----------------------------------------------------------------------------
+
+# In shift mode scan_clk reaches every tree through its root mux. It is
+# carried from its port buffer to each mux by repeaters at most 60 um apart,
+# so that the mux inputs keep their slew limit.
+set repeater_cell BUFx12f_ASAP7_75t_SL
+set repeater_span [expr {60 * $dbu}]
+
+set scan_port_net [[$block findBTerm scan_clk] getNet]
+set scan_port_loads [loads_of $scan_port_net]
+if {[llength $scan_port_loads] != 1 || ![string match BUF* [[[[lindex $scan_port_loads 0] getInst] getMaster] getName]]} {
+  error "clock_tree: scan_clk does not enter through one port buffer"
+}
+set scan_port_buffer [[lindex $scan_port_loads 0] getInst]
+$scan_port_buffer swapMaster [$db findMaster $repeater_cell]
+set scan_net [[$scan_port_buffer findITerm Y] getNet]
+lassign [location [$scan_port_buffer findITerm Y]] from_x from_y
+
+set scan_mux_pins {}
+foreach iterm [loads_of $scan_net] {
+  set mux [$iterm getInst]
+  if {![string match *clock_mux* [$mux getName]]} {
+    error "clock_tree: scan_clk reaches [pin_name $iterm] outside a clock mux"
+  }
+  lassign [location $iterm] to_x to_y
+  set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {max(1, int(ceil(double($distance) / $repeater_span)))}]
+  set loads [list $iterm]
+  for {set index 0} {$index < $count} {incr index} {
+    set fraction [expr {double($count - $index) / $count}]
+    set x [expr {round($from_x + ($to_x - $from_x) * $fraction)}]
+    set y [expr {round($from_y + ($to_y - $from_y) * $fraction)}]
+    set loads [list [lindex [drive $repeater_cell $x $y $loads scan_repeater] 0]]
+  }
+  [lindex $loads 0] connect $scan_net
+  lappend scan_mux_pins $iterm
+  puts [format "clock_tree: scan_clk to %s over %.1f um with %d repeaters" [$mux getName] \
+    [expr {double($distance) / $dbu}] $count]
+}
+if {[llength $scan_mux_pins] != 3} {
+  error "clock_tree: scan_clk reaches [llength $scan_mux_pins] clock muxes, not 3"
+}
+
+# ----------------------------------------------------------------------------
+# Shift-mode balance
+# ----------------------------------------------------------------------------
+
+# Every path between the trees, synchronizers included, is timed in shift
+# mode, where scan_clk drives all three. The scan_clk branch of each mux is
+# delayed until the mean arrival of its tree's unscheduled flip-flops is
+# within 8 ps of the latest tree's. scan_clk is timed here as a probe clock,
+# with the muxes switched to it; the mission constraints are restored after.
+unset_case_analysis [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_mode]
+create_clock -name scan_probe -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_probe]
+estimate_parasitics -placement
+
+# Unscheduled flip-flops under each root
+set tree_sinks {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  if {![dict exists $scheduled [pin_name $iterm]]} {
+    dict lappend tree_sinks [root_of $iterm] $iterm
+  }
+}
+
+set means {}
+dict for {root sinks} $tree_sinks {
+  dict set means $root [mean_arrival $sinks]
+}
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+foreach iterm $scan_mux_pins {
+  set mux [$iterm getInst]
+  set root [[[$mux findITerm Y] getNet] getName]
+  if {![dict exists $tree_sinks $root]} {
+    error "clock_tree: no flip-flop found under $root"
+  }
+  set sinks [dict get $tree_sinks $root]
+  set count 0
+  while {[mean_arrival $sinks] < $latest - 8.0} {
+    if {$count > 0} {
+      remove_chain $chain [list $iterm]
+    }
+    incr count
+    if {$count > 16} {
+      error "clock_tree: $root needs more than 16 delay buffers in shift mode"
+    }
+    set chain [build_chain [list $iterm] [list BUFx2_ASAP7_75t_SL $count] scan_balance]
+  }
+  puts [format "clock_tree: shift mode, %-12s mean arrival %.1f ps, %.1f ps after %d delay buffers" $root \
+    [dict get $means $root] [mean_arrival $sinks] $count]
+}
+
+delete_clock [get_clocks scan_probe]
+unset_case_analysis [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_mode]
 
 # ----------------------------------------------------------------------------
 # Legalization

@@ -17,7 +17,13 @@ set_propagated_clock [all_clocks]
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The routes were extracted in a session of their own (extract.tcl), since
+# extraction here would drop the router's patches from the database written
+# below. Nets that an edit changes fall back to placement estimates.
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/detail_route.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -27,8 +33,7 @@ report_tns
 # ----------------------------------------------------------------------------
 
 # Each file in flow/eco/ holds one round of edits and ends with its own
-# incremental route. None is needed yet, so the routed database passes
-# through unchanged.
+# incremental route.
 foreach edit [lsort [glob -nocomplain $::env(FLOW_DIR)/eco/*.tcl]] {
   puts "eco: applying [file tail $edit]"
   source $edit
