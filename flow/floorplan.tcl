@@ -270,6 +270,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: M5 and M6 at the stock pitch, and M8 between the M6 pairs, so
 # that the M5 to M8 via stacks never land on an M6 strap of the other net.
+# A full M5 to M8 stack under a 1.6 um M8 strap leaves M6 and M7 landing
+# pads 1.536 um tall, over the deck's 640 nm maximum height of M6 (M6.W.2,
+# run 012). Seven rows of cuts keep the pads near 0.54 um.
+set stack_rows 7
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -279,7 +283,7 @@ add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.800 -pitch 10.8 -off
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 
 # SRAM grid: their supply pins are M4 bars, crossed here by M5 straps. Its
 # M6 straps continue the core pattern, whose offset counts from the core
@@ -294,7 +298,7 @@ add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -off
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $stack_rows
 
 pdngen
 
