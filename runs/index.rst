@@ -29,8 +29,12 @@ Run   Stage reached        WNS (ps)    TNS (ps)      Hold (ps)  Overflow  DRC   
 011   GDS                  +92.7       0             -28.6      0         0      20,608
 012   signoff run          -55.6       -12,570       -176.8     0         0      20,608
 013   global route         -38.8       -4,809        -42.6      0         \-     20,227
+014   ECO stage (stopped)  \-          \-            \-         \-        \-     \-
+015   signoff run          -44.2       -1,423        -93.0      0         0      20,497
 ====  ===================  ==========  ============  =========  ========  =====  ==========
 
-Run 011's timing is the flow's own extraction, which signoff read about
+Run 015's setup and TNS are signoff's,
+and its hold the worst in shift mode (func mode met). Run 011's timing is
+the flow's own extraction, which signoff read about
 150 ps worse on the same layout (run 012). Run 013 is a trial of the own
 clock tree, taken through global routing only.
