@@ -12,12 +12,14 @@ dte Integration Notes
 ``dte`` is the load/store data trace encoder of one four-core cluster, with
 one instance in each cluster and 32 in the server processor. It is hardened in ASAP7 as one flat block with
 its eight fakeregfile_128x64 SRAMs inside. The outline is a rectangle 1.6
-times as wide as it is tall, about 171 um by 107 um (target, derived from the
-cell estimate in the dte Design Specification, section 6.1). The outline is
-frozen at RTL freeze.
+times as wide as it is tall. It was planned at about 171 um by 107 um from
+the cell estimate (dte Design Specification, section 6.1), and frozen at RTL
+freeze at 233.28 um by 145.80 um (die area 34,012 um2, 54.04% starting
+utilization), from the frozen netlist (run 015).
 
-No implementation run has been made yet. Each figure in these notes that
-depends on the layout is a target until the signoff run reports it.
+The block is routed and has had a whole signoff run (run 015) but is not
+signed off; the README lists what is open. Each figure in these notes that
+depends on the layout is a target unless a run is named for it.
 
 The behaviour at the ports and the register map are given in the dte
 Interface Specification. A record sampled at the record port reaches the
