@@ -6,8 +6,11 @@
 Run 015: full flow to GDS and whole signoff, layout checks clean
 ==============================================================
 
-Commit 310ea6c, ``make signoff THREADS=6`` in a second checkout, from
-synthesis on (the floorplan's power stacks changed). Whole signoff run with
+Commit 310ea6c, ``make signoff THREADS=6`` in a fresh checkout of that
+commit with an empty build folder, so from synthesis on (the floorplan's
+power stacks had changed). The RTL is that of commit db91f31, frozen; the
+frozen outline is 233.28 x 145.80 um, die_area_um2 34,012, at 54.04%
+starting utilization (check_area below). Whole signoff run with
 ``-j 4``, and once more with ``--record`` from the main checkout on the same
 build, which wrote runs/signoff.csv.
 
