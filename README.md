@@ -51,7 +51,7 @@ resting on the typical-only SRAM model are estimates.
 | outline | width 1.6 times height, start at 54% | 233.28 x 145.80 um (1.600), 54.04% | check_area, run 015 |
 | signal layers | M1 to M7 | M2 to M7, no global overflow, no violation left by the router | run 015 |
 | routing rules | no violation | pass | signoff routing, run 015 |
-| DRC, LVS | no class beyond a stock block's | pass | signoff drc and lvs, run 015 |
+| DRC, LVS | no class beyond a stock block's | pass; the deck ran on 72 of the die's 360 windows, which signoff draws | signoff drc and lvs, run 015 |
 | slew, capacitance, fanout | within limits | pass | signoff electrical, run 015 |
 | IR drop | under 2.5% per rail | pass, with 94.2 mW of workload power (estimates) | signoff ir and power, run 015 |
 | record port to SRAM write | at most 9 cycles | n+8, and n+9 for the second message of a pair over 32 bytes | latency testbench, 25 of 25 |
@@ -74,7 +74,8 @@ Closed:
   repair on the tree at SS and FF, global and detailed routing, extraction
   in a session of its own, an ECO stage with a hold round on the routed
   database, fill and GDS.
-- Routing, DRC and LVS clean (run 015). The earlier corner-spacing and
+- Routing, DRC and LVS clean (run 015; DRC on the 72 of 360 windows that
+  signoff drew). The earlier corner-spacing and
   enclosure markers came from extraction in the ECO session, which dropped
   the router's patch shapes from the database it then wrote; the M6 height
   markers came from full-width power via stacks.
