@@ -43,7 +43,10 @@ crossings, coverage and mutants. Open:
   and FF on 20, 50 and 184 endpoints, all from scan_in ports to a chain's
   first flop. Hold in func mode passes at all corners.
 - clocks: clock-pin slew at TT up to 126.4 ps against 60 on 232 pins.
-- record: no runs/signoff.csv yet (written by the second run).
+- record: no runs/signoff.csv yet. The second run, with ``--record``,
+  wrote it and ended with 26 checks passed, slack and clocks open on their
+  pending rows, and record failing only on its own pending row, which was
+  then removed.
 
 Own checks::
 

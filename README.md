@@ -17,8 +17,9 @@ the east edge and the AXI4-Lite, control and scan pins on the south edge.
 
 The block is **not signed off**. It is routed at full size to a GDS with the
 own clk_core tree and the skew schedule, and the whole `signoff` run was
-made on that layout (run 015, commit 310ea6c). Routing, DRC, LVS and
-electrical now pass. Setup misses by 44.2 ps, shift-mode hold misses at the
+made on that layout (run 015, commit 310ea6c), then once more with
+`--record`, which wrote runs/signoff.csv: 26 checks passed, and slack and
+clocks stay open. Routing, DRC, LVS and electrical now pass. Setup misses by 44.2 ps, shift-mode hold misses at the
 scan_in ports, clock-pin slew misses at TT, and three own limits are missed
 (insertion, skew by 0.4 ps, hold buffer share). They stand in
 `signoff/pending` with their figures.
