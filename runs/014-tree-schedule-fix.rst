@@ -6,16 +6,18 @@
 Run 014: schedule and shift-balance fixes, stopped
 =====================================================
 
-Commit 1b62c2f, ``make signoff THREADS=8`` in the build folder, from the
-placed database of run 011 (unchanged, byte for byte).
+``make signoff THREADS=8`` in the build folder, from the placed database of
+run 011 (unchanged, byte for byte). The stage scripts it ran were those of
+commit 1b62c2f; the run was started before that commit, with the Makefile
+of commit 6270047.
 
 The clock tree stage now judges every schedule set on the finished tree
 before any edit, climbs each set to the highest pin whose whole fanout it
 holds, and gives scan_clk repeaters and a shift-mode balance. On placement
 parasitics at SS it gave::
 
-    T0, mean of unscheduled flip-flops    313.7 to 314.4 ps
-    S1 (plan -60)                         tapped, -56 and -55 ps
+    T0, mean of unscheduled flip-flops    314.4 ps
+    S1 (plan -60)                         tapped, -56 ps
     S2 (plan +30)                         delay ahead of its two gates
     SRAM taps (plan 0)                    +1 to +42 ps, sram_6 worst
     shift mode, mean arrival per tree     core 354.1, cfg 276.0 -> 352.5
