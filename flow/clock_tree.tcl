@@ -404,27 +404,6 @@ proc ungated_nets {iterm} {
   return $nets
 }
 
-# Mean arrival of the unscheduled flip-flops of the core tree
-proc core_mean_arrival {scheduled} {
-  set total 0.0
-  set count 0
-  foreach inst [$::block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set iterm [$inst findITerm CLK]
-    if {[dict exists $scheduled [pin_name $iterm]] || [root_of $iterm] ne "core_clock"} {
-      continue
-    }
-    set total [expr {$total + [arrival $iterm]}]
-    incr count
-  }
-  if {$count == 0} {
-    error "clock_tree: no unscheduled clk_core flip-flops found"
-  }
-  return [expr {$total / $count}]
-}
-
 # Loads of a net
 proc loads_of {net} {
   set loads {}
@@ -700,8 +679,25 @@ foreach {group spec} $skew_schedule {
   dict set group_iterms $group $iterms
 }
 
+# Unscheduled flip-flops under each root. The schedule's edits below never
+# change the root of an unscheduled flip-flop, so the shift-mode balance
+# uses the same lists.
+set tree_sinks {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  if {![dict exists $scheduled [pin_name $iterm]]} {
+    dict lappend tree_sinks [root_of $iterm] $iterm
+  }
+}
+if {![dict exists $tree_sinks core_clock]} {
+  error "clock_tree: no unscheduled clk_core flip-flops found"
+}
+
 estimate_parasitics -placement
-set mean [core_mean_arrival $scheduled]
+set mean [mean_arrival [dict get $tree_sinks core_clock]]
 puts [format "clock_tree: T0, mean arrival of unscheduled flip-flops, %.1f ps" $mean]
 
 # Every set is judged on the arrivals of the finished tree before any edit.
@@ -870,18 +866,6 @@ set_case_analysis 1 [get_ports scan_mode]
 create_clock -name scan_probe -period 10000 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_probe]
 estimate_parasitics -placement
-
-# Unscheduled flip-flops under each root
-set tree_sinks {}
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set iterm [$inst findITerm CLK]
-  if {![dict exists $scheduled [pin_name $iterm]]} {
-    dict lappend tree_sinks [root_of $iterm] $iterm
-  }
-}
 
 set means {}
 dict for {root sinks} $tree_sinks {

@@ -57,8 +57,9 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets to route again"
 
-# The incremental global route sees the detailed routes as used capacity and
-# reports congestion at once; the detailed router resolves the few new nets.
+# The incremental global route stopped on congestion (GRT-0116) in a trial on
+# run 013's routed database, with no overflow before the edit; the detailed
+# router resolves the new nets, and routed run 015's to no violation.
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build_dir/reports/eco_congestion.rpt
 global_connect
