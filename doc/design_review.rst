@@ -36,8 +36,8 @@ signoff at commit db91f31.
    * - DR-1
      - One hart offers both slots in each cycle with 8-byte messages. The
        four-cycle credit loop needs 8 credits and the kept one against a queue
-       of 8, so slot 1 is dropped every fourth cycle while the merge is half
-       idle.
+       of 8, so slot 1 is dropped every fourth cycle while the merge has
+       places to spare.
      - serious
      - Lane queue of 10 entries, age number widened to 8 bits.
      - ``test=one_hart``, zero drops
@@ -64,16 +64,17 @@ signoff at commit db91f31.
      - passed, no SRAM model assertion fired
    * - DR-4
      - The ATB carries 12.05 bytes per core cycle, so counting at the ATB
-       gives at most 3,012 records per 1,000 cycles with 4-byte messages,
-       against 3,800. With all eight slots offered, lanes drop and overflow
-       messages take merge places.
+       gives at most 2,008 records per 1,000 cycles with 6-byte messages,
+       against 2,850 at MERGE_WIDTH = 3 (3,800 at the planned width of 4).
+       With all eight slots offered, lanes drop and overflow messages take
+       merge places.
      - serious
      - records_per_kcycle counts decoded records over a 500-cycle burst of
        exactly MERGE_WIDTH slots with 6-byte messages, ending before the burst
        FIFO can fill. The ATB rate is checked apart.
      - ``test=workload`` (records_per_kcycle, atb_bytes_per_kcycle), locked
        goal
-     - passed, 4,000 records and 16,000 bytes per kcycle
+     - passed at MERGE_WIDTH = 3, 3,000 records and 16,000 bytes per kcycle
    * - DR-5
      - Loads at 0x1000, 0x1008 and 0x1010 with a sync between the second and
        third. The third is sent as +0x1010 against zero with nothing in the
@@ -270,9 +271,9 @@ findings are C-2 and C-3.
        -852 ps and is about twice the period long.
      - serious
      - The spare stage is spent on the merge. E4a registers a snapshot of
-       the next eight stream positions, E4b selects from it at the shift
-       taken in the previous cycle, and the lanes pop the registered takes
-       one edge later. Messages carry stream numbers given at E3, and the
+       the next 2 x MERGE_WIDTH stream positions, E4b selects from it at the
+       shift taken in the previous cycle, and the lanes pop the registered
+       takes one edge later. Messages carry stream numbers given at E3, and the
        lane queue grows to 12 entries for the five-cycle credit loop.
      - latency testbench, placed timing report of the block
      - latency 25 of 25 at n+8 or n+9, merge +7 ps in a unit placement,

@@ -338,11 +338,21 @@ at edge n + 9. No record is written later than edge n + 9 without
 contention.
 
 The merge takes up to MERGE_WIDTH messages and 32 bytes per clk_core cycle
-(MERGE_WIDTH is 4), and a lane offers it at most its two oldest messages per
-cycle, which is also the most that one hart can give it. One hart alone at
-two records per cycle therefore never drops while the two messages of each
-cycle fit 32 bytes together, no sync message takes the room that the pair
-needs, and the ATB drains the stream.
+(MERGE_WIDTH is 3), so the block carries at most 3,000 records per 1,000
+clk_core cycles, shared by the harts. The merge keeps up while the messages
+of each cycle, overflow and sync messages included, are at most three and
+at most 32 bytes together, and at most two of them belong to one hart. A
+loss sync is taken alone. Messages beyond these limits wait for the
+following cycles, and the backlog drains only in cycles that bring fewer. A
+backlog that outlasts the credits of a lane leads to drops (section 4.4).
+The ATB drains about 12 bytes per clk_core cycle, so a higher rate is
+absorbed only while the burst FIFO has free lines.
+
+A lane offers the merge at most its two oldest messages per cycle, which is
+also the most that one hart can give it. One hart alone at two records per
+cycle therefore never drops while the two messages of each cycle fit 32
+bytes together, no sync message takes the room that the pair needs, and the
+ATB drains the stream.
 
 A cycle that breaks this condition leaves the lane one message behind. While
 the hart keeps offering two records per cycle the backlog stands, and every

@@ -5,7 +5,7 @@
 package dte_pkg;
 
   // Sizing
-  localparam int MERGE_WIDTH   = 4;
+  localparam int MERGE_WIDTH   = 3;
   localparam int HARTS         = 4;
   localparam int SLOTS         = 2 * HARTS;
   localparam int LINE_BYTES    = 32;

@@ -77,6 +77,17 @@ output_ns = [0.0, 0.380]
 # Throughput
 # ----------------------------------------------------------------------------
 
+# Sustained throughput scales with the merge width, at 950 records per 1,000
+# core cycles for each merge slot. The block is built three messages wide.
 [[goal]]
 figure = "bench_records_per_kcycle"
-min    = 3800
+min    = 2850
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Ceiling from the outline fixed at RTL freeze (233.28 x 145.80 um).
+[[goal]]
+figure = "die_area_um2"
+max    = 34013

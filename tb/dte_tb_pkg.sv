@@ -8,10 +8,11 @@ package dte_tb_pkg;
   // Sizes and codes
   // --------------------------------------------------------------------------
 
-  localparam int     HARTS  = 4;
-  localparam int     SLOTS  = 8;
-  localparam int     RANGES = 4;
-  localparam longint NEVER  = 64'h3fff_ffff_ffff_ffff;
+  localparam int     HARTS       = 4;
+  localparam int     SLOTS       = 8;
+  localparam int     RANGES      = 4;
+  localparam int     MERGE_WIDTH = 3;
+  localparam longint NEVER       = 64'h3fff_ffff_ffff_ffff;
 
   localparam bit [7:0] REG_CTRL       = 8'h00;
   localparam bit [7:0] REG_STATUS     = 8'h04;

@@ -11,6 +11,7 @@ task automatic run_workload();
   longint beats_start;
   longint decoded;
   longint records_rate;
+  longint records_floor;
   longint bytes_rate;
 
   setup_full(4'hF);
@@ -18,10 +19,12 @@ task automatic run_workload();
   records.restart_cursors();
   core_wait(100);
 
-  // Burst of exactly four 6-byte records per cycle
+  // Burst of exactly MERGE_WIDTH 6-byte records per cycle. It gives about
+  // 562 beats, so the rate is timed over beats 32 to 520, while complete
+  // lines still wait in the burst FIFO.
   beats_start            = atb.beats;
   atb.mark_beat[0]       = beats_start + 32;
-  atb.mark_beat[1]       = beats_start + 600;
+  atb.mark_beat[1]       = beats_start + 520;
   records.traffic.rotate = 1;
   burst_start            = core_edge + 1;
   core_wait(500);
@@ -32,17 +35,19 @@ task automatic run_workload();
   flush_and_wait();
   core_wait(50);
 
-  decoded      = board.count_decoded(burst_start, burst_start + 499);
-  records_rate = decoded * 1000 / 500;
+  decoded       = board.count_decoded(burst_start, burst_start + 499);
+  records_rate  = decoded * 1000 / 500;
+  records_floor = 950 * MERGE_WIDTH;
   $display("FIGURE records_per_kcycle %0d", records_rate);
-  if (records_rate < 3800) fail($sformatf("records_per_kcycle %0d is below 3800", records_rate));
+  if (records_rate < records_floor)
+    fail($sformatf("records_per_kcycle %0d is below %0d", records_rate, records_floor));
 
   if (atb.mark_cycle[1] > atb.mark_cycle[0]) begin
     bytes_rate = 16 * (atb.mark_beat[1] - atb.mark_beat[0]) * 1000 / (atb.mark_cycle[1] - atb.mark_cycle[0]);
     $display("FIGURE atb_bytes_per_kcycle %0d", bytes_rate);
     if (bytes_rate < 15200) fail($sformatf("atb_bytes_per_kcycle %0d is below 95%% of 16000", bytes_rate));
   end else begin
-    fail("the burst did not give 600 ATB beats");
+    fail("the burst did not give 520 ATB beats");
   end
 
   // Mixed traffic for activity
@@ -150,9 +155,10 @@ task automatic run_one_hart();
   check_drops("after one hart at full rate");
 
   // Third message of one lane behind a selection of one. The first two
-  // messages exceed 32 bytes together, so the merge takes one, and the next
-  // four positions hold the lane's second, another lane's, then the lane's
-  // third and fourth messages, of which only two are its heads.
+  // messages exceed 32 bytes together, so the merge takes one. The next
+  // three positions hold the lane's second, another lane's, then the lane's
+  // third message, which was not one of its heads when the snapshot was
+  // taken.
   reg_write(REG_IDLE_FLUSH, 16);
   plan_from_decoder();
   for (int h = 0; h < HARTS; h++) begin
@@ -231,12 +237,12 @@ task automatic run_sync();
   reg_write(REG_CTRL, CTRL_SYNC | CTRL_COMMIT | 32'hF);
   core_wait(400);
 
-  // Syncs behind one to four records in every cycle. The merge keeps up by
-  // taking one cycle's records per selection, so a sync message reaches the
-  // first slot right after a selection of that many messages.
+  // Syncs behind one to MERGE_WIDTH records in every cycle. The merge keeps
+  // up by taking one cycle's records per selection, so a sync message
+  // reaches the first slot right after a selection of that many messages.
   setup_full(4'hF);
   atb.ready_mode = 0;
-  for (int count = 1; count <= 4; count++) begin
+  for (int count = 1; count <= MERGE_WIDTH; count++) begin
     records.idle();
     records.traffic.repeat_percent = 100;
     records.traffic.size_weight    = '{0, 0, 0, 1};

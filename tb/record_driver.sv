@@ -154,7 +154,7 @@ module record_driver
         for (int k = 0; k < SLOTS; k++) begin
           plan.slot[k].valid = 0;
           if (traffic.rotate) begin
-            if (((k - rotation + SLOTS) % SLOTS) < 4) plan.slot[k] = random_slot(k);
+            if (((k - rotation + SLOTS) % SLOTS) < MERGE_WIDTH) plan.slot[k] = random_slot(k);
           end else if ($urandom_range(99) < traffic.rate[k]) begin
             plan.slot[k] = random_slot(k);
           end

@@ -19,6 +19,7 @@ module latency_tb;
   localparam int RECORDS      = 40;
   localparam int GAP_CYCLES   = 30;
   localparam int FIRST_INDEX  = 'hC000;
+  localparam int MERGE_WIDTH  = 3;
 
   // --------------------------------------------------------------------------
   // Ports of the design
@@ -334,6 +335,18 @@ module latency_tb;
     repeat (GAP_CYCLES) @(negedge clk_core);
   endtask
 
+  // Messages of the same cycle from lower slots, which the merge takes first
+  function automatic int older_in_cycle(input int i);
+    int count;
+    count = 0;
+    for (int j = 0; j < offer_count; j++) begin
+      if (offers[j].sampled == offers[i].sampled && offers[j].slot < offers[i].slot) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   task automatic single(input string name, input int slot, input int size,
                         input logic [47:0] address, input logic [63:0] value);
     present(name, 1, '{slot, 0, 0, 0}, '{size, 0, 0, 0}, '{address, 0, 0, 0}, '{value, 0, 0, 0});
@@ -528,9 +541,13 @@ module latency_tb;
       string result;
 
       // The spare stage is spent on the merge select, so the plan is n+8,
-      // and n+9 for the second message of a pair over one line.
+      // and n+9 for the second message of a pair over one line or for a
+      // message beyond the merge width among those of one cycle.
       plan = 8;
       if (offers[i].partner >= 0 && offers[i].length + offers[offers[i].partner].length > LINE_BYTES) begin
+        plan = 9;
+      end
+      if (older_in_cycle(i) >= MERGE_WIDTH) begin
         plan = 9;
       end
       latency = offers[i].written - offers[i].sampled;
