@@ -77,10 +77,14 @@ module packer
   logic       shift;
   logic [5:0] length;
 
+  // The crossbar loads every chunk register together, and a sync, a loss or
+  // a nonzero length only comes with chunk_valid set, so the data path uses
+  // them unqualified. chunk_valid fans out to every data and mask register
+  // through these terms otherwise (run 015: -44.2 ps at S2).
   assign chunk_take = chunk_valid && !pack_stall;
   assign write      = chunk_take || idle_pad;
-  assign loss       = chunk_valid && chunk_loss;
-  assign sync       = chunk_valid && (chunk_sync || chunk_loss);
+  assign loss       = chunk_loss;
+  assign sync       = chunk_sync || chunk_loss;
   assign pad_after  = !chunk_valid || chunk_mark_flush || chunk_mark_stop;
 
   // A sync or loss chunk after a partial line goes to the next line at byte 0,
@@ -89,9 +93,7 @@ module packer
 
   // A loss sync is packed as a sync chunk of 32 bytes of 0xFF.
   always_comb begin
-    if (!chunk_valid) begin
-      length = 6'd0;
-    end else if (chunk_loss) begin
+    if (chunk_loss) begin
       length = 6'd32;
     end else begin
       length = chunk_length;
