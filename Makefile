@@ -10,6 +10,7 @@ KIT_LIBS     := $(PLATFORM_DIR)/lib/NLDM
 
 THREADS      ?= 4
 SDC          ?= constraints/func.sdc
+SHIFT_SDC    ?= constraints/shift.sdc
 YOSYS        := yosys
 OPENROAD     := openroad
 PYTHON       := python3
@@ -25,6 +26,7 @@ export FLOW_DIR        := flow
 export BUILD_DIR       := $(BUILD)
 export LIB_DIR         := $(BUILD)/lib
 export SDC_FILE        := $(SDC)
+export SHIFT_SDC_FILE  := $(SHIFT_SDC)
 export SKEW_SCHEDULE   := constraints/skew_schedule.tcl
 export CLOCK_PERIOD_PS := 941
 export QT_QPA_PLATFORM := offscreen
@@ -33,7 +35,7 @@ STAGE        := $(PYTHON) scripts/stage.py --build $(BUILD)
 RUN_OPENROAD := $(OPENROAD) -threads $(THREADS) -no_init -exit
 
 .PHONY: synth floorplan scan_swap place ci scan_stitch detail_place placed check_floorplan libs corner_libs \
-        clock_tree clock_repair global_route detail_route extract eco final gds views signoff
+        clock_tree clock_repair global_route detail_route extract eco eco_extract eco_shift final final_extract gds views signoff
 
 # ----------------------------------------------------------------------------
 # Slow corner libraries
@@ -149,10 +151,10 @@ detail_route: global_route
 	  -- $(RUN_OPENROAD) flow/detail_route.tcl
 
 # Extraction drops the router's patches from its own session's database, so
-# it runs apart and hands the ECO stage a SPEF.
-extract: detail_route
-	$(STAGE) extract \
-	  --inputs $(BUILD)/detail_route.odb $(SETUP) flow/slvt.tcl flow/extract.tcl \
+# it runs apart, hands the ECO stage a SPEF and reports timing from it.
+extract: detail_route corner_libs
+	EXTRACT_STAGE=detail_route FLOW_CORNERS="slow fast" $(STAGE) extract --env EXTRACT_STAGE,SDC_FILE,FLOW_CORNERS \
+	  --inputs $(BUILD)/detail_route.odb $(SETUP) flow/slvt.tcl flow/extract.tcl $(SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
 	  --outputs $(BUILD)/detail_route.spef \
 	  -- $(RUN_OPENROAD) flow/extract.tcl
 
@@ -160,15 +162,35 @@ ECO_EDITS := $(sort $(wildcard flow/eco/*.tcl))
 
 eco: extract
 	FLOW_CORNERS="slow fast" $(STAGE) eco --env SDC_FILE,FLOW_CORNERS \
-	  --inputs $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef $(SETUP) flow/slvt.tcl flow/eco.tcl $(ECO_EDITS) $(SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
+	  --inputs $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef $(SETUP) flow/slvt.tcl flow/eco.tcl flow/eco_route.tcl $(ECO_EDITS) $(SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
 	  --outputs $(BUILD)/eco.odb \
 	  -- $(RUN_OPENROAD) flow/eco.tcl
 
-final: eco
-	$(STAGE) final --env SDC_FILE \
-	  --inputs $(BUILD)/eco.odb $(SETUP) flow/slvt.tcl flow/final.tcl $(SDC) \
-	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/reports/final.png \
+eco_extract: eco corner_libs
+	EXTRACT_STAGE=eco FLOW_CORNERS="slow fast" $(STAGE) eco_extract --env EXTRACT_STAGE,SDC_FILE,FLOW_CORNERS \
+	  --inputs $(BUILD)/eco.odb $(SETUP) flow/slvt.tcl flow/extract.tcl $(SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
+	  --outputs $(BUILD)/eco.spef \
+	  -- $(RUN_OPENROAD) flow/extract.tcl
+
+# Hold in shift mode is repaired on the routed database, with the shift SDC
+# in a session of its own.
+eco_shift: eco_extract
+	FLOW_CORNERS="slow fast" $(STAGE) eco_shift --env SHIFT_SDC_FILE,FLOW_CORNERS \
+	  --inputs $(BUILD)/eco.odb $(BUILD)/eco.spef $(SETUP) flow/slvt.tcl flow/eco_shift.tcl flow/eco_route.tcl $(SHIFT_SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
+	  --outputs $(BUILD)/eco_shift.odb \
+	  -- $(RUN_OPENROAD) flow/eco_shift.tcl
+
+final: eco_shift
+	$(STAGE) final \
+	  --inputs $(BUILD)/eco_shift.odb $(SETUP) flow/slvt.tcl flow/final.tcl \
+	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/reports/final.png \
 	  -- $(RUN_OPENROAD) flow/final.tcl
+
+final_extract: final corner_libs
+	EXTRACT_STAGE=final FLOW_CORNERS="slow fast" $(STAGE) final_extract --env EXTRACT_STAGE,SDC_FILE,FLOW_CORNERS \
+	  --inputs $(BUILD)/final.odb $(SETUP) flow/slvt.tcl flow/extract.tcl $(SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
+	  --outputs $(BUILD)/final.spef \
+	  -- $(RUN_OPENROAD) flow/extract.tcl
 
 gds: final
 	$(STAGE) gds --env TOP,PLATFORM_DIR \
@@ -177,7 +199,7 @@ gds: final
 	  -- bash flow/gds.sh $(BUILD)
 
 # Hand-off views: one session for each corner's timing view
-views: final corner_libs
+views: final_extract corner_libs
 	@mkdir -p $(BUILD)/views
 	for corner in slow fast typical; do \
 	  FLOW_CORNERS=$$corner $(RUN_OPENROAD) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
@@ -190,7 +212,7 @@ views: final corner_libs
 # ----------------------------------------------------------------------------
 
 # Every check runs, and the target fails at the end if any of them failed.
-signoff: gds corner_libs
+signoff: gds final_extract corner_libs
 	@status=0; \
 	signoff run signoff/dte.toml -j 4 || status=1; \
 	$(MAKE) check_clocks || status=1; \
@@ -219,8 +241,12 @@ check_floorplan:
 
 ci: ci-signoff ci-place ci-early ci-floorplan
 
+# The checks run beside placement (make -j 2), so their jobs and the
+# placer's threads share the machine.
+CI_JOBS ?= 8
+
 ci-signoff:
-	signoff run signoff/dte.toml --only lock,design,bench,mutants,coverage -j 4
+	signoff run signoff/dte.toml --only lock,design,bench,mutants,coverage -j $(CI_JOBS)
 
 ci-place: place
 

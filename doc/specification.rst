@@ -51,7 +51,8 @@ Resets               ``core_rst_n``, ``cfg_rst_n``, ``atb_rst_n``, active low
 Port prefixes        ``rec_``, ``atb_``, ``axi_``, ``ctl_``, ``scan_``
 SRAM                 ``fakeregfile_128x64`` of the ASAP7 platform, eight
                      instances
-Sizing parameter     ``MERGE_WIDTH``, 3 to 5, planned 4
+Sizing parameter     ``MERGE_WIDTH``, 3 to 5, planned 4, set to 3
+                     (section 1.3)
 ===================  ==========================================================
 
 1.3 Units and cell estimate
@@ -95,6 +96,15 @@ The estimated total corresponds to about 14,000 flip-flops, all of them scan
 flops, and 40,000 logic cells. Merge width sets most of the area outside the
 lanes. A width of 3 to 5 is acceptable after trial synthesis, and the
 sustained throughput scales with it.
+
+The width is set, within that range, to the one at which the block comes
+nearest its planned size. Trial synthesis of the whole block counted 112,585
+cells at MERGE_WIDTH = 4 and 106,287 at MERGE_WIDTH = 3 (run 007), so the
+block is built at MERGE_WIDTH = 3. The throughput target scales with it to
+2,850 records per 1,000 core cycles, which is 950 for each merge slot
+(section 8.3). Width 4 had been kept only for a throughput target of 3,800
+records per 1,000 core cycles. That figure misstated the requirement, which
+lets the sustained throughput follow the width.
 
 Synthesized as one unit, the encoder (four lanes, merge arbiter and stop
 control) has 79,660 cells, about twice its estimate of 39,400 and fewer than
@@ -142,8 +152,9 @@ n+2      E2 delta        slot 0 to slot 1 forwarding, 48-bit and 64-bit
                          sync
 n+3      E3 message      significant-byte count, message assembly, stream
                          numbers, queue write
-n+4      E4a snapshot    next eight stream positions in each lane with their
-                         lengths, sync message, mark coverage, two-head checks
+n+4      E4a snapshot    next 2 x MERGE_WIDTH stream positions in each lane
+                         with their lengths, sync message, mark coverage,
+                         two-head checks
 n+5      E4b select      oldest-first prefix under MERGE_WIDTH messages and 32
                          bytes from snapshot position shift on, takes and
                          selected messages registered
@@ -169,8 +180,10 @@ may therefore be added anywhere between E0 and the write.
 
 The latency testbench, with a probe on the SRAM wrapper, measures these edges
 for 25 records, offered alone, in pairs and from several harts in one cycle.
-The second messages of the four pairs of 36 bytes were written at n+9, and
-the other 21 records at n+8.
+The second messages of the four pairs of 36 bytes were written at n+9. So was
+the fourth record of the case in which four harts offer one record each in
+one cycle, because at MERGE_WIDTH = 3 the fourth message of a cycle waits
+for the next selection. The other 20 records were written at n+8.
 
 3 Encoder
 =========
@@ -323,13 +336,14 @@ up to MERGE_WIDTH messages and 32 bytes per cycle. Selecting the oldest heads an
 popping them in the same cycle takes about twice the period, so the select
 loop is split over E4a and E4b, and the lanes pop one edge after the select.
 
-At E4a each lane reports which of the eight stream numbers start to start + 7
-it holds, and the length of each, from the first eight entries of its queue
-and its overflow register. The merge adds the pending sync message and the
-coverage of each waiting flush or stop mark. Because a lane gives at most
-its two heads per cycle, the merge also works out for each possible shift
-which positions a selection starting there can reach, and which messages
-would be the second head of their lane. All of this is registered as the snapshot.
+At E4a each lane reports which of the 2 x MERGE_WIDTH stream numbers from
+start on (start to start + 5) it holds, and the length of each, from the
+first eight entries of its queue and its overflow register. The merge adds
+the pending sync message and the coverage of each waiting flush or stop
+mark. Because a lane gives at most its two heads per cycle, the merge also
+works out for each possible shift which positions a selection starting
+there can reach, and which messages would be the second head of their lane.
+All of this is registered as the snapshot.
 
 At E4b the merge selects from the snapshot. The snapshot was taken before the
 selection of the previous cycle, which took its first shift positions, shift
@@ -362,8 +376,11 @@ sync, a loss sync and the two marks given in section 9.4. While the packer
 stalls, the merge takes nothing and its select and E5 registers hold, and the
 lanes go on admitting records as long as they have credits.
 
-With MERGE_WIDTH = 4 the merge takes four messages per cycle when they
-average 8 bytes or less.
+With MERGE_WIDTH = 3 the merge takes three messages per cycle when they
+hold 32 bytes or less together, which is 10 bytes each on average. Messages
+of one cycle beyond three wait for the next selection, so a cycle that brings
+more than three builds a backlog, which drains only in cycles that bring
+fewer.
 
 3.8 Marks, stop and idle
 ------------------------
@@ -785,9 +802,11 @@ S1     fill-pointer registers of the   -60 ps  the fill pointer launches the rot
 S2     E6 line data, mask, address     +30 ps  they capture the rotate and mask logic later, and
        and enable registers, the               their path to the SRAM pins is short
        SRAM write inputs
-S3     SRAM wclk pins                  0 ps    balanced, since the write path from S2 has about
-                                               600 ps of slack (estimate), and a later wclk would
-                                               only add hold buffers at the 1,088 SRAM write inputs
+S3     SRAM wclk pins                  -30 ps  early, since the write inputs launch from S2 at
+                                               +30 ps and need about 50 ps of hold at the pins,
+                                               while the write path from S2 has about 600 ps of
+                                               slack (estimate); balanced, the pins took about
+                                               1,500 hold buffers in run 015
 S4     SRAM rclk pins                  0 ps    balanced, since the read path (218 ps access, 10%
                                                derate, bank-group select) has about 400 ps of
                                                slack (estimate), and an early branch of about
@@ -796,9 +815,9 @@ S4     SRAM rclk pins                  0 ps    balanced, since the read path (21
 =====  ==============================  ======  ===================================================
 
 The 1,088 SRAM write inputs are 8 x (64 data, 64 mask, 7 address, 1 enable).
-All offsets are within the limit of 150 ps. With S2 at +30 ps and S3 at 0 ps,
-data leaves the S2 registers 30 ps after the wclk edge, which adds to the hold
-margin at the SRAM inputs, whose model asks for 50 ps of setup and of hold
+All offsets are within the limit of 150 ps. With S2 at +30 ps and S3 at
+-30 ps, data leaves the S2 registers 60 ps after the wclk edge, which covers
+most of the 50 ps of hold that the SRAM model asks for at its inputs
 (estimate).
 
 7.4 Building the offsets
@@ -827,23 +846,24 @@ Figure                                          Value (derived)
 ATB drain per core cycle, 16 B x 800 / 1062.5   12.05 bytes, 0.377 lines
 ATB drain at 95% of clk_atb cycles              11.44 bytes, 0.358 lines
 packer, peak                                    32 bytes, one line per cycle
-merge, peak                                     4 messages and 32 bytes per
+merge, peak                                     3 messages and 32 bytes per
                                                 cycle
 256-line burst at the peak packer rate          256 cycles, 96 lines drained,
                                                 160 lines held
 burst FIFO full from empty at the peak rate     411 cycles (399 at 95%)
-workload burst, 4 slots of 6-byte messages      24 bytes per cycle for 500
+workload burst, 3 slots of 6-byte messages      18 bytes per cycle for 500
                                                 cycles
-burst FIFO at the end of the workload burst     187 lines held (196 at 95%)
+burst FIFO at the end of the workload burst     93 lines held (102 at 95%)
 lane credits in use at two records per cycle    10, plus 1 kept, of 12 entries
 live stream numbers                             54 at most, of 256
 ==============================================  ==============================
 
 A 256-line burst at one line per cycle leaves 96 lines free, so the burst
-FIFO absorbs it. The workload burst ends with about 60 lines free, so the
-throughput figure measures the merge and packer, not the ATB. With 4-byte
-messages the ATB carries at most 3,012 records per 1,000 core cycles, which
-is why the throughput figure counts a burst and not the sustained ATB rate.
+FIFO absorbs it. The workload burst ends with about 150 lines free, so the
+throughput figure measures the merge and packer, not the ATB. With the
+6-byte messages of the workload the ATB carries at most 2,008 records per
+1,000 core cycles, below the target of section 8.3, which is why the
+throughput figure counts a burst and not the sustained ATB rate.
 
 8.2 Port margins
 ----------------
@@ -886,7 +906,7 @@ latency has been measured so far (section 2.2).
      - signoff ir
    * - signals on M1 to M7
      - signoff routing
-   * - records_per_kcycle at least 3,800 (950 per merge slot)
+   * - records_per_kcycle at least 2,850 (950 per merge slot)
      - signoff goals, from the workload run of the testbench
    * - one ATB beat in at least 95% of clk_atb cycles while lines wait and
        atb_ready is high

@@ -35,9 +35,6 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
 report_check_types -max_slew -max_capacitance -violators
 
-# scan_enable stays free until hold is repaired, so that the shift paths from
-# chain to chain get their buffers in the same pass.
-
 # ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
@@ -54,9 +51,21 @@ report_worst_slack -max
 
 # The margin covers the difference between placement estimates and the
 # extracted routes. The SRAM inputs need about 50 ps of hold at every corner.
+# A shift path from a chain flop to the next one's SI reaches only about
+# 17 ps at FF even on one leaf, so it is repaired to 5 ps, which its routed
+# clock arrival kept to within 6.4 ps for 95% of the paths in run 015. The
+# routed ECO takes the rest. The HB delay cells hold more delay per area
+# than a buffer and are allowed for this repair alone.
+set scan_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
+
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin 15 -max_buffer_percent 15
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin 5 -max_buffer_percent 15
 report_worst_slack -min
 
+set_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
 set_case_analysis 0 [get_ports scan_enable]
 
 # ----------------------------------------------------------------------------

@@ -68,9 +68,16 @@ set gate_cell     ICGx8DC_ASAP7_75t_SL
 # 55 ps for ICGx5, so that a gate drives its leaves without a buffer of its
 # own. Leaves of more than big_leaf_size flip-flops get the larger buffer.
 
+# The router takes leaf nets as signals, on M2 and M3, and threads them
+# through the packed queue entries, so a leaf is kept within 40 um of half
+# perimeter (run 015: leaves of 42 to 46 um routed up to 2.7 times that,
+# with 126 ps at the far clock pin). A gate whose leaves spread wider than
+# gate_span is cloned, one copy for each part, so that no gate net reaches
+# across a lane.
 set leaf_size     48
-set leaf_span     [expr {100 * $dbu}]
+set leaf_span     [expr {40 * $dbu}]
 set big_leaf_size 30
+set gate_span     [expr {60 * $dbu}]
 set group_size    8
 set group_span    [expr {80 * $dbu}]
 set tap_size      8
@@ -203,21 +210,43 @@ foreach gate $gates {
 # Leaves and gates
 set group_inputs {}
 set ungated_leaves [build_leaves $core_net]
+set gate_clones 0
 foreach gate $gates {
-  set leaves [build_leaves [[$gate findITerm GCLK] getNet]]
-  set xs {}
-  set ys {}
-  foreach leaf $leaves {
-    lappend xs [lindex $leaf 1]
-    lappend ys [lindex $leaf 2]
-  }
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   $gate swapMaster [$db findMaster $gate_cell]
-  $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y - [[$gate getMaster] getHeight] / 2}]
-  $gate setPlacementStatus PLACED
-  lappend group_inputs [list [$gate findITerm CLK] $x $y]
+  set leaves [build_leaves [[$gate findITerm GCLK] getNet]]
+  set copy 0
+  foreach cluster [bisect $leaves [llength $leaves] $gate_span] {
+    if {$copy == 0} {
+      set clone $gate
+    } else {
+      set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split_$copy"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gate getName]_split_${copy}_clock"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach input [inputs_of $cluster] {
+        $input disconnect
+        $input connect $net
+      }
+      incr gate_clones
+    }
+    set xs {}
+    set ys {}
+    foreach leaf $cluster {
+      lappend xs [lindex $leaf 1]
+      lappend ys [lindex $leaf 2]
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    $clone setLocation [expr {$x - [[$clone getMaster] getWidth] / 2}] [expr {$y - [[$clone getMaster] getHeight] / 2}]
+    $clone setPlacementStatus PLACED
+    lappend group_inputs [list [$clone findITerm CLK] $x $y]
+    incr copy
+  }
 }
+puts "clock_tree: [llength $gates] gates, $gate_clones clones for wide leaf spreads"
 
 # Groups of ungated leaves
 foreach cluster [bisect $ungated_leaves $group_size $group_span] {
@@ -307,7 +336,8 @@ foreach {flop gate} $gate_of {
   set above [[[$driver findITerm A] getNet] getITerms]
   set found 0
   foreach iterm $above {
-    if {[$iterm isOutputSignal] && [[$iterm getInst] getName] eq $gate} {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isOutputSignal] && ($name eq $gate || [string first "${gate}_split_" $name] == 0)} {
       set found 1
     }
   }
@@ -736,13 +766,50 @@ foreach {group spec} $skew_schedule {
     }
   }
 }
+# Rows end at the array's west edge, so the tap of a macro in a later column
+# stands there, in line with its pins. Every tap hangs on the quadrant net
+# above the nearest free flip-flop, or for a far macro on the root net, and
+# is tuned by a delay chain ahead of it alone. Run 015 tapped each macro from
+# whichever net came nearest its target, 3 um left of its pins inside the
+# array's blockage. The legalizer then moved taps up to 44 um, which left
+# three macros 35 to 39 ps late, and taps that moved between many nets in a
+# trial shifted each other and the flip-flops below those nets.
+set sram_tap_cell BUFx12f_ASAP7_75t_SL
+set array_west {}
+dict for {key iterms} $sram_sets {
+  set box [[$block findInst [lindex $key 0]] getBBox]
+  lappend array_west [$box xMin]
+}
+set tap_half_width [expr {[[$db findMaster $sram_tap_cell] getWidth] / 2}]
+set tap_west [expr {[tcl::mathfunc::min {*}$array_west] - $tap_half_width - round(0.5 * $dbu)}]
+
 set index 0
 dict for {key iterms} $sram_sets {
   lassign $key inst_name offset
   lassign [[$block findInst $inst_name] getLocation] x y
-  set neighbour [nearest_free_sink $x $y $scheduled]
-  tap_pins $iterms $iterms [ungated_nets $neighbour] [expr {$mean + $offset}] "sram_$index" \
-    BUFx12f_ASAP7_75t_SL [expr {-3 * $dbu}]
+  set sources {}
+  foreach net [ungated_nets [nearest_free_sink $x $y $scheduled]] {
+    set input [driver_input $net]
+    if {$input ne "NULL" && [regexp {^clock_(quadrant|root)_} [[$input getInst] getName] -> level]} {
+      dict set sources $level $net
+    }
+  }
+  if {![dict exists $sources quadrant] || ![dict exists $sources root]} {
+    error "clock_tree: no quadrant and root nets found for the taps of $inst_name"
+  }
+  set options {}
+  foreach count {4 3 2 1 0} {
+    lappend options [list [dict get $sources quadrant] $count]
+  }
+  foreach count {2 1 0} {
+    lappend options [list [dict get $sources root] $count]
+  }
+
+  lassign [pins_centre $iterms 0] pins_x pins_y
+  set input [lindex [drive $sram_tap_cell [expr {min($pins_x - 3 * $dbu, $tap_west)}] $pins_y $iterms sram_${index}_clock_tap] 0]
+  $input connect [dict get $sources quadrant]
+  set state [move_tap [list [$input getInst] {}] [lindex $options 2] "sram_$index"]
+  lappend schedule_sets [list "sram_$index" $iterms [list $input] [expr {$mean + $offset}] tap $state $options 2]
   incr index
 }
 
@@ -765,32 +832,41 @@ foreach entry $flop_sets {
 
 # Each set that misses its target by more than 12 ps moves one step along its
 # options, on a fresh estimate each round, until none moves. Larger steps
-# overshot and kept sets swinging about their targets.
-for {set round 1} {$round <= 16} {incr round} {
-  estimate_parasitics -placement
-  set moved 0
-  set updated {}
-  foreach entry $schedule_sets {
-    lassign $entry label sinks points target kind buffer choices index
-    set error [expr {[mean_arrival $sinks] - $target}]
-    set step [expr {$error > 12.0 ? 1 : ($error < -12.0 ? -1 : 0)}]
-    set next [expr {max(0, min([llength $choices] - 1, $index + $step))}]
-    if {$kind ne "left" && $next != $index} {
-      set index $next
-      incr moved
-      if {$kind eq "tap"} {
-        set buffer [move_tap $buffer [lindex $choices $index] $label]
-      } else {
-        remove_chain $buffer $points
-        set buffer [build_chain $points [lindex $choices $index] $label]
+# overshot and kept sets swinging about their targets. The SRAM taps settle
+# first, since their long wires load the nets that they tap and move the
+# flip-flop sets below those nets, and they get more rounds, because a far
+# macro's tap starts many steps from its source.
+foreach {phase rounds} {sram 32 flop 16} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    set updated {}
+    foreach entry $schedule_sets {
+      lassign $entry label sinks points target kind buffer choices index
+      if {($phase eq "sram") != [string match sram_* $label]} {
+        lappend updated $entry
+        continue
       }
+      set error [expr {[mean_arrival $sinks] - $target}]
+      set step [expr {$error > 12.0 ? 1 : ($error < -12.0 ? -1 : 0)}]
+      set next [expr {max(0, min([llength $choices] - 1, $index + $step))}]
+      if {$kind ne "left" && $next != $index} {
+        set index $next
+        incr moved
+        if {$kind eq "tap"} {
+          set buffer [move_tap $buffer [lindex $choices $index] $label]
+        } else {
+          remove_chain $buffer $points
+          set buffer [build_chain $points [lindex $choices $index] $label]
+        }
+      }
+      lappend updated [list $label $sinks $points $target $kind $buffer $choices $index]
     }
-    lappend updated [list $label $sinks $points $target $kind $buffer $choices $index]
-  }
-  set schedule_sets $updated
-  puts "clock_tree: schedule round $round moved $moved sets"
-  if {$moved == 0} {
-    break
+    set schedule_sets $updated
+    puts "clock_tree: $phase round $round moved $moved sets"
+    if {$moved == 0} {
+      break
+    }
   }
 }
 

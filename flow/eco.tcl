@@ -34,6 +34,8 @@ report_tns
 
 # Each file in flow/eco/ holds one round of edits and ends with its own
 # incremental route.
+source $::env(FLOW_DIR)/eco_route.tcl
+
 foreach edit [lsort [glob -nocomplain $::env(FLOW_DIR)/eco/*.tcl]] {
   puts "eco: applying [file tail $edit]"
   source $edit

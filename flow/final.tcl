@@ -1,10 +1,10 @@
 # ============================================================================
-# final.tcl: fill, final database, netlist and parasitics
+# final.tcl: fill, final database and netlist
 # ============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
 
-read_db $build_dir/eco.odb
+read_db $build_dir/eco_shift.odb
 source $::env(FLOW_DIR)/slvt.tcl
 set_parasitic_estimates
 
@@ -26,20 +26,6 @@ check_supply_pins
 write_db      $build_dir/final.odb
 write_def     $build_dir/final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final.v
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef    $build_dir/final.spef
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 report_design_area
 
 # ----------------------------------------------------------------------------

@@ -9,6 +9,7 @@ read_db $build_dir/global_place.odb
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
+set band_height [expr {5 * [$block getDbUnitsPerMicron]}]
 
 set chain_count 16
 
@@ -152,13 +153,65 @@ proc location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Orders flops of one chain as a loop that starts and ends at the south, so
-# that both ends lie near the scan ports: north along the west half of the
-# chain's strip, then south along its east half.
-proc loop_order {insts} {
+# Flip-flops behind one clock gate form a group, and every other flip-flop a
+# group of its own. Consecutive flops of a group share the gate's leaves
+# after the tree, so their shift path sees little skew. Ordered by location
+# alone, nearly every shift path ran between two gates, and 13,483 of them
+# needed hold buffers at FF after the tree.
+proc gate_groups {insts} {
+  set groups {}
+  foreach inst $insts {
+    set net [[$inst findITerm CLK] getNet]
+    set key [$inst getName]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set key [$net getName]
+      }
+    }
+    dict lappend groups $key $inst
+  }
+  return [dict values $groups]
+}
+
+# Flops of one group in bands of 5 um, alternately west and east
+proc serpentine {insts} {
   set keyed {}
   foreach inst $insts {
-    lappend keyed [concat [location $inst] [list $inst]]
+    lassign [location $inst] x y
+    lappend keyed [list [expr {$y / $::band_height}] $x $inst]
+  }
+  set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  set order {}
+  set band {}
+  set current ""
+  set flip 0
+  foreach item $keyed {
+    if {[lindex $item 0] ne $current && [llength $band] > 0} {
+      lappend order {*}[expr {$flip ? [lreverse $band] : $band}]
+      set band {}
+      set flip [expr {!$flip}]
+    }
+    set current [lindex $item 0]
+    lappend band [lindex $item 2]
+  }
+  lappend order {*}[expr {$flip ? [lreverse $band] : $band}]
+  return $order
+}
+
+# Orders the groups of one chain as a loop that starts and ends at the
+# south, so that both ends lie near the scan ports: north along the west
+# half of the chain's strip, then south along its east half.
+proc loop_order {insts} {
+  set keyed {}
+  foreach group [gate_groups $insts] {
+    set xs 0
+    set ys 0
+    foreach inst $group {
+      lassign [location $inst] x y
+      incr xs $x
+      incr ys $y
+    }
+    lappend keyed [list [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}] $group]
   }
   set keyed [lsort -integer -index 0 $keyed]
   set half  [expr {[llength $keyed] / 2}]
@@ -166,7 +219,7 @@ proc loop_order {insts} {
   set east  [lsort -integer -decreasing -index 1 [lrange $keyed $half end]]
   set order {}
   foreach item [concat $west $east] {
-    lappend order [lindex $item 2]
+    lappend order {*}[serpentine [lindex $item 2]]
   }
   return $order
 }
