@@ -29,14 +29,13 @@ set skew_schedule {
             that every SRAM write input launches at one time."
   }
   S3 {
-    offset -30
+    offset 0
     sinks {
       u_trace_buffer.burst_fifo.group*.bank*.sram.macro/wclk
     }
-    reason "Early, because the write inputs launch from S2 at +30 ps and
-            need about 50 ps of hold at the pins, while the write path has
-            about 600 ps of setup slack. Balanced, they took about 1,500
-            hold buffers in run 015."
+    reason "Balanced, because the write path from S2 to the pins has about
+            600 ps of slack, and a later wclk would only add hold buffers at
+            1,088 SRAM inputs."
   }
   S4 {
     offset 0

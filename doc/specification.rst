@@ -802,11 +802,9 @@ S1     fill-pointer registers of the   -60 ps  the fill pointer launches the rot
 S2     E6 line data, mask, address     +30 ps  they capture the rotate and mask logic later, and
        and enable registers, the               their path to the SRAM pins is short
        SRAM write inputs
-S3     SRAM wclk pins                  -30 ps  early, since the write inputs launch from S2 at
-                                               +30 ps and need about 50 ps of hold at the pins,
-                                               while the write path from S2 has about 600 ps of
-                                               slack (estimate); balanced, the pins took about
-                                               1,500 hold buffers in run 015
+S3     SRAM wclk pins                  0 ps    balanced, since the write path from S2 has about
+                                               600 ps of slack (estimate), and a later wclk would
+                                               only add hold buffers at the 1,088 SRAM write inputs
 S4     SRAM rclk pins                  0 ps    balanced, since the read path (218 ps access, 10%
                                                derate, bank-group select) has about 400 ps of
                                                slack (estimate), and an early branch of about
@@ -815,9 +813,9 @@ S4     SRAM rclk pins                  0 ps    balanced, since the read path (21
 =====  ==============================  ======  ===================================================
 
 The 1,088 SRAM write inputs are 8 x (64 data, 64 mask, 7 address, 1 enable).
-All offsets are within the limit of 150 ps. With S2 at +30 ps and S3 at
--30 ps, data leaves the S2 registers 60 ps after the wclk edge, which covers
-most of the 50 ps of hold that the SRAM model asks for at its inputs
+All offsets are within the limit of 150 ps. With S2 at +30 ps and S3 at 0 ps,
+data leaves the S2 registers 30 ps after the wclk edge, which adds to the hold
+margin at the SRAM inputs, whose model asks for 50 ps of setup and of hold
 (estimate).
 
 7.4 Building the offsets

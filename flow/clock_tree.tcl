@@ -768,12 +768,12 @@ foreach {group spec} $skew_schedule {
 }
 # Rows end at the array's west edge, so the tap of a macro in a later column
 # stands there, in line with its pins. Every tap hangs on the quadrant net
-# above the nearest free flip-flop, or for a far macro on the root net, and
-# is tuned by a delay chain ahead of it alone. Run 015 tapped each macro from
-# whichever net came nearest its target, 3 um left of its pins inside the
-# array's blockage. The legalizer then moved taps up to 44 um, which left
-# three macros 35 to 39 ps late, and taps that moved between many nets in a
-# trial shifted each other and the flip-flops below those nets.
+# above the nearest free flip-flop and is tuned by a delay chain ahead of it
+# alone. Run 015 tapped each macro from whichever net came nearest its
+# target, 3 um left of its pins inside the array's blockage. The legalizer
+# then moved taps up to 44 um, which left three macros 35 to 39 ps late, and
+# in trials taps that moved between nets shifted each other and the
+# flip-flops below those nets.
 set sram_tap_cell BUFx12f_ASAP7_75t_SL
 set array_west {}
 dict for {key iterms} $sram_sets {
@@ -787,29 +787,20 @@ set index 0
 dict for {key iterms} $sram_sets {
   lassign $key inst_name offset
   lassign [[$block findInst $inst_name] getLocation] x y
-  set sources {}
+  set source NULL
   foreach net [ungated_nets [nearest_free_sink $x $y $scheduled]] {
     set input [driver_input $net]
-    if {$input ne "NULL" && [regexp {^clock_(quadrant|root)_} [[$input getInst] getName] -> level]} {
-      dict set sources $level $net
+    if {$input ne "NULL" && [string match clock_quadrant_* [[$input getInst] getName]]} {
+      set source $net
     }
   }
-  if {![dict exists $sources quadrant] || ![dict exists $sources root]} {
-    error "clock_tree: no quadrant and root nets found for the taps of $inst_name"
+  if {$source eq "NULL"} {
+    error "clock_tree: no quadrant net found for the tap of $inst_name"
   }
-  set options {}
-  foreach count {4 3 2 1 0} {
-    lappend options [list [dict get $sources quadrant] $count]
-  }
-  foreach count {2 1 0} {
-    lappend options [list [dict get $sources root] $count]
-  }
-
   lassign [pins_centre $iterms 0] pins_x pins_y
-  set input [lindex [drive $sram_tap_cell [expr {min($pins_x - 3 * $dbu, $tap_west)}] $pins_y $iterms sram_${index}_clock_tap] 0]
-  $input connect [dict get $sources quadrant]
-  set state [move_tap [list [$input getInst] {}] [lindex $options 2] "sram_$index"]
-  lappend schedule_sets [list "sram_$index" $iterms [list $input] [expr {$mean + $offset}] tap $state $options 2]
+  set tap [lindex [drive $sram_tap_cell [expr {min($pins_x - 3 * $dbu, $tap_west)}] $pins_y $iterms sram_${index}_clock_tap] 0]
+  $tap connect $source
+  delay_pins [list $tap] $iterms [expr {$mean + $offset}] "sram_$index"
   incr index
 }
 
