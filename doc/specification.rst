@@ -55,65 +55,64 @@ Sizing parameter     ``MERGE_WIDTH``, 3 to 5, planned 4, set to 3
                      (section 1.3)
 ===================  ==========================================================
 
-1.3 Units and cell estimate
----------------------------
+1.3 Units and size
+------------------
 
 The units are listed below in the order in which they are built, hardest
-first. The plan estimates are for MERGE_WIDTH = 4. The unit synthesis
-figures come from Yosys and ABC with each unit synthesized alone, and are
-estimates too (section 1.4). Files, clocks and unit boundaries are given in
-section 9.
+first. The plan estimates of the first column were made for MERGE_WIDTH = 4,
+before any synthesis. The measured cells come from the RTL at MERGE_WIDTH
+= 3 (commit 5ba8432), flattened and then mapped by ABC once for each unit
+with the settings of the flow's synthesis. Their total is 5% above the flat
+synthesis of the same RTL (106,136 cells), since ABC does not optimize
+across units there. Files, clocks and unit boundaries are given in section 9.
 
-=======================  ===========================================  ========  ============
-Unit                     Function                                     Plan      Unit
-                                                                      estimate  synthesis
+=======================  ===========================================  ========  ==========
+Unit                     Function                                     Plan      Measured
                                                                       (cells)   (cells)
-=======================  ===========================================  ========  ============
-packer                   fill-pointer loop, byte placement into two   6,000     \-
+=======================  ===========================================  ========  ==========
+lane (x4)                range match, credits, last registers,        32,000    84,803
+                         deltas, trimming, message assembly,                    (4 x 21,201
+                         overflow register, queue                               mean)
+merge_arbiter,           stream positions, snapshot, oldest-first     7,000     7,586
+merge_crossbar           prefix, 2 x MERGE_WIDTH to MERGE_WIDTH
+                         crossbar
+packer                   fill-pointer loop, byte placement into two   6,000     8,579
                          lines, byte masks, line pointer
-merge_arbiter            stream positions, snapshot, oldest-first     7,000     9,765
-                         prefix, 8 to MERGE_WIDTH crossbar
-lane (x4)                range match, credits, last registers,        32,000    72,740
-                         deltas, trimming, message assembly,                    (4 x 18,185)
-                         overflow register, queue
-burst_fifo               two SRAM groups, masked line writes,         2,500     \-
+burst_fifo               two SRAM groups, masked line writes,         2,500     1,791
                          written-line pointer, line read, bank-group
-                         select
-async_fifo               8 entries of 128 data bits and the 7-bit     2,600     \-
+                         select (SRAMs not counted)
+async_fifo               8 entries of 128 data bits and the 7-bit     2,600     2,610
                          ATB ID, Gray pointers
-atb_master               ATB data, ID and handshakes, flush, sync     600       \-
+atb_master               ATB data, ID and handshakes, flush, sync     600       318
                          request
-axil_slave, config_regs  register map, range shadow and commit,       2,500     \-
+axil_slave, config_regs  register map, range shadow and commit,       2,500     5,186
                          status and counters
-stop_control             stream numbers, trace stop, flush and sync   400       \-
+stop_control             stream numbers, trace stop, flush and sync   400       364
                          marks, idle padding, status
-wrappers                 sram_128x64, clock_gate, clock_mux,          small     \-
-                         sync_2ff, reset_sync
-Total                                                                 53,600
-=======================  ===========================================  ========  ============
+wrappers and glue        sram_128x64, clock_gate, clock_mux,          small     254
+                         sync_2ff, reset_sync, top-level buffers
+Total                                                                 53,600    111,499
+=======================  ===========================================  ========  ==========
 
-The estimated total corresponds to about 14,000 flip-flops, all of them scan
-flops, and 40,000 logic cells. Merge width sets most of the area outside the
-lanes. A width of 3 to 5 is acceptable after trial synthesis, and the
-sustained throughput scales with it.
+The block is about twice the statement's estimate of 50,000 placed
+instances, and the lanes account for three quarters of it. Each lane takes
+two full records a cycle and holds 3,428 flip-flops. Its 12-entry queue of
+157-bit messages, with the clock gates, one-hot reads and stream position
+matches around it, is 41% of its cells. Its 16 range compares of 48 bits
+take about 3,800 cells, its two 48-bit and two 64-bit subtractors about
+1,550, and its two message assemblers about 2,100. The plan had allowed
+8,000 cells a lane. The corrected plan is therefore the measured size: about
+107,000 cells from synthesis, and the placed instances of section 6.1, which
+add scan, clock tree, hold and repair buffers.
 
-The width is set, within that range, to the one at which the block comes
-nearest its planned size. Trial synthesis of the whole block counted 112,585
-cells at MERGE_WIDTH = 4 and 106,287 at MERGE_WIDTH = 3 (run 007), so the
-block is built at MERGE_WIDTH = 3. The throughput target scales with it to
-2,850 records per 1,000 core cycles, which is 950 for each merge slot
-(section 8.3). Width 4 had been kept only for a throughput target of 3,800
-records per 1,000 core cycles. That figure misstated the requirement, which
-lets the sustained throughput follow the width.
-
-Synthesized as one unit, the encoder (four lanes, merge arbiter and stop
-control) has 79,660 cells, about twice its estimate of 39,400 and fewer than
-the sum of its units synthesized apart. Each lane has 3,428 flip-flops, of
-which its 12 queue entries of 157 bits hold 1,884 (derived), and the four
-lanes together hold 13,712 (derived). With the other units at their
-estimates, the block comes to about 94,000 cells (derived), against the
-50,000 placed instances of the plan. The outline of section 6.1 still rests
-on the estimate and is recomputed from the synthesis of the whole block.
+The merge width is set, within the range of 3 to 5, to the one at which the
+block comes nearest its planned size. Trial synthesis of the whole block
+counted 112,585 cells at MERGE_WIDTH = 4 and 106,287 at MERGE_WIDTH = 3
+(run 007), so the block is built at MERGE_WIDTH = 3. The throughput target
+scales with it to 2,850 records per 1,000 core cycles, which is 950 for each
+merge slot (section 8.3). Width 4 had been kept only for a throughput target
+of 3,800 records per 1,000 core cycles. That figure misstated the
+requirement, which lets the sustained throughput follow the width.
 
 1.4 Status of figures
 ---------------------
@@ -640,27 +639,28 @@ of a synchronizer or a reset synchronizer.
 6.1 Outline
 -----------
 
-The outline is derived from the cell estimate. The inputs and results are
-listed below.
+The outline is computed by the floorplan stage from the synthesized netlist,
+with each flip-flop counted as the scan flop that replaces it, and was
+frozen with the RTL (section 1.3 gives the sizes by unit). The inputs and
+results for the frozen netlist (run 018) are listed below.
 
-========================================  ================
+========================================  ====================
 Item                                      Value
-========================================  ================
-standard cells                            7,600 um2
-SRAMs, 8 x 8.36 um x 33.6 um              2,250 um2
+========================================  ====================
+standard cells, as scan flops             14,853.6 um2
+SRAMs, 8 x 8.36 um x 33.6 um              2,247.2 um2
+tap cells (estimate)                      106.8 um2
 starting utilization, over the core       54%
-core area, 9,850 / 0.54                   18,240 um2
 aspect, width to height                   1.6
-height, sqrt(18,240 / 1.6)                106.8 um
-width                                     170.8 um
-die, rounded                              171 um x 107 um
-========================================  ================
+core, 523 rows of 0.27 um                 225.936 x 141.210 um
+die, with 1.73 um and 1.08 um margins     229.392 x 143.370 um
+die area                                  32,888 um2
+========================================  ====================
 
-The standard cells are 14,000 scan flops and 40,000 logic cells. Taps also
-count towards the utilization, but their area is small and is left out here.
-The area figures after the inputs are derived, and the die is the core with a
-narrow margin around it. The outline is recomputed from the first synthesis
-and frozen at RTL freeze.
+The core is rounded to whole rows and sites, so the starting utilization
+lands within a few tenths of a percent of 54% (check_area gives the figure of
+each run). The die area stays under the ceiling of 34,013 um2 that the outline of the
+width-4 netlist set.
 
 6.2 Regions
 -----------
