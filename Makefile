@@ -198,23 +198,46 @@ gds: final
 	  --outputs $(BUILD)/final.gds \
 	  -- bash flow/gds.sh $(BUILD)
 
-# Hand-off views: one session for each corner's timing view
-views: final_extract corner_libs
-	@mkdir -p $(BUILD)/views
-	for corner in slow fast typical; do \
+# Hand-off views
+# The views are cut from the final database that the build folder holds, so
+# that an earlier run's folder can be handed off as it stands. The flow runs
+# first only when one of its outputs is missing, so after a design change
+# run make final_extract gds before make views.
+VIEW_SOURCES := $(addprefix $(BUILD)/,final.odb final.v final.spef final.gds)
+VIEW_CORNERS := slow typical fast
+
+# Each corner's timing view is written in a session of its own. The kit's
+# extraction rules have one corner, so every corner's SPEF is the one
+# extraction of final_extract under that corner's name, as signoff's own
+# SS, TT and FF extractions are byte-identical. The SDCs go out as signoff
+# reads them, and they source /opt/signoff/sdc.tcl for at_mean_arrival.
+views: corner_libs $(if $(filter-out $(wildcard $(VIEW_SOURCES)),$(VIEW_SOURCES)),final_extract gds)
+	@mkdir -p $(BUILD)/views $(BUILD)/logs
+	for corner in $(VIEW_CORNERS); do \
 	  FLOW_CORNERS=$$corner $(RUN_OPENROAD) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
+	  cp $(BUILD)/final.spef $(BUILD)/views/$(TOP)_$$corner.spef; \
 	done
-	cp $(BUILD)/final.v $(BUILD)/final.spef constraints/func.sdc constraints/shift.sdc $(BUILD)/views/
 	cp $(BUILD)/final.gds $(BUILD)/views/$(TOP).gds
+	cp $(SDC) $(BUILD)/views/$(TOP)_func.sdc
+	cp $(SHIFT_SDC) $(BUILD)/views/$(TOP)_shift.sdc
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every check runs, and the target fails at the end if any of them failed.
+# Every check runs, the own ones beside the signoff run, and the target fails
+# at the end if any of them failed.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff-run own-checks
 signoff: gds final_extract corner_libs
+	$(MAKE) -k -j 2 --output-sync=target signoff-run own-checks
+
+signoff-run:
+	signoff run signoff/dte.toml -j $(SIGNOFF_JOBS)
+
+own-checks:
 	@status=0; \
-	signoff run signoff/dte.toml -j 4 || status=1; \
 	$(MAKE) check_clocks || status=1; \
 	$(MAKE) check_area   || status=1; \
 	$(MAKE) scan_shift   || status=1; \

@@ -321,3 +321,82 @@ findings are C-2 and C-3.
      - Any acting sync clears the waiting request.
      - encoder testbench of the review, ``test=sync``
      - passed after the fix
+
+Review of the merge width and the packer qualifier
+==================================================
+
+The merge was built three messages wide instead of four (dte Design
+Specification, section 1.3), and the packer was changed to use the chunk's
+sync, loss and length without qualifying them by chunk_valid. Both changes
+were reviewed by a reviewer who had no part in them, from the specification
+and the change. The reviewer ran the top-level testbench, a copy of the
+latency testbench with added cases at both widths, and a k-induction proof
+of the packer's invariant (SBY on smtbmc with z3, functional mode). The
+findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 27 17 9
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - W-1
+     - An idle block gets all eight slots in one cycle, each a 4-byte
+       message with zero deltas. The merge takes three, three and two, so
+       the seventh and eighth records are written at n+10, against a bound
+       of n+9 without contention that the interface did not define. At
+       width 4 the same case ends at n+9.
+     - moderate
+     - The interface specification (section 4.3) now counts six or more
+       messages of the same cycle ahead of a record as contention, and
+       gives n+9 for the fourth to sixth message of a cycle and n+10 for
+       the seventh and eighth. This is a changed promise, not a fix.
+     - latency testbench, cases ``eight 4-byte`` and ``seven 4-byte``
+     - accepted: 71 of 71 records within their limits
+   * - W-2
+     - The interface gave n+9 only for the second message of a wide pair,
+       and the latency testbench enforced only the bound, never its own
+       plan. Three harts of 18, 7 and 18 bytes put the third record at n+9
+       at both widths.
+     - minor
+     - The interface states the merge order and the n+9 cases. The
+       testbench holds each record to n+9, or n+10 behind six messages of
+       its cycle, and still prints where the plan differs.
+     - latency testbench, case ``three harts 12B``
+     - passed; the plan column still ignores byte limits across harts
+   * - W-3
+     - The testbench and the latency testbench keep their own copy of the
+       merge width (3), so a later width change in the RTL would go unseen
+       by the workload run.
+     - minor
+     - None. The copies are kept on purpose, so that the testbench stays
+       independent of the RTL.
+     - \-
+     - open, by choice
+   * - W-4
+     - Width 3 in the RTL: snapshot indices, crossbar shift limits, lane
+       windows and byte sums, checked with cases that place the third slot
+       at bytes 14 and 28.
+     - none
+     - \-
+     - latency testbench, cases ``4 10 18``, ``14 14 4`` and ``18 10 4``;
+       top-level testbench 18 of 18
+     - passed
+   * - W-5
+     - The packer's loss, sync and length terms without chunk_valid. From
+       reset, whenever chunk_valid is low, chunk_sync and chunk_loss are
+       low and chunk_length is 0, so the old and new terms agree in every
+       reachable state, while pack_stall holds the registers too. The
+       change's comment said that every chunk register loads together,
+       while chunk_data has its own clock gate, which the length and loss
+       terms mask.
+     - none
+     - None to the logic. The comment stays as it is until the RTL is next
+       opened, since the frozen RTL was built as it stands.
+     - k-induction proof of the review (not in the repository); top-level
+       testbench 18 of 18
+     - passed

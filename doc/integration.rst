@@ -13,12 +13,12 @@ dte Integration Notes
 one instance in each cluster and 32 in the server processor. It is hardened in ASAP7 as one flat block with
 its eight fakeregfile_128x64 SRAMs inside. The outline is a rectangle 1.6
 times as wide as it is tall. It was planned at about 171 um by 107 um from
-the cell estimate (dte Design Specification, section 6.1), and frozen at RTL
-freeze at 233.28 um by 145.80 um (die area 34,012 um2, 54.04% starting
-utilization), from the frozen netlist (run 015).
+the cell estimate, and frozen at RTL freeze at 229.392 um by 143.370 um (die
+area 32,888 um2) from the frozen netlist at MERGE_WIDTH = 3 (dte Design
+Specification, section 6.1; run 018). An earlier freeze at MERGE_WIDTH = 4
+had set 233.28 um by 145.80 um, whose area of 34,013 um2 stays the ceiling.
 
-The block is routed and has had a whole signoff run (run 015) but is not
-signed off; the README lists what is open. Each figure in these notes that
+The block is routed but is not signed off; the README lists what is open. Each figure in these notes that
 depends on the layout is a target unless a run is named for it.
 
 The behaviour at the ports and the register map are given in the dte

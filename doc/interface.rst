@@ -334,8 +334,15 @@ A record sampled at rising edge n of clk_core is written into the burst FIFO
 at edge n + 8 when the merge and the packer do not have to wait for older
 messages or for line space. When both slots of one hart are admitted in one
 cycle and their two messages exceed 32 bytes together, the second is written
-at edge n + 9. No record is written later than edge n + 9 without
-contention.
+at edge n + 9. Messages of one cycle are merged in slot order, three a
+cycle, so the fourth to sixth of a cycle are also written at n + 9.
+
+A record meets contention when messages of earlier cycles wait for the merge
+or the packer ahead of it, or when six or more messages of its own cycle come
+before it. No record is written later than edge n + 9 without contention.
+The seventh and eighth messages of one cycle, which only come when seven or
+eight slots are valid together, are written at n + 10 when nothing older
+waits.
 
 The merge takes up to MERGE_WIDTH messages and 32 bytes per clk_core cycle
 (MERGE_WIDTH is 3), so the block carries at most 3,000 records per 1,000

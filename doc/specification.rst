@@ -177,12 +177,18 @@ contention, because the trace-stop logic of the cluster assumes this bound.
 The stage that it left spare is used by the merge (section 3.7). No stage
 may therefore be added anywhere between E0 and the write.
 
+The merge takes the messages of one cycle in slot order, three a cycle, so
+the fourth to sixth of a cycle are written at n+9 and the seventh and eighth
+at n+10. The dte Interface Specification (section 4.3) counts six or more
+messages of the same cycle ahead of a record as contention, so the bound of
+n+9 holds for every record that does not meet it.
+
 The latency testbench, with a probe on the SRAM wrapper, measures these edges
-for 25 records, offered alone, in pairs and from several harts in one cycle.
-The second messages of the four pairs of 36 bytes were written at n+9. So was
-the fourth record of the case in which four harts offer one record each in
-one cycle, because at MERGE_WIDTH = 3 the fourth message of a cycle waits
-for the next selection. The other 20 records were written at n+8.
+for 71 records, offered alone, in pairs, from several harts in one cycle, in
+every slot of one cycle, and in chunks that place the third slot at byte 14
+and byte 28. Every record behind fewer than six messages of its cycle is
+held to n+9 and the others to n+10. All 71 pass, and with the bound set to
+n+8 19 of them fail.
 
 3 Encoder
 =========
