@@ -199,11 +199,6 @@ gds: final
 	  -- bash flow/gds.sh $(BUILD)
 
 # Hand-off views
-# The views are cut from the final database that the build folder holds, so
-# that an earlier run's folder can be handed off as it stands. The flow runs
-# first only when one of its outputs is missing, so after a design change
-# run make final_extract gds before make views.
-VIEW_SOURCES := $(addprefix $(BUILD)/,final.odb final.v final.spef final.gds)
 VIEW_CORNERS := slow typical fast
 
 # Each corner's timing view is written in a session of its own. The kit's
@@ -211,7 +206,7 @@ VIEW_CORNERS := slow typical fast
 # extraction of final_extract under that corner's name, as signoff's own
 # SS, TT and FF extractions are byte-identical. The SDCs go out as signoff
 # reads them, and they source /opt/signoff/sdc.tcl for at_mean_arrival.
-views: corner_libs $(if $(filter-out $(wildcard $(VIEW_SOURCES)),$(VIEW_SOURCES)),final_extract gds)
+views: final_extract gds corner_libs
 	@mkdir -p $(BUILD)/views $(BUILD)/logs
 	for corner in $(VIEW_CORNERS); do \
 	  FLOW_CORNERS=$$corner $(RUN_OPENROAD) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
@@ -220,6 +215,7 @@ views: corner_libs $(if $(filter-out $(wildcard $(VIEW_SOURCES)),$(VIEW_SOURCES)
 	cp $(BUILD)/final.gds $(BUILD)/views/$(TOP).gds
 	cp $(SDC) $(BUILD)/views/$(TOP)_func.sdc
 	cp $(SHIFT_SDC) $(BUILD)/views/$(TOP)_shift.sdc
+	bash tests/views/load_views.sh --views $(BUILD)/views --threads $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -756,12 +756,36 @@ M7, and clock trunks use M5 to M7 at double width and spacing.
 7.1 Tree
 --------
 
-The clk_core tree starts at its clock_mux beside the southwest pin. It runs a
-trunk of placed buffers towards the centre of the sinks, and then a balanced
-tree to the leaves. Each clock gate is a leaf-level ICG that drives at least
-32 flip-flops. The SRAM clock pins are leaves of the same tree, not of a
-separate macro tree. The clk_cfg and clk_atb trees start at their muxes,
-and the clk_cfg tree is balanced to T0.
+The clk_core tree is placed by the flow's own script rather than by the tree
+builder, and every flip-flop path has the same stages below the mux beside
+the southwest pin, all of them SLVT cells. They are listed below.
+
+=========  ======================  ===================================================
+Stage      Cell                    Placement
+=========  ======================  ===================================================
+mux        AO22x2                  beside the clk_core pin, selects scan_clk in shift
+trunk      2 x BUFx12f             on the line from the mux to the core centre
+root       BUFx16f                 core centre
+quadrant   4 x BUFx16f             west and east halves split at the median gate x,
+                                   each split at its median y
+tap        BUFx16f                 up to 8 gates or groups within 60 um
+gate       ICGx8DC                 at the centre of its leaves; an ungated group of
+                                   leaves gets a BUFx16f instead
+leaf       BUFx12 or BUFx16f       up to 48 flip-flops within 40 um of half perimeter
+=========  ======================  ===================================================
+
+A clock gate whose leaves spread over more than 60 um of half perimeter is
+cloned, one copy for each part, each on the gate's own clock, enable and test
+enable nets (155 clones of 97 gates in run 018). Leaves are held to 40 um,
+because the router takes leaf nets as signals on M2 and M3 and threads them
+through the packed queue entries. The SRAM clock pins are taken off the tree
+before it is built. Each macro gets one BUFx12f tap at the array's west edge,
+in line with its pins, on the quadrant net above the nearest free flip-flop,
+with a delay chain ahead of it that sets its arrival. The clk_cfg and clk_atb
+trees are built by the tree builder from their muxes. scan_clk reaches the
+three muxes through repeaters at most 60 um apart, and in shift mode the
+scan_clk branch of each mux is delayed until the mean arrivals of the three
+trees agree within 8 ps.
 
 7.2 Insertion budget
 --------------------
