@@ -36,15 +36,42 @@ report_tns -min
 # The scan_in ports are timed from the mean register arrival with no minimum
 # delay, while the first flop of a chain can sit on a late leaf (run 015:
 # -93.0 ps at SS and -72.6 ps at FF). The functional repair never sees these
-# paths.
+# paths. Delay cells go in front of the failing SI pins alone, because
+# repair_timing put them on flop outputs that also drive functional logic,
+# which cost 34 ps of setup in a run that has no functional timing loaded.
+# Each cell is named here, since insert_buffer crashed while naming one.
+set margin 5.0
+set delay_cell HB4xp67_ASAP7_75t_R
 set before [instance_names]
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 global_route -start_incremental
 
-unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
-set_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
+set scan_pins {}
+set others 0
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $margin] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin lib_pin_name] eq "SI"} {
+    lappend scan_pins [get_full_name $pin]
+  } else {
+    incr others
+  }
+}
+puts "eco_shift: [llength $scan_pins] SI pins and $others other endpoints under $margin ps"
+
+set cells 0
+foreach name $scan_pins {
+  set pin [get_pins $name]
+  for {set step 0} {$step < 6 && [get_property $pin slack_min] < $margin} {incr step} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    incr cells
+    insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name shift_hold_$cells -net_name shift_hold_net_$cells
+  }
+}
+puts "eco_shift: $cells delay cells in front of SI pins"
+report_worst_slack -min
 
 route_added_cells $before eco_shift
 
