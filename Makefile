@@ -223,14 +223,15 @@ views: final_extract gds corner_libs
 
 # Every check runs, the own ones beside the signoff run, and the target fails
 # at the end if any of them failed.
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS  ?= 8
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-run own-checks
 signoff: gds final_extract corner_libs
 	$(MAKE) -k -j 2 --output-sync=target signoff-run own-checks
 
 signoff-run:
-	signoff run signoff/dte.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/dte.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-checks:
 	@status=0; \
