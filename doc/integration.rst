@@ -135,30 +135,46 @@ trees. In func mode scan_out has no meaning.
 7 Hand-off views
 ================
 
-The hand-off views will be built from the routed database into build/dte/
-by a ``views`` target of the Makefile, which does not exist yet because no
-routed database exists. The planned files are listed below. None of them is
-kept in the repository.
+The hand-off views are built from the final routed database by ``make
+views``, which runs the flow first where a stage's inputs have changed, and
+are written to build/dte/views/. None of them is kept in the repository. The
+files are listed below.
 
-================  =========================  ============================================
-View              File                       Content
-================  =========================  ============================================
-GDS               build/dte/dte.gds          layout of the block
-LEF               build/dte/dte.lef          abstract with pins, obstructions and the M8
-                                             supply straps
-Liberty, slow     build/dte/dte_slow.lib     timing model at SS, 0.63 V, 100 C
-Liberty, fast     build/dte/dte_fast.lib     timing model at FF
-netlist           build/dte/dte.v            routed netlist, with scan
-SPEF              build/dte/dte.spef         parasitics of the routed block
-SDC, func         build/dte/dte_func.sdc     constraints of the func mode
-SDC, shift        build/dte/dte_shift.sdc    constraints of the shift mode
-================  =========================  ============================================
+================  ===========================  ==========================================
+View              File                         Content
+================  ===========================  ==========================================
+GDS               dte.gds                      layout of the block
+LEF               dte.lef                      abstract with pins, obstructions on M1 to
+                                               M7 and the M8 supply pins
+Liberty           dte_slow.lib, dte_typical    timing models at SS 0.63 V 100 C, TT 0.70 V
+                  .lib, dte_fast.lib           25 C and FF 0.77 V 0 C, func mode
+netlist           dte.v                        routed netlist with scan, no physical cells
+netlist, cells    dte_physical.v               with taps and fill, for LVS
+SPEF              dte_slow.spef, dte_typical   parasitics of the routed block, one
+                  .spef, dte_fast.spef         extraction under each corner's name
+SDC, func         dte_func.sdc                 constraints of the func mode
+SDC, shift        dte_shift.sdc                constraints of the shift mode
+================  ===========================  ==========================================
 
 Each Liberty view is written in a session with one corner loaded, from
 constraints without a driving cell on the clock ports, so that the driver of
-the cluster is counted once. The SRAM instances appear in the GDS as the
-empty fakeregfile_128x64 cells of the ASAP7 platform, which has no layout for
-them.
+the cluster is counted once. The models carry the block's own 5% OCV and the
+10% derate of the SRAM, so a cluster that applies its own OCV derates the
+block's arcs twice. Arcs through the SRAM rest on its typical-only view and
+are estimates. The kit's extraction rules have one corner, so the three SPEF
+files hold the same extraction.
+
+The SDCs name internal pins and count port budgets from the mean register
+arrival. They are read with dte.v and a SPEF, with propagated clocks and the
+variable ``::clock_tree_built`` set to 1, and they source the helper
+/opt/signoff/sdc.tcl for that arrival. They do not apply to the Liberty
+model.
+
+After writing them, ``make views`` loads each view once
+(tests/views/load_views.sh): the LEF and both netlists into OpenROAD, each
+Liberty model and SPEF with the netlist into OpenSTA, and the GDS outline
+against the LEF size. The SRAM instances appear in the GDS as the empty
+fakeregfile_128x64 cells of the ASAP7 platform, which has no layout for them.
 
 8 Register programming
 ======================

@@ -31,6 +31,9 @@ Run   Stage reached        WNS (ps)    TNS (ps)      Hold (ps)  Overflow  DRC   
 013   global route         -38.8       -4,809        -42.6      0         \-     20,227
 014   ECO stage (stopped)  \-          \-            \-         \-        \-     \-
 015   signoff run          -44.2       -1,423        -93.0      0         0      20,497
+016   tree repair stop     +38.7       \-            \-         \-        \-     \-
+017   tree trials          \-          \-            \-         \-        \-     \-
+018   ROW018
 ====  ===================  ==========  ============  =========  ========  =====  ==========
 
 Run 015's setup and TNS are signoff's,

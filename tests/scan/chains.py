@@ -77,7 +77,7 @@ class Netlist:
                 stages.append(name)
                 parity ^= 1
                 net = connections.get("SI", "")
-            elif cell.startswith("BUF") and pin == "Y":
+            elif cell.startswith(("BUF", "HB")) and pin == "Y":
                 net = connections.get("A", "")
             elif cell.startswith("INV") and pin == "Y":
                 parity ^= 1
