@@ -33,11 +33,11 @@ Run   Stage reached        WNS (ps)    TNS (ps)      Hold (ps)  Overflow  DRC   
 015   signoff run          -44.2       -1,423        -93.0      0         0      20,497
 016   tree repair stop     +38.7       \-            \-         \-        \-     \-
 017   tree trials          \-          \-            \-         \-        \-     \-
-018   ROW018
+018   signoff run          -45.9       -698          -78.8      0         0      16,548
 ====  ===================  ==========  ============  =========  ========  =====  ==========
 
-Run 015's setup and TNS are signoff's,
-and its hold the worst in shift mode (func mode met). Run 011's timing is
+The setup and TNS of runs 015 and 018 are signoff's,
+and their hold the worst in shift mode (func mode met). Run 011's timing is
 the flow's own extraction, which signoff read about
 150 ps worse on the same layout (run 012). Run 013 is a trial of the own
 clock tree, taken through global routing only.

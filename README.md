@@ -9,111 +9,121 @@ address ranges become delta messages, are merged oldest first, packed into
 
 ![routed layout of dte](doc/images/routed.png)
 
-The picture is the final database of run 015: the SRAM array at the
+The picture is the final database of run 018: the SRAM array at the
 northeast, the record pins along the north edge west of it, the ATB pins on
 the east edge and the AXI4-Lite, control and scan pins on the south edge.
 
 ## Status
 
-The block is **not signed off**. It is routed at full size to a GDS with the
-own clk_core tree and the skew schedule, and the whole `signoff` run was
-made on that layout (run 015, commit 310ea6c), then once more with
-`--record`, which wrote runs/signoff.csv: 26 checks passed, and slack and
-clocks stay open. Routing, DRC, LVS and electrical now pass. Setup misses by 44.2 ps, shift-mode hold misses at the
-scan_in ports, clock-pin slew misses at TT, and three own limits are missed
-(insertion, skew by 0.4 ps, hold buffer share). They stand in
-`signoff/pending` with their figures.
+The block is **not signed off**. The RTL is built three messages wide and
+frozen again, and the frozen netlist is routed to a GDS with the new tree,
+hold and ECO stages (run 018). The whole `signoff` run on that layout is
+given below with what it left open. Every miss stands in `signoff/pending`
+with its figure.
 
-**RTL freeze**: the RTL is frozen at commit db91f31, the last commit that
-changed rtl/. The frozen outline is 233.28 um wide and 145.80 um high (ratio
-1.600), die_area_um2 34,012, at 54.04% starting utilization (check_area,
-run 015). After freeze an RTL change needs a reason from a report, a review
-or a failing test. Review finding C-2 (a lane's backlog at full rate after a
-wide pair) was decided without an RTL change: the lane keeps two heads, and
-the interface specification (section 4.3) states when a lone hart never
-drops and what a backlog does. The three-head trials stay on record in the
-design review.
+**RTL freeze**: the RTL is frozen at commit 98585c3, the last commit that
+changed rtl/. It sets MERGE_WIDTH to 3, since the sizing rule takes the width
+nearest the planned size (106,287 cells against 112,585 at width 4, run
+007), and takes chunk_valid off the packer's data path, which run 015's worst
+setup path crossed. Both changes were reviewed (design review, W-1 to W-5).
+The frozen outline is 229.392 um wide and 143.370 um high (ratio 1.600), die
+area 32,888 um2, computed from the frozen netlist at 54% starting
+utilization; the earlier outline of 34,013 um2 stays its ceiling.
 
 The table gives each target against its measured result. Figures come from
-run 015 at commit 310ea6c, unless the run column names another run. Figures
-resting on the typical-only SRAM model are estimates.
+run 018 (flow scripts of commit f937096, RTL of commit 98585c3) unless the
+run column names another run. Figures resting on the typical-only SRAM model
+are estimates.
+
+The whole signoff run on run 018's layout ended with 23 checks passed and
+SIGNOFF FAIL: setup and shift-mode hold (slack), slew after hold cells
+(electrical), one DRC marker and the VSS drop are open, and the clocks check
+failed only because its pending row had nothing left to hold.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, func, SS, 5% OCV, extracted | met | -44.2 ps, 131 endpoints (crossbar chunk_valid into the packer's E6 data, S2) | signoff, run 015 |
-| hold, func, SS, TT and FF | met | met at all three | signoff, run 015 |
-| hold, shift | met | -93.0, -80.3 and -72.6 ps at SS, TT and FF, scan_in ports to a chain's first flop | signoff, run 015 |
-| clk_core insertion | at most 350 ps from its pin | 362.8 ps at SS at an S2 sink; 249.5 at FF, 287.0 at TT | check_clocks, run 015 |
-| skew among unscheduled flops | under 80 ps | 80.4 ps at SS (T0 281.2 ps); 62.6 at FF, 67.5 at TT | check_clocks, run 015 |
-| scheduled offsets | within 30 ps of plan at SS | S1 and S2 within; three SRAMs' clocks 35 to 39 ps late against 0 | check_clocks, run 015 |
-| clock-pin slew | at most 60 ps at TT | 126.4 ps on 232 of 17,964 pins (lane queue flops) | signoff clocks, run 015 |
-| hold buffers | under 8% of cell area | 8.21% (20,548 buffers) | check_area, run 015 |
-| SLVT share | at most 35% of cells | 2.04% of cells | check_area, run 015 |
-| outline | width 1.6 times height, start at 54% | 233.28 x 145.80 um (1.600), 54.04% | check_area, run 015 |
-| signal layers | M1 to M7 | M2 to M7, no global overflow, no violation left by the router | run 015 |
-| routing rules | no violation | pass | signoff routing, run 015 |
-| DRC, LVS | no class beyond a stock block's | pass; the deck ran on 72 of the die's 360 windows, which signoff draws | signoff drc and lvs, run 015 |
-| slew, capacitance, fanout | within limits | pass | signoff electrical, run 015 |
-| IR drop | under 2.5% per rail | pass, with 94.2 mW of workload power (estimates) | signoff ir and power, run 015 |
-| record port to SRAM write | at most 9 cycles | n+8, and n+9 for the second message of a pair over 32 bytes | latency testbench, 25 of 25 |
-| throughput, bench_records_per_kcycle | at least 3,800 | 4,000 | signoff bench, run 015 |
-| testbench, coverage, mutants | pass, 90% lines and branches | 18 of 18, coverage and mutants pass (100% lines, 99.2% branches in run 012) | signoff, run 015 |
-| gate-level simulation | the bench passes on the final netlist | 24 of 24 items | signoff gatesim, run 015 |
-| equivalence, crossings, structure | pass | pass on the routed netlist | signoff, run 015 |
-| scan chains | every chain shifts | 16 of 16 on the final netlist | scan_shift, run 015 |
-| size | about 50,000 placed instances | 121,375 placed, 112,498 synthesized | runs 006 and 007 |
+| setup, func, SS, 5% OCV, extracted | met | -45.9 ps, 52 endpoints (lane queue stored_index into the merge select) | signoff, run 018 |
+| hold, func, SS, TT and FF | met | met at all three (+5.0 ps worst, FF) | signoff, run 018 |
+| hold, shift | met | -78.8, -57.8 and -51.5 ps at SS, TT and FF on 6, 7 and 11 endpoints (reset ports and synchronizer first stages) | signoff, run 018 |
+| clk_core insertion | at most 350 ps from its pin | 363.2 ps at SS at an S2 sink; 263.9 at FF, 294.0 at TT | check_clocks, run 018 |
+| skew among unscheduled flops | under 80 ps | 67.8 ps at SS (T0 293.0 ps); 65.5 at FF, 64.8 at TT | check_clocks, run 018 |
+| scheduled offsets | within 30 ps of plan at SS | S1 and S2 within; group 1 banks 2 and 3 38.1 and 36.2 ps late against 0 | check_clocks, run 018 |
+| clock-pin slew | at most 60 ps | pass | signoff clocks, run 018 |
+| slew, capacitance, fanout | within limits | 8 pins over 320 ps at SS, up to 407.7 ps, on HB4xp67 hold cells | signoff electrical, run 018 |
+| hold buffers | under 8% of cell area | 2.36% (3,822 cells) | check_area, run 018 |
+| SLVT share | at most 35% of cells | 2.86% of cells | check_area, run 018 |
+| outline | width 1.6 times height, start at 54% | 229.392 x 143.370 um (1.600), 54.00%, die area 32,888 um2 | check_area, run 018 |
+| signal layers | M1 to M7 | M2 to M7, no global overflow, no violation left by the router | run 018 |
+| routing rules | no violation | pass | signoff routing, run 018 |
+| DRC | no class beyond a stock block's | one V1.S.2 marker on the 69 of 345 windows drawn | signoff drc, run 018 |
+| LVS | pass | pass | signoff lvs, run 018 |
+| IR drop | under 2.5% per rail | VDD within; VSS 2.94% at the SRAM taps (power 94.3 mW, estimates) | signoff ir and power, run 018 |
+| record port to SRAM write | at most 9 cycles without contention | n+8, n+9 for wide pairs and the fourth to sixth message of a cycle, n+10 behind six of its cycle (contention) | latency testbench, 71 of 71 |
+| throughput, bench_records_per_kcycle | at least 2,850 | 3,000 | signoff bench, run 018 |
+| testbench, coverage, mutants | pass | 18 of 18, coverage and mutants pass (28 of 30 caught) | signoff, run 018 |
+| gate-level simulation | the bench passes on the final netlist | 24 of 24 items | signoff gatesim, run 018 |
+| equivalence, crossings, structure | pass | pass on the routed netlist | signoff, run 018 |
+| scan chains | every chain shifts | 16 of 16 on the final netlist (after the tracer fix, see below) | scan_shift, run 018 |
+| size | about 50,000 placed instances | 119,074 placed, 106,959 synthesized; the specification's corrected plan (section 1.3) | run 018 |
 
 Closed:
 
 - Specification, interface specification, review tables and integration
   notes in doc/. Reference model (23 tests) and directed vectors.
-- Full RTL with MERGE_WIDTH 4, frozen. Testbench with twelve runs, coverage
-  in CI.
+- RTL at MERGE_WIDTH 3, frozen and reviewed. Testbench with twelve runs,
+  coverage and mutants in CI.
 - Flow from synthesis to GDS, one script a stage with content-checked
-  checkpoints: the own clk_core tree with the skew schedule built after the
-  tree, scan_clk repeaters and a shift-mode balance of the three trees,
-  repair on the tree at SS and FF, global and detailed routing, extraction
-  in a session of its own, an ECO stage with a hold round on the routed
-  database, fill and GDS.
-- Routing, DRC and LVS clean (run 015; DRC on the 72 of 360 windows that
-  signoff drew). The earlier corner-spacing and
-  enclosure markers came from extraction in the ECO session, which dropped
-  the router's patch shapes from the database it then wrote; the M6 height
-  markers came from full-width power via stacks.
-- Own checks in `make signoff`: clock arrivals at every corner and mode,
-  hold buffer and SLVT shares and the outline, the scan-shift simulation,
-  the latency testbench and the four-state check. Each was seen to fail on
-  a bad input.
+  checkpoints: chains ordered by clock gate, the own clk_core tree (leaves
+  within 40 um, gates cloned over 60 um, SRAM taps at the array's edge) with
+  the skew schedule, repair on the tree with shift paths held to 5 ps, global
+  and detailed routing, extraction in a session of its own, a functional
+  hold ECO and a shift-mode hold ECO on the routed database, fill and GDS.
+  Every timing figure after routing comes from a SPEF read back per corner.
+- Hold buffers: 3,697 from the tree's repair and 125 from the ECO, against
+  17,711 and 2,837 in run 015, 2.36% of cell area (run 017 gives the
+  causes).
+- Hand-off views (`make views`): GDS, LEF, Liberty at SS, TT and FF, netlists
+  with and without physical cells, SPEF per corner and both SDCs, each loaded
+  once by `tests/views/load_views.sh`.
+- CI: the signoff checks run beside placement; a clean-clone `.ci/run`
+  passed 4 of 4 in 24.7 minutes at commit bb5b41d, with a flow run beside it.
 
 Open:
 
-- Setup -44.2 ps on the S2 capture of the crossbar's chunk_valid.
-- Shift-mode hold at the scan_in ports: the flow repairs hold in func mode
-  only, where those ports carry no timing.
-- Clock tree: insertion 362.8 ps at S2's late sinks, skew 0.4 ps over its
-  limit, three far SRAM taps 35 to 39 ps late, clock-pin slew at TT on 232
-  lane queue flops (cause not yet traced), and 17,711 hold buffers from the
-  tree's repair, which put the share at 8.21%.
-- Size: 121,375 placed instances against about 50,000.
-- The four-state check elaborates the RTL through Yosys first, because
-  Icarus cannot compile some of the encoder's packed-array indexing.
-- The final stage reports timing on an extraction made in its own session,
-  which read setup about 200 ps better than signoff on run 015; signoff's
-  and the ECO stage's figures (on a SPEF read in) agree.
+- Setup -45.9 ps at SS: placement buffers of 141 and 155 ps on the lane
+  queues' stored_index fanout into the merge select. The flow's post-tree
+  estimate read +24.4 ps, global routes -18.7 ps and the extraction -48.6
+  ps, a gap of 73 ps against the 40 ps margin of the tree's repair.
+- Shift-mode hold on 6 to 11 D pins of synchronizer first stages and reset
+  synchronizers; the shift ECO repairs SI pins only.
+- Slew after the HB4xp67 hold cells (8 pins), the VSS drop of 2.94% where
+  the eight SRAM taps now stand together, and one V1.S.2 DRC marker, whose
+  cause is not traced.
+- Clock tree: insertion 363.2 ps at S2's late sinks, and two far SRAMs 36
+  to 38 ps late. In the tree stage the SRAM taps still swing between
+  options in the last rounds (run 017).
+- The make signoff run of run 018 failed scan_shift, because the chain
+  tracer stopped at the HB cells. With the tracer fixed (commit 9217002) the
+  same netlist passed 16 of 16; the whole make signoff has not been run
+  again.
+- The run was made in the main checkout with the build folder given on the
+  command line, not from a clean checkout, and only one candidate was run.
+- Release 1.0 (views recorded, documents, release run) is not made.
 
 ## Building and testing
 
 The test command is:
 
-    make ci
+    make -j 2 ci THREADS=6
 
 It runs `signoff run signoff/dte.toml --only lock,design,bench,mutants,coverage`,
 the flow through global placement, `signoff run --early` on the stitched
-database, and the floorplan check. `.ci/run` runs it for continuous
-integration.
+database, and the floorplan check, with the checks and the placement side
+by side. `.ci/run` runs it for continuous integration.
 
 `make gds` builds the layout from synthesis to GDS, one stage at a time, and
-`make views` writes the hand-off views. `make signoff` builds the GDS and then
+`make views` writes the hand-off views into `build/dte/views` and loads each
+once. `make signoff` builds the GDS and then
 runs the whole `signoff` run and the own checks: `check_clocks` (clock
 arrivals at every corner and mode), `check_area` (hold buffers, SLVT share,
 outline and starting utilization), `scan_shift`, `latency` and `xcheck`. It
@@ -133,7 +143,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | sim/ | behavioural model of the SRAM macro |
 | tb/ | self-checking top-level testbench |
 | model/ | Python reference encoder and decoder, vector generator |
-| tests/ | vectors, latency testbench, four-state check, scan-shift simulation |
+| tests/ | vectors, latency testbench, four-state check, scan-shift simulation, view loading |
 | constraints/ | SDC for the func and shift modes, skew schedule |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | scripts/ | stage content check, floorplan, clock and area checks |
