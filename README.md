@@ -28,7 +28,7 @@ nearest the planned size (106,287 cells against 112,585 at width 4, run
 setup path crossed. Both changes were reviewed (design review, W-1 to W-5).
 The frozen outline is 229.392 um wide and 143.370 um high (ratio 1.600), die
 area 32,888 um2, computed from the frozen netlist at 54% starting
-utilization; the earlier outline of 34,013 um2 stays its ceiling.
+utilization, under the ceiling of 34,013 um2 that the width-4 outline set.
 
 The table gives each target against its measured result. Figures come from
 run 018 (flow scripts of commit f937096, RTL of commit 98585c3) unless the
