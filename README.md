@@ -85,8 +85,10 @@ Closed:
 - Hand-off views (`make views`): GDS, LEF, Liberty at SS, TT and FF, netlists
   with and without physical cells, SPEF per corner and both SDCs, each loaded
   once by `tests/views/load_views.sh`.
-- CI: the signoff checks run beside placement; a clean-clone `.ci/run`
-  passed 4 of 4 in 24.7 minutes at commit bb5b41d, with a flow run beside it.
+- CI: the signoff checks run beside placement. A clean-clone `.ci/run`
+  passed 4 of 4 in 24.7 minutes at commit bb5b41d (with a flow run beside
+  it) and in 27.4 minutes at commit d82a781, against about 35 before; the
+  aim is 20.
 
 Open:
 
