@@ -347,6 +347,13 @@ module latency_tb;
     return count;
   endfunction
 
+  // Sets the size-3 last registers of harts 0 to 2 to known bases
+  task automatic warm_three_harts(input string name);
+    present(name, 3, '{0, 2, 4, 0, 0, 0, 0, 0}, '{3, 3, 3, 0, 0, 0, 0, 0},
+            '{48'h0000_1000_0000, 48'h0000_2000_0000, 48'h0000_3000_0000, 0, 0, 0, 0, 0},
+            '{64'h0, 64'h0, 64'h0, 0, 0, 0, 0, 0});
+  endtask
+
   task automatic single(input string name, input int slot, input int size,
                         input logic [47:0] address, input logic [63:0] value);
     present(name, 1, '{slot, 0, 0, 0, 0, 0, 0, 0}, '{size, 0, 0, 0, 0, 0, 0, 0}, '{address, 0, 0, 0, 0, 0, 0, 0}, '{value, 0, 0, 0, 0, 0, 0, 0});
@@ -545,21 +552,15 @@ module latency_tb;
 
     // Three harts whose messages fill one chunk exactly, with slot 2 placed
     // at byte 14 and at byte 28 (crossbar shift 6 and 20)
-    present("warm size 3", 3, '{0, 2, 4, 0, 0, 0, 0, 0}, '{3, 3, 3, 0, 0, 0, 0, 0},
-            '{48'h0000_1000_0000, 48'h0000_2000_0000, 48'h0000_3000_0000, 0, 0, 0, 0, 0},
-            '{64'h0, 64'h0, 64'h0, 0, 0, 0, 0, 0});
+    warm_three_harts("warm size 3");
     present("4 10 18", 3, '{0, 2, 4, 0, 0, 0, 0, 0}, '{3, 3, 3, 0, 0, 0, 0, 0},
             '{48'h0000_1000_0000, 48'h0000_2000_1234, 48'h1234_5678_9ABC + 48'h0000_3000_0000, 0, 0, 0, 0, 0},
             '{64'h0, 64'h1234_5678, 64'h1234_5678_9ABC_DEF0, 0, 0, 0, 0, 0});
-    present("warm size 3 b", 3, '{0, 2, 4, 0, 0, 0, 0, 0}, '{3, 3, 3, 0, 0, 0, 0, 0},
-            '{48'h0000_1000_0000, 48'h0000_2000_0000, 48'h0000_3000_0000, 0, 0, 0, 0, 0},
-            '{64'h0, 64'h0, 64'h0, 0, 0, 0, 0, 0});
+    warm_three_harts("warm size 3 b");
     present("14 14 4", 3, '{0, 2, 4, 0, 0, 0, 0, 0}, '{3, 3, 3, 0, 0, 0, 0, 0},
             '{48'h0000_1000_1234, 48'h0000_2000_1234, 48'h0000_3000_0000, 0, 0, 0, 0, 0},
             '{64'h1234_5678_9ABC_DEF0, 64'h1234_5678_9ABC_DEF0, 64'h0, 0, 0, 0, 0, 0});
-    present("warm size 3 c", 3, '{0, 2, 4, 0, 0, 0, 0, 0}, '{3, 3, 3, 0, 0, 0, 0, 0},
-            '{48'h0000_1000_0000, 48'h0000_2000_0000, 48'h0000_3000_0000, 0, 0, 0, 0, 0},
-            '{64'h0, 64'h0, 64'h0, 0, 0, 0, 0, 0});
+    warm_three_harts("warm size 3 c");
     present("18 10 4", 3, '{0, 2, 4, 0, 0, 0, 0, 0}, '{3, 3, 3, 0, 0, 0, 0, 0},
             '{48'h1234_5678_9ABC + 48'h0000_1000_0000, 48'h0000_2000_1234, 48'h0000_3000_0000, 0, 0, 0, 0, 0},
             '{64'h1234_5678_9ABC_DEF0, 64'h1234_5678, 64'h0, 0, 0, 0, 0, 0});

@@ -2,7 +2,6 @@
 # load_liberty.tcl: block timing model of one corner in OpenSTA
 # ============================================================================
 
-set platform_dir $::env(PLATFORM_DIR)
 set top          $::env(TOP)
 set tag          $::env(CORNER_TAG)
 set liberty      $::env(LIBERTY)
@@ -12,12 +11,7 @@ set work_dir     $::env(WORK_DIR)
 # Kit, SRAM and block
 # ----------------------------------------------------------------------------
 
-set kit_dir $platform_dir/lib/NLDM
-set kit_libs [lsort -unique [glob $kit_dir/asap7sc7p5t_*_{R,L,SL}VT_${tag}_nldm_{211120,220122,220123}.lib*]]
-foreach lib $kit_libs {
-  read_liberty $lib
-}
-read_liberty $kit_dir/fakeregfile_128x64.lib
+source [file join [file dirname [info script]] kit_libs.tcl]
 puts "views: read [llength $kit_libs] kit libraries at $tag and the SRAM view"
 
 read_liberty $liberty

@@ -2,7 +2,6 @@
 # load_parasitics.tcl: block netlist, SPEF and SDC in OpenSTA
 # ============================================================================
 
-set platform_dir $::env(PLATFORM_DIR)
 set top          $::env(TOP)
 set tag          $::env(CORNER_TAG)
 set netlist      $::env(NETLIST)
@@ -13,11 +12,7 @@ set sdc          $::env(SDC)
 # Kit, SRAM and netlist
 # ----------------------------------------------------------------------------
 
-set kit_dir $platform_dir/lib/NLDM
-foreach lib [lsort -unique [glob $kit_dir/asap7sc7p5t_*_{R,L,SL}VT_${tag}_nldm_{211120,220122,220123}.lib*]] {
-  read_liberty $lib
-}
-read_liberty $kit_dir/fakeregfile_128x64.lib
+source [file join [file dirname [info script]] kit_libs.tcl]
 
 read_verilog $netlist
 link_design $top
