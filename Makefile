@@ -213,6 +213,7 @@ views: final_extract gds corner_libs
 	  cp $(BUILD)/final.spef $(BUILD)/views/$(TOP)_$$corner.spef; \
 	done
 	cp $(BUILD)/final.gds $(BUILD)/views/$(TOP).gds
+	cp $(BUILD)/final.v $(BUILD)/views/$(TOP).v
 	cp $(SDC) $(BUILD)/views/$(TOP)_func.sdc
 	cp $(SHIFT_SDC) $(BUILD)/views/$(TOP)_shift.sdc
 	bash tests/views/load_views.sh --views $(BUILD)/views --threads $(THREADS)

@@ -83,7 +83,7 @@ set stream [open $liberty w]
 puts -nonewline $stream $text
 close $stream
 
-# The abstract and the netlists need one session only
+# The abstract and the physical netlist need one session only
 if {$corner ne "slow"} {
   exit
 }
@@ -126,21 +126,6 @@ file delete $full_lef
 # Netlists
 # ----------------------------------------------------------------------------
 
-# Physical-only cells are the masters without a signal pin, which in this
-# kit are the taps, fillers and decaps. The floorplan places taps as endcaps
-# too, and the block holds no decaps.
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set signal_pins [lmap mterm [$master getMTerms] {
-      expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : $mterm}
-    }]
-    if {[llength $signal_pins] == 0} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-puts "views: physical-only masters [lsort $physical_only]"
-
-write_verilog -remove_cells $physical_only $views_dir/$top.v
+# The netlist without physical cells is the final stage's final.v, copied by
+# make. This one keeps the taps and fillers and their supply connections.
 write_verilog -include_pwr_gnd $views_dir/${top}_physical.v
