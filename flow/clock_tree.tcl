@@ -276,6 +276,7 @@ set core [$block getCoreArea]
 set root_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set root_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set input [lindex [drive $tree_cell $root_x $root_y [inputs_of $quadrant_inputs] clock_root] 0]
+set root_net [[[$input getInst] findITerm Y] getNet]
 foreach iterm [$core_net getITerms] {
   if {[$iterm isOutputSignal]} {
     lassign [location $iterm] mux_x mux_y
@@ -465,8 +466,10 @@ proc driver_input {net} {
 # Drive points of a set of flip-flop clock pins. Wherever every load of a net
 # is in the set, its pins are replaced by the input of the buffer or gate
 # that drives the net, so that one edit moves the whole branch and the leaf
-# buffers still drive the flip-flops. Returns, for each net that holds
-# points, the points and the sinks below them.
+# buffers still drive the flip-flops. Returns each point with the sinks
+# below it. Points that share a net are tuned apart, since one chain for two
+# leaves of one S2 set left them 16 ps apart in a trial on run 018's
+# placement.
 proc drive_points {sinks} {
   set below {}
   foreach sink $sinks {
@@ -499,19 +502,9 @@ proc drive_points {sinks} {
       break
     }
   }
-  set sets {}
-  dict for {point under} $below {
-    dict lappend sets [$point getNet] [list $point $under]
-  }
   set result {}
-  dict for {net entries} $sets {
-    set points {}
-    set under {}
-    foreach entry $entries {
-      lappend points [lindex $entry 0]
-      lappend under {*}[lindex $entry 1]
-    }
-    lappend result [list $points $under]
+  dict for {point under} $below {
+    lappend result [list [list $point] $under]
   }
   return $result
 }
@@ -584,6 +577,15 @@ proc move_tap {state option label} {
 # Delay chains from the longest, so that a later index arrives earlier
 set delay_choices {
   {BUFx2_ASAP7_75t_SL 4} {BUFx2_ASAP7_75t_SL 3} {BUFx2_ASAP7_75t_SL 2} {BUFx4_ASAP7_75t_SL 2}
+  {BUFx2_ASAP7_75t_SL 1} {BUFx4_ASAP7_75t_SL 1} {BUFx8_ASAP7_75t_SL 1} {BUFx16f_ASAP7_75t_SL 1}
+  {none 0}
+}
+
+# The SRAM taps' source sits at the root level, about 80 ps ahead of T0 on
+# placement estimates, so their chains run longer.
+set sram_delay_choices {
+  {BUFx2_ASAP7_75t_SL 8} {BUFx2_ASAP7_75t_SL 7} {BUFx2_ASAP7_75t_SL 6} {BUFx2_ASAP7_75t_SL 5}
+  {BUFx2_ASAP7_75t_SL 4} {BUFx2_ASAP7_75t_SL 3} {BUFx2_ASAP7_75t_SL 2} {BUFx4_ASAP7_75t_SL 2}
   {BUFx2_ASAP7_75t_SL 1} {BUFx4_ASAP7_75t_SL 1} {BUFx8_ASAP7_75t_SL 1} {none 0}
 }
 
@@ -630,10 +632,13 @@ proc remove_chain {buffers points} {
 
 # Delays the given points behind a chain of buffers, whose length and drive
 # strength are chosen to bring the sinks nearest the target arrival.
-proc delay_pins {points sinks target label} {
+proc delay_pins {points sinks target label {choices {}}} {
+  if {[llength $choices] == 0} {
+    set choices $::delay_choices
+  }
   set best {}
   set index 0
-  foreach choice $::delay_choices {
+  foreach choice $choices {
     set buffers [build_chain $points $choice $label]
     set error [expr {abs([mean_arrival $sinks] - $target)}]
     remove_chain $buffers $points
@@ -643,32 +648,8 @@ proc delay_pins {points sinks target label} {
     incr index
   }
   set index [lindex $best 0]
-  set buffers [build_chain $points [lindex $::delay_choices $index] $label]
-  lappend ::schedule_sets [list $label $sinks $points $target delay $buffers $::delay_choices $index]
-}
-
-# Nearest unscheduled flip-flop on the ungated core tree
-proc nearest_free_sink {x y scheduled} {
-  set best {}
-  foreach inst [$::block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set iterm [$inst findITerm CLK]
-    if {[dict exists $scheduled [pin_name $iterm]]} {
-      continue
-    }
-    lassign [$inst getLocation] ix iy
-    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-    if {$best ne "" && $distance >= [lindex $best 1]} {
-      continue
-    }
-    if {[llength [ungated_nets $iterm]] == 0 || [root_of $iterm] ne "core_clock"} {
-      continue
-    }
-    set best [list $iterm $distance]
-  }
-  return [lindex $best 0]
+  set buffers [build_chain $points [lindex $choices $index] $label]
+  lappend ::schedule_sets [list $label $sinks $points $target delay $buffers $choices $index]
 }
 
 # ----------------------------------------------------------------------------
@@ -766,41 +747,44 @@ foreach {group spec} $skew_schedule {
     }
   }
 }
-# Rows end at the array's west edge, so the tap of a macro in a later column
-# stands there, in line with its pins. Every tap hangs on the quadrant net
-# above the nearest free flip-flop and is tuned by a delay chain ahead of it
-# alone. Run 015 tapped each macro from whichever net came nearest its
-# target, 3 um left of its pins inside the array's blockage. The legalizer
-# then moved taps up to 44 um, which left three macros 35 to 39 ps late, and
-# in trials taps that moved between nets shifted each other and the
-# flip-flops below those nets.
-set sram_tap_cell BUFx12f_ASAP7_75t_SL
+# Every SRAM tap hangs on a source buffer of its own at the array's west
+# edge, fed from the root net, and is tuned by a delay chain ahead of it
+# alone. Run 018 hung the taps on the quadrant nets, where the flip-flop sets'
+# later edits moved them by up to 46 ps (group 1 banks 2 and 3 ended 38 ps
+# late). The taps of one row stand 4 um apart down the edge, since the four
+# stacked taps of run 018 drew 20.6 mV of VSS drop at the north corner.
+set sram_tap_cell    BUFx12f_ASAP7_75t_SL
+set sram_tap_spacing [expr {4 * $dbu}]
 set array_west {}
+set pins_ys {}
 dict for {key iterms} $sram_sets {
   set box [[$block findInst [lindex $key 0]] getBBox]
   lappend array_west [$box xMin]
+  lappend pins_ys [lindex [pins_centre $iterms 0] 1]
 }
 set tap_half_width [expr {[[$db findMaster $sram_tap_cell] getWidth] / 2}]
 set tap_west [expr {[tcl::mathfunc::min {*}$array_west] - $tap_half_width - round(0.5 * $dbu)}]
 
+set sram_source [lindex [drive $tree_cell [expr {$tap_west - 3 * $dbu}] \
+  [expr {round(([tcl::mathfunc::min {*}$pins_ys] + [tcl::mathfunc::max {*}$pins_ys]) / 2.0)}] {} sram_source] 0]
+$sram_source connect $root_net
+set sram_source_net [[[$sram_source getInst] findITerm Y] getNet]
+
+# Columns of each row, west to east
+set row_columns {}
+dict for {key iterms} $sram_sets {
+  lassign [pins_centre $iterms 0] pins_x pins_y
+  dict lappend row_columns $pins_y $pins_x
+}
+
 set index 0
 dict for {key iterms} $sram_sets {
-  lassign $key inst_name offset
-  lassign [[$block findInst $inst_name] getLocation] x y
-  set source NULL
-  foreach net [ungated_nets [nearest_free_sink $x $y $scheduled]] {
-    set input [driver_input $net]
-    if {$input ne "NULL" && [string match clock_quadrant_* [[$input getInst] getName]]} {
-      set source $net
-    }
-  }
-  if {$source eq "NULL"} {
-    error "clock_tree: no quadrant net found for the tap of $inst_name"
-  }
   lassign [pins_centre $iterms 0] pins_x pins_y
-  set tap [lindex [drive $sram_tap_cell [expr {min($pins_x - 3 * $dbu, $tap_west)}] $pins_y $iterms sram_${index}_clock_tap] 0]
-  $tap connect $source
-  delay_pins [list $tap] $iterms [expr {$mean + $offset}] "sram_$index"
+  set column [lsearch -exact [lsort -integer [dict get $row_columns $pins_y]] $pins_x]
+  set tap [lindex [drive $sram_tap_cell [expr {min($pins_x - 3 * $dbu, $tap_west)}] \
+    [expr {$pins_y - $column * $sram_tap_spacing}] $iterms sram_${index}_clock_tap] 0]
+  $tap connect $sram_source_net
+  delay_pins [list $tap] $iterms [expr {$mean + [lindex $key 1]}] "sram_$index" $::sram_delay_choices
   incr index
 }
 
@@ -821,15 +805,25 @@ foreach entry $flop_sets {
   }
 }
 
-# Each set that misses its target by more than 12 ps moves one step along its
-# options, on a fresh estimate each round, until none moves. Larger steps
-# overshot and kept sets swinging about their targets. The SRAM taps settle
-# first, since their long wires load the nets that they tap and move the
-# flip-flop sets below those nets, and they get more rounds, because a far
-# macro's tap starts many steps from its source.
-foreach {phase rounds} {sram 32 flop 16} {
+# Each set that misses its target moves one step along its options, on a
+# fresh estimate each round, until none moves. Targets follow T0 as the edits
+# move it. Larger steps overshot and kept sets swinging about their targets.
+# A set is moved when it is 12 ps early or late, but a late group (S2) is
+# held within 4 ps above its offset, because its latest sinks set the
+# insertion delay (run 018: 363.2 ps against 350 at an S2 sink 42.5 ps after
+# T0). The flip-flop sets settle first: their taps load the nets above them,
+# and the SRAM taps, on a branch of their own, then follow the final T0.
+# A set that swings between two options keeps the one that misses less,
+# where a late group's lateness counts three times.
+proc miss_cost {error late_group} {
+  return [expr {$late_group && $error > 0.0 ? 3.0 * $error : abs($error)}]
+}
+
+set history {}
+foreach {phase rounds} {flop 16 sram 32} {
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
+    set shift [expr {[mean_arrival [dict get $tree_sinks core_clock]] - $mean}]
     set moved 0
     set updated {}
     foreach entry $schedule_sets {
@@ -838,9 +832,15 @@ foreach {phase rounds} {sram 32 flop 16} {
         lappend updated $entry
         continue
       }
-      set error [expr {[mean_arrival $sinks] - $target}]
-      set step [expr {$error > 12.0 ? 1 : ($error < -12.0 ? -1 : 0)}]
+      set late_group [expr {$target - $mean > 0.0}]
+      set error [expr {[mean_arrival $sinks] - $target - $shift}]
+      set step [expr {$error > ($late_group ? 4.0 : 12.0) ? 1 : ($error < -12.0 ? -1 : 0)}]
       set next [expr {max(0, min([llength $choices] - 1, $index + $step))}]
+      dict set history $label $index $error
+      if {$kind ne "left" && $next != $index && [dict exists $history $label $next] &&
+          [miss_cost [dict get $history $label $next] $late_group] >= [miss_cost $error $late_group]} {
+        set next $index
+      }
       if {$kind ne "left" && $next != $index} {
         set index $next
         incr moved
@@ -854,7 +854,7 @@ foreach {phase rounds} {sram 32 flop 16} {
       lappend updated [list $label $sinks $points $target $kind $buffer $choices $index]
     }
     set schedule_sets $updated
-    puts "clock_tree: $phase round $round moved $moved sets"
+    puts [format "clock_tree: %s round %d moved %d sets, T0 %+.1f ps" $phase $round $moved $shift]
     if {$moved == 0} {
       break
     }
@@ -862,8 +862,11 @@ foreach {phase rounds} {sram 32 flop 16} {
 }
 
 estimate_parasitics -placement
+set shift [expr {[mean_arrival [dict get $tree_sinks core_clock]] - $mean}]
+puts [format "clock_tree: T0 after the schedule %.1f ps" [expr {$mean + $shift}]]
 foreach entry $schedule_sets {
   lassign $entry label sinks points target kind buffer choices index
+  set target [expr {$target + $shift}]
   set times {}
   foreach iterm $sinks {
     lappend times [arrival $iterm]
