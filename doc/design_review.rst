@@ -19,9 +19,14 @@ fixed design.
 
 A finding is serious when the design as planned gives a wrong or lost output
 or misses a target, and moderate when it uses up a margin or puts a target at
-risk. The findings are listed below with the result of each covering run.
-The bench results are from the twelve runs of the top-level testbench under
-signoff at commit db91f31.
+risk. The findings are listed below with the result of each covering test or
+run on the frozen RTL of commit 98585c3. Bench results are those of the
+twelve runs of the top-level testbench in the signoff run of run 018, whose
+RTL, testbench and constraints are those of the release. Model results are
+the 23 tests of the reference model, and latency results the 71 records of
+the latency testbench run beside that signoff run. Layout figures are those
+of run 018. A case that still names run 015 or an earlier run says that the
+figure is superseded.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +46,8 @@ signoff at commit db91f31.
      - serious
      - Lane queue of 10 entries, age number widened to 8 bits.
      - ``test=one_hart``, zero drops
-     - passed, no drops; the queue is now 12 entries (C-1)
+     - passed in run 018, no overflow message; the queue is 12 entries
+       since C-1
    * - DR-2
      - Drops are followed by a cycle in which both slots are admitted. The
        overflow message and the two records need three writes into a queue
@@ -50,7 +56,7 @@ signoff at commit db91f31.
      - One-entry overflow register per lane, paid for by the kept credit.
      - ``test=overload``, each offered in-range record decoded or counted
        without error
-     - passed, signoff bench at commit db91f31
+     - passed in run 018
    * - DR-3
      - A chunk completes line 5 and the line pointer moves to 6. The idle read
        side reads line 5 before the SRAM write of its last bytes and sends
@@ -61,7 +67,8 @@ signoff at commit db91f31.
      - directed bench case (a message completes a line while the read side
        is idle), SRAM model assertion that no address is read and written in
        one cycle
-     - passed, no SRAM model assertion fired
+     - passed in run 018 (``test=stall_idle``, six line splits), no SRAM
+       model assertion fired in any of the twelve runs
    * - DR-4
      - The ATB carries 12.05 bytes per core cycle, so counting at the ATB
        gives at most 2,008 records per 1,000 cycles with 6-byte messages,
@@ -74,7 +81,8 @@ signoff at commit db91f31.
        FIFO can fill. The ATB rate is checked apart.
      - ``test=workload`` (records_per_kcycle, atb_bytes_per_kcycle), locked
        goal
-     - passed at MERGE_WIDTH = 3, 3,000 records and 16,000 bytes per kcycle
+     - passed in run 018 at MERGE_WIDTH = 3, 3,000 records and 16,000
+       bytes per kcycle against a goal of 2,850 records
    * - DR-5
      - Loads at 0x1000, 0x1008 and 0x1010 with a sync between the second and
        third. The third is sent as +0x1010 against zero with nothing in the
@@ -84,7 +92,7 @@ signoff at commit db91f31.
      - Edge-detected sync acting in one core cycle, with a sync message at a
        line start, ordered before each record sent against zero.
      - ``test=sync``, from atb_syncreq and from CTRL.SYNC in mid-traffic
-     - passed, signoff bench at commit db91f31
+     - passed in run 018
    * - DR-6
      - Both slots of one hart carry unrelated 8-byte accesses, 18 bytes of
        message each. The second waits a cycle and was written at n+9, or at
@@ -92,8 +100,9 @@ signoff at commit db91f31.
      - moderate
      - The E6 registers drive the SRAM pins, so writes are at n+7, or n+8 for
        such a pair, with one stage spare.
-     - tests/latency, with the 36-byte pair
-     - passed at n+9, with the stage spent by C-1
+     - latency testbench, the four ``wide pair`` cases
+     - passed in run 018, the second message at n+9, since C-1 spent the
+       spare stage
    * - DR-7
      - A long ATB stall fills the burst FIFO while the idle count runs. The
        idle pad moves an 8-bit line pointer onto the read pointer, the FIFO
@@ -103,7 +112,7 @@ signoff at commit db91f31.
        idle count runs only while the encoder holds no message.
      - ``test=stall_idle``, atb_ready low for over 300 core cycles, then idle,
        then a flush
-     - passed, signoff bench at commit db91f31
+     - passed in run 018
    * - DR-8
      - The burst FIFO is full and atb_rst_n is low for 100 clk_atb cycles. The
        read side keeps reading into a FIFO held empty and loses about 66
@@ -115,7 +124,7 @@ signoff at commit db91f31.
        line.
      - ``test=reset_atb``, alone in mid-traffic and in each cycle of an
        asynchronous FIFO transfer
-     - passed, signoff bench at commit db91f31
+     - passed in run 018
    * - DR-9
      - atb_afvalid is seen at edge p while a record sampled at p-3 is in E3.
        The pad at p closes the line ahead of it, and atb_afready comes too
@@ -127,14 +136,14 @@ signoff at commit db91f31.
        message. atb_afready and ctl_stopped follow the departure of the padded
        line.
      - ``test=flush_stop``, with records in each stage and a count pending
-     - passed, signoff bench at commit db91f31
+     - passed in run 018
    * - DR-10
      - Slot 0 is out of range and slot 1 in range, with the same size. Slot 1
        is encoded against the address of slot 0, which the decoder never saw.
      - serious
      - Forwarding only from a slot 0 that was admitted.
      - ``test=pairs``, and a directed case of model/test_dte_model.py
-     - passed, bench and model test (23 of 23)
+     - passed, bench in run 018 and model test (23 of 23)
    * - DR-11
      - ATB_ID is written, or cfg_rst_n is asserted alone, while beats leave. A
        beat can carry a mix of old and new ID bits.
@@ -142,7 +151,7 @@ signoff at commit db91f31.
      - The ID is registered on the clk_core side and carried in each
        asynchronous FIFO entry.
      - ``test=config`` (ID changed in mid-traffic), ``test=reset_cfg``
-     - passed, signoff bench at commit db91f31
+     - passed in run 018
    * - DR-12
      - The SRAMs are the farthest sinks, and a dedicated branch reaches them
        at best about 46 ps before T0, against the planned -60 ps, which misses
@@ -151,8 +160,11 @@ signoff at commit db91f31.
      - serious for the offset target
      - SRAM clock pins planned at 0 ps, with an early branch of about -30 ps
        only if the trial shows a need.
-     - clock-arrival script on the routed database at SS
-     - not yet run, no clock tree is built
+     - clock-arrival check (check_clocks) on the routed database at SS
+     - failed in run 018: S3 and S4 mean +11.0 ps, but group 1 banks 2
+       and 3 arrive 38.1 and 36.2 ps late against the limit of 30 ps
+       (pending list). Run 015's three SRAMs 35 to 39 ps late are
+       superseded.
    * - DR-13
      - The far sinks are about 270 um from the clock pin. With the clock gate
        and leaf levels T0 comes to 255 to 300 ps, so late offsets of 50 to
@@ -162,19 +174,24 @@ signoff at commit db91f31.
      - T0 budgeted at 300 ps, late offsets at the far corner limited to about
        30 ps, the pack loop closed mainly by early pointer registers, wclk
        balanced.
-     - clock-arrival script (insertion, skew and offsets at all corners) on
-       the trial tree and the routed database
-     - not yet run, no clock tree is built
+     - clock-arrival check (insertion, skew and offsets at all corners) on
+       the routed database
+     - failed in run 018 at SS: insertion 363.2 ps at an S2 sink against
+       350, with T0 at 293.0 ps and skew 67.8 ps. FF and TT pass (263.9
+       and 294.0 ps). Run 015's 362.8 ps and 80.4 ps are superseded.
    * - DR-14
      - An SRAM array of 2 by 4 at x = 120 to 171 um lies under all record pins
        of hart 3, and about 320 record nets would cross it on M5 to M7 against
        the pin escapes of the SRAMs.
      - moderate
-     - Record pins west of the array (x below about 115 um, 0.11 um mean
-       pitch on M5 and M7), with the lanes spread across that span.
-     - scripts/check_floorplan.tcl in CI (pin sides and spans, macro places
+     - Record pins west of the array, with the lanes spread across that
+       span. On the frozen outline the array starts at x = 176.2 um and the
+       record pins span x = 2.8 to 171.1 um (0.16 um mean pitch on M5 and
+       M7).
+     - floorplan check in CI (pin sides, hart order and spans, macro places
        and orientation)
-     - not yet run
+     - passed in the clean-clone CI run at commit d82a781, on the frozen
+       outline
 
 2 Second review of the plan
 ===========================
@@ -203,7 +220,7 @@ Specification.
        placed among them by age, and never before an older record still in
        E2 or E3.
      - directed case of model/test_dte_model.py, ``test=overload``
-     - passed, bench and model test
+     - passed, bench in run 018 and model test
    * - S-2
      - A second sync request arrives while a sync message waits at the merge.
        It clears the bases again without a message of its own, so the
@@ -212,7 +229,7 @@ Specification.
      - A request waits while a sync message waits, and acts after that
        message has been taken.
      - directed case of model/test_dte_model.py, ``test=sync``
-     - passed, bench and model test
+     - passed, bench in run 018 and model test
    * - S-3
      - A sync clears the bases of the records then in E2, which are older
        than its age and so ordered ahead of its message, and the message
@@ -223,7 +240,7 @@ Specification.
        E1, clears the bases at E2 ahead of the records of its cycle, and is
        offered to the merge with the E3 output of that cycle.
      - directed case of model/test_dte_model.py, ``test=sync``
-     - passed, bench and model test
+     - passed, bench in run 018 and model test
    * - S-4
      - core_rst_n is asserted alone in mid-traffic. The lanes restart from
        zero bases while the decoder keeps the bases of the last records it
@@ -233,7 +250,7 @@ Specification.
        a whole line of 0xFF bytes that no other part of the stream can
        contain.
      - ``test=reset_core``, directed case of model/test_dte_model.py
-     - passed, bench and model test
+     - passed, bench in run 018 and model test
    * - S-5
      - cfg_rst_n is asserted in the middle of a clk_cfg cycle. The
        asynchronous assertion reaches the synchronous-reset flip-flops of the
@@ -244,7 +261,11 @@ Specification.
        reset lengths include those cycles, and the reset paths are timed.
      - timed reset paths of the constraints (signoff timing),
        ``test=reset_cfg``
-     - test=reset_cfg passed; the internal resets are timed as plain paths in the placed timing report
+     - ``test=reset_cfg`` passed in run 018. The internal resets are timed
+       as plain paths in signoff timing, and none is among run 018's setup
+       misses. Its shift-mode hold misses include the reset ports into the
+       first stages of their synchronizers (-78.8 ps at SS, pending list).
+       The placed timing report of earlier runs is superseded.
 
 3 Review of the split merge select
 ==================================
@@ -275,9 +296,13 @@ findings are C-2 and C-3.
        shift taken in the previous cycle, and the lanes pop the registered
        takes one edge later. Messages carry stream numbers given at E3, and the
        lane queue grows to 12 entries for the five-cycle credit loop.
-     - latency testbench, placed timing report of the block
-     - latency 25 of 25 at n+8 or n+9, merge +7 ps in a unit placement,
-       block not yet placed
+     - latency testbench, signoff timing of the routed block
+     - latency 71 of 71 within n+9 (n+10 behind six messages of their
+       cycle) in run 018. Timing not met: setup -45.9 ps at SS in run 018,
+       where 44 of the first 60 failing endpoints are the merge's select and
+       snapshot registers, reached from the lanes' stored stream numbers
+       through placement buffers (pending list). The unit placement's
+       +7 ps is superseded.
    * - C-2
      - One hart offers both slots every cycle with small messages, after one
        cycle whose pair exceeds 32 bytes. A lane gives at most two messages
@@ -310,7 +335,8 @@ findings are C-2 and C-3.
        hart never drops and what a backlog does; the drops are counted and
        reported in overflow messages (its section 4.4).
      - encoder testbench of the review, cases of two wide pairs and of one
-       wide pair and a sync
+       wide pair and a sync; this testbench is not in the repository, so
+       the cases cannot be run again
      - accepted: the two-head lane still drops in the review's cases, and
        the interface specification now says so
    * - C-3
@@ -319,11 +345,13 @@ findings are C-2 and C-3.
        sync follows.
      - minor
      - Any acting sync clears the waiting request.
-     - encoder testbench of the review, ``test=sync``
-     - passed after the fix
+     - review's encoder testbench, not in the repository. ``test=sync``
+       and ``test=reset_atb`` pass in run 018, but neither ends an ATB
+       reset while a sync request waits.
+     - passed in the review; not covered by the top-level testbench
 
-Review of the merge width and the packer qualifier
-==================================================
+4 Review of the merge width and the packer qualifier
+====================================================
 
 The merge was built three messages wide instead of four (dte Design
 Specification, section 1.3), and the packer was changed to use the chunk's
@@ -356,7 +384,7 @@ findings are below.
        gives n+9 for the fourth to sixth message of a cycle and n+10 for
        the seventh and eighth. This is a changed promise, not a fix.
      - latency testbench, cases ``eight 4-byte`` and ``seven 4-byte``
-     - accepted: 71 of 71 records within their limits
+     - accepted: 71 of 71 records within their limits in run 018
    * - W-2
      - The interface gave n+9 only for the second message of a wide pair,
        and the latency testbench enforced only the bound, never its own
@@ -367,7 +395,8 @@ findings are below.
        testbench holds each record to n+9, or n+10 behind six messages of
        its cycle, and still prints where the plan differs.
      - latency testbench, case ``three harts 12B``
-     - passed; the plan column still ignores byte limits across harts
+     - passed in run 018; the plan column still ignores byte limits across
+       harts
    * - W-3
      - The testbench and the latency testbench keep their own copy of the
        merge width (3), so a later width change in the RTL would go unseen
@@ -385,7 +414,7 @@ findings are below.
      - \-
      - latency testbench, cases ``4 10 18``, ``14 14 4`` and ``18 10 4``;
        top-level testbench 18 of 18
-     - passed
+     - passed in run 018
    * - W-5
      - The packer's loss, sync and length terms without chunk_valid. From
        reset, whenever chunk_valid is low, chunk_sync and chunk_loss are
@@ -397,6 +426,48 @@ findings are below.
      - none
      - None to the logic. The comment stays as it is until the RTL is next
        opened, since the frozen RTL was built as it stands.
-     - k-induction proof of the review (not in the repository); top-level
-       testbench 18 of 18
-     - passed
+     - k-induction proof of the review (not in the repository, so it
+       cannot be run again); top-level testbench 18 of 18
+     - passed in run 018 (testbench); the proof is recorded only as the
+       review's result
+
+5 Findings at release
+=====================
+
+The interface specification was read once more against the frozen RTL and
+the testbench. Two behaviours of the RTL differed from its text. Both were
+reproduced in a trial copy of the testbench, which is not part of the
+repository. The RTL stays frozen, so each is stated in the interface
+specification as it is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 27 17 9
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R-1
+     - An atb_rst_n that discards a flush's padded line leaves
+       STATUS.MARKED high (0x0C read for at least 2,300 cycles), since the
+       mark is cleared only when a padded line is sent.
+     - minor
+     - None in the RTL. Interface specification section 3 states that
+       MARKED stays high until a later flush or stop completes.
+     - trial testbench only
+     - open, erratum
+   * - R-2
+     - ctl_stop falls before its stop completes and is raised again before
+       the abandoned stop's padded line has left. ctl_stopped then rises when
+       that line leaves, before the records covered by the new stop are
+       sent (seen with ATB ready returning in the same cycle, not at 3, 6
+       or 9 cycles).
+     - moderate
+     - None in the RTL. Interface specification section 6.4 requires
+       ctl_stop to be held high until ctl_stopped rises, which excludes the
+       case.
+     - trial testbench only
+     - open, erratum with a usage rule

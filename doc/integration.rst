@@ -10,21 +10,36 @@ dte Integration Notes
 =======
 
 ``dte`` is the load/store data trace encoder of one four-core cluster, with
-one instance in each cluster and 32 in the server processor. It is hardened in ASAP7 as one flat block with
-its eight fakeregfile_128x64 SRAMs inside. The outline is a rectangle 1.6
-times as wide as it is tall. It was planned at about 171 um by 107 um from
-the cell estimate, and frozen at RTL freeze at 229.392 um by 143.370 um (die
-area 32,888 um2) from the frozen netlist at MERGE_WIDTH = 3 (dte Design
-Specification, section 6.1; run 018). An earlier freeze at MERGE_WIDTH = 4
-had set 233.28 um by 145.80 um, whose area of 34,013 um2 stays the ceiling.
-
-The block is routed but is not signed off; the README lists what is open. Each figure in these notes that
-depends on the layout is a target unless a run is named for it.
-
+one instance in each cluster and 32 in the server processor. It is hardened
+in ASAP7 as one flat block with its eight fakeregfile_128x64 SRAMs inside.
 The behaviour at the ports and the register map are given in the dte
 Interface Specification. A record sampled at the record port reaches the
 burst FIFO within the bound of section 4.3 of that document, which the
 trace-stop logic of the cluster may rely on.
+
+The block is routed but is not signed off, and the README lists what is
+open. Each figure in these notes that depends on the layout names the run
+that measured it. The figures are those of run 018, the last whole signoff
+run, and the release run replaces them.
+
+The outline was frozen at RTL freeze from the netlist at MERGE_WIDTH = 3
+(dte Design Specification, section 6.1). Its coordinates are listed below,
+with the origin at the southwest corner of the die.
+
+================================  ============================================
+Item                              Value
+================================  ============================================
+die                               229.392 x 143.370 um (32,888 um2), width
+                                  1.6 times the height
+core                              (1.728, 1.080) to (227.664, 142.290) um
+SRAM array, 2 rows of 4           (176.224, 69.072) to (227.664, 142.272) um,
+                                  flush with the north and east core edges,
+                                  with a 3 um keep-out around it
+placed instances                  119,074 standard cells and 8 SRAMs (run 018)
+================================  ============================================
+
+An earlier freeze at MERGE_WIDTH = 4 had set 233.28 um by 145.80 um, whose
+area of 34,013 um2 stays the ceiling of the die area.
 
 2 Clocks
 ========
@@ -34,48 +49,97 @@ The block needs the four clocks below.
 ==========  ============  ==========================================================
 Clock       Frequency     Requirement
 ==========  ============  ==========================================================
-clk_core    1062.5 MHz    from the cluster clock spine, at the southwest corner. The
-                          insertion delay inside the block is at most 350 ps from
-                          its pin (target), with a planned mean of 300 ps at SS.
-                          The cluster balances its spine to the insertion given
-                          in the Liberty view.
+clk_core    1062.5 MHz    from the cluster clock spine, at the southwest corner
 clk_cfg     531.25 MHz    divided by two from clk_core in the cluster clock unit,
                           with its rising edges on every other rising edge of
-                          clk_core at the pins. The block balances its clk_cfg
-                          tree to clk_core, and the paths between the two are
-                          timed.
-clk_atb     800 MHz       from the trace fabric, asynchronous to both. The fabric
-                          balances to the insertion given in the Liberty view.
-scan_clk    100 MHz       from the tester, used in shift mode only.
+                          clk_core at the pins of the block
+clk_atb     800 MHz       from the trace fabric, asynchronous to both
+scan_clk    100 MHz       from the tester, used in shift mode only
 ==========  ============  ==========================================================
+
+The paths between clk_core and clk_cfg are timed as synchronous paths with
+the two clocks edge-aligned at the pins. The block does not balance the two
+trees against each other, and the timing counts their arrivals as built. Any
+skew between the two clocks at the pins is therefore outside the block's
+timing and must be held by the cluster within its own clock budget.
+
+Port budgets count from the mean clock arrival at the port registers of
+each clock, so the cluster balances each clock to that arrival. The mean
+arrivals measured by the signoff clocks check in run 018 are listed below.
+
+==========  =====  ============  ============  ============
+Clock       Mode   SS (ps)       TT (ps)       FF (ps)
+==========  =====  ============  ============  ============
+clk_core    func   294.2         238.4         210.1
+clk_cfg     func   198.4         149.1         123.2
+clk_atb     func   149.0         114.2         94.7
+scan_clk    shift  331.8         265.6         231.6
+==========  =====  ============  ============  ============
+
+The clk_core insertion inside the block is at most 350 ps from its pin
+(target). Run 018 measured 363.2 ps at SS on the latest sink, 293.0 ps for
+the mean of the unscheduled flip-flops, and 263.9 ps and 294.0 ps for the
+latest sink at FF and TT. The Liberty views carry the arrivals of the
+database that they were written from.
 
 3 Pins and port budgets
 =======================
 
-The pins are placed by edge as listed below. Budgets count from the mean
-clock arrival at the registers of the block. For an input, the budget is the
-latest arrival at the pin after the clock edge. For an output, it is the time
-that the cluster takes after the pin, up to and including the setup of its
-own register. The minimum delay is 0 ps on all ports.
+3.1 Pin map
+-----------
 
-===============  =====  =========  ==============  =====================================
-Ports            Edge   Clock      Budget (ps)     Placement
-===============  =====  =========  ==============  =====================================
-rec\_\*          north  clk_core   input 470       x from 0 to about 115 um, west of the
-                                                   SRAM array, hart 0 at the west, on M5
-                                                   and M7
-atb\_\*          east   clk_atb    560 each way    below the SRAM array, on M4 and M6,
-                                                   with clk_atb in the middle
-axi\_\*          south  clk_cfg    750 each way    south edge, on M5 and M7
-ctl\_\*          south  clk_core   380 each way    south edge
-scan\_\*         south  scan_clk   shift only      spread over the south edge
-clocks, resets   south  \-         \-              clk_core and clk_cfg at the west end,
-                                                   then scan_clk and the three resets
-===============  =====  =========  ==============  =====================================
+The pins are placed by edge as listed below. The west edge has no pins.
 
-The west edge has no pins. The record pins stay west of the SRAM array so
-that the record nets do not cross its pin escapes, and the cluster should
-bring the record buses to the north edge in hart order.
+=====  ===================================  =========  ================================
+Edge   Pins                                 Layers     Placement
+=====  ===================================  =========  ================================
+north  rec\_\* (1,064)                      M5, M7     x = 2.8 to 171.1 um, hart 0 at
+                                                       the west, each hart over about
+                                                       42 um, then slot, field and bit
+east   atb\_\* (144) and clk_atb            M4, M6     y = 2.1 to 64.1 um, below the
+                                                       SRAM array, in name order with
+                                                       clk_atb in the middle
+south  clk_core, clk_cfg, scan_clk, the     M5         x = 2.2 to 137.3 um, in that
+       three resets, scan_mode,                        order, clk_core at the west end
+       scan_enable, axi\_\* (98), ctl\_\*
+       (3)
+south  scan_in and scan_out (32)            M7         x = 3.7 to 225.7 um, in pairs
+                                                       by chain
+=====  ===================================  =========  ================================
+
+The record pins stay west of the SRAM array so that the record nets do not
+cross its pin escapes, and the cluster should bring the record buses to the
+north edge in hart order. The spans are those of the floorplan script on the
+frozen outline, and the hart spans were read by the floorplan check in CI.
+
+3.2 Budgets by mode
+-------------------
+
+The budgets of the func mode are listed below. For an input, the budget is
+the latest arrival at the pin after the clock edge. For an output, it is the
+time that the cluster takes after the pin, up to and including the setup of
+its own register. The minimum delay is 0 ps on every port.
+
+===============  =========  ==============  ==============================================
+Ports            Clock      Budget (ps)     Note
+===============  =========  ==============  ==============================================
+rec\_\*          clk_core   input 470       straight into the E0 port registers
+ctl\_\*          clk_core   380 each way
+axi\_\*          clk_cfg    750 each way    counted from the clk_cfg arrival
+atb\_\*          clk_atb    560 each way
+resets           \-         \-              asserted asynchronously, released through
+                                            the block's own synchronizers
+scan_in          \-         \-              no function, bounded to one clk_core period
+scan_mode,       \-         \-              tied low
+scan_enable
+===============  =========  ==============  ==============================================
+
+In the shift mode every port is timed against scan_clk, with 3 ns each way
+for the tester, and scan_mode and scan_enable are held high. In both modes
+every input is driven by a BUFx2_ASAP7_75t_L of the cluster, and every output
+sees 10 fF beyond the block edge. The clocks check of run 018 found the
+skew among the port registers of each clock within its limit at every
+corner (41.1 ps for clk_core at SS).
 
 4 Resets
 ========
@@ -95,23 +159,48 @@ atb_rst_n     8 clk_atb       ATB master
 ============  ==============  =============================================
 
 Each interface accepts a transfer from the third rising edge of its clock
-after its reset input rises. The effect of a reset of one domain alone is
-given in the dte Interface Specification, section 7. After a core or ATB
-reset, the trace stream restarts with a loss sync line, from which a decoder
-can find its place again.
+after its reset input rises. When each reset takes effect, and the effect of
+a reset of one domain alone, are given in the dte Interface Specification,
+sections 1.2 and 7. After a core or ATB reset, the trace stream restarts with
+a loss sync line, from which a decoder can find its place again.
 
 5 Power and routing layers
 ==========================
 
 The supply pins of the block (VDD and VSS) are its M8 straps, which run over
-the whole core. The cluster grid connects to them from M9. The static IR drop
-inside the block is under 2.5% on each rail (target), counting 2 mW for each
-SRAM. It is measured with the supply applied at the M8 straps, so the drop of
-the cluster grid down to the straps adds to it and is budgeted by the
-cluster.
+the whole core, 1.6 um wide at a pitch of 10.8 um. The cluster grid connects
+to them from M9. Signals of the block use M2 to M7, within the limit of M1 to
+M7, and above M7 the block holds only its M8 supply straps.
 
-Signals of the block use M1 to M7. Above M7 the block holds only its M8
-supply straps.
+The power of the block at the workload run of the testbench, computed by the
+signoff power check of run 018 at TT with its switching activity, is listed
+below. It is an estimate, because the SRAMs are counted at the stated 2 mW
+each and the activity comes from a simulation without cell delays.
+
+==================================  ==========
+Part                                Power (mW)
+==================================  ==========
+internal                            62.4
+switching                           14.7
+leakage                             1.2
+SRAMs, 8 x 2 mW                     16.0
+Total                               94.3
+==================================  ==========
+
+The static IR drop inside the block must stay under 2.5% on each rail
+(target). Run 018 measured it with ideal supplies at the M8 pins of each net.
+
+======  ==============  ==================================================
+Rail    Drop            Worst point
+======  ==============  ==================================================
+VDD     2.20%, 15.4 mV  SRAM clock tap of sram_3 at (172.6, 140.1) um
+VSS     2.94%, 20.6 mV  SRAM clock tap of sram_1 at (172.6, 140.4) um, over
+                        the limit
+======  ==============  ==================================================
+
+Both figures are estimates for the reason above. The block uses its whole
+limit itself, so the drop of the cluster grid down to the M8 straps adds to
+it and must be budgeted by the cluster.
 
 6 Modes and scan
 ================
@@ -135,48 +224,73 @@ trees. In func mode scan_out has no meaning.
 7 Hand-off views
 ================
 
-The hand-off views are built from the final routed database by ``make
-views``, which runs the flow first where a stage's inputs have changed, and
-are written to build/dte/views/. None of them is kept in the repository. The
-files are listed below.
+The hand-off views are built from the final routed database and written to
+build/dte/views/. None of them is kept in the repository. The files and the
+make target that rebuilds each are listed below. ``make views`` builds them
+all, running each earlier stage whose inputs have changed, and then loads
+each view once (tests/views/load_views.sh).
 
-================  ===========================  ==========================================
-View              File                         Content
-================  ===========================  ==========================================
-GDS               dte.gds                      layout of the block
-LEF               dte.lef                      abstract with pins, obstructions on M1 to
-                                               M7 and the M8 supply pins
-Liberty           dte_slow.lib, dte_typical    timing models at SS 0.63 V 100 C, TT 0.70 V
-                  .lib, dte_fast.lib           25 C and FF 0.77 V 0 C, func mode
-netlist           dte.v                        routed netlist with scan, no physical cells
-netlist, cells    dte_physical.v               with taps and fill, for LVS
-SPEF              dte_slow.spef, dte_typical   parasitics of the routed block, one
-                  .spef, dte_fast.spef         extraction under each corner's name
-SDC, func         dte_func.sdc                 constraints of the func mode
-SDC, shift        dte_shift.sdc                constraints of the shift mode
-================  ===========================  ==========================================
+================  ===========================  ===================  ==========================================
+View              File                         Rebuilt by           Content
+================  ===========================  ===================  ==========================================
+GDS               dte.gds                      ``make gds``         layout of the block, streamed by KLayout
+                                                                    from final.def
+LEF               dte.lef                      ``make views``       abstract with pins, obstructions on M1 to
+                                                                    M7 and the M8 supply pins
+Liberty           dte_slow.lib, dte_typical    ``make views``       timing models at SS 0.63 V 100 C, TT 0.70 V
+                  .lib, dte_fast.lib                                25 C and FF 0.77 V 0 C, func mode, one
+                                                                    OpenROAD session for each corner
+netlist           dte.v                        ``make final``       routed netlist with scan, no physical cells
+netlist, cells    dte_physical.v               ``make views``       with taps and fill, for LVS
+SPEF              dte_slow.spef, dte_typical   ``make               parasitics of the routed block, one
+                  .spef, dte_fast.spef         final_extract``      extraction under each corner's name
+SDC, func         dte_func.sdc                 copied               constraints/func.sdc
+SDC, shift        dte_shift.sdc                copied               constraints/shift.sdc
+================  ===========================  ===================  ==========================================
 
 Each Liberty view is written in a session with one corner loaded, from
 constraints without a driving cell on the clock ports, so that the driver of
 the cluster is counted once. The models carry the block's own 5% OCV and the
 10% derate of the SRAM, so a cluster that applies its own OCV derates the
-block's arcs twice. Arcs through the SRAM rest on its typical-only view and
-are estimates. The kit's extraction rules have one corner, so the three SPEF
-files hold the same extraction.
+block's arcs twice. The kit's extraction rules have one corner, so the three
+SPEF files hold the same extraction.
 
 The SDCs name internal pins and count port budgets from the mean register
 arrival. They are read with dte.v and a SPEF, with propagated clocks and the
-variable ``::clock_tree_built`` set to 1, and they source the helper
+variable ``::clock_tree_built`` set to 1, and they source the script
 /opt/signoff/sdc.tcl for that arrival. They do not apply to the Liberty
 model.
 
-After writing them, ``make views`` loads each view once
-(tests/views/load_views.sh): the LEF and both netlists into OpenROAD, each
-Liberty model and SPEF with the netlist into OpenSTA, and the GDS outline
-against the LEF size. The SRAM instances appear in the GDS as the empty
-fakeregfile_128x64 cells of the ASAP7 platform, which has no layout for them.
+The loading check reads the LEF and both netlists into OpenROAD, each
+Liberty model and SPEF with the netlist into OpenSTA, and compares the GDS
+outline with the LEF size. In run 018 it passed: the LEF is 229.392 x
+143.370 um with 1,350 signal pins matching the netlist, 116,095 instances
+linked, three Liberty models of 2,461 arc sets each, and each SPEF read with
+26 drivers unannotated, none of them with loads. The SRAM instances appear in
+the GDS as the empty fakeregfile_128x64 cells of the ASAP7 platform, which
+has no layout for them.
 
-8 Register programming
+8 Figures resting on the SRAM model
+===================================
+
+The ASAP7 platform gives the SRAM a Liberty view at the typical corner only,
+and an abstract without layout. Every figure listed below rests on that
+model and is an estimate.
+
+=============================================  ===============================================
+Figure                                         Reason
+=============================================  ===============================================
+setup and hold of the SRAM write and read      the typical arcs (218 ps access) are used at
+paths, at every corner                         every corner, derated by 10% each way
+arcs of the Liberty views through the SRAMs    the same arcs, with the same derate
+arrivals and offsets at the SRAM clock pins    the pin capacitance is the typical one
+(S3 and S4)
+power and IR drop                              each SRAM is counted at the stated 2 mW
+DRC and LVS over the SRAM array                the macros are black boxes, checked at their
+                                               LEF pins only
+=============================================  ===============================================
+
+9 Register programming
 ======================
 
 The registers are given in the dte Interface Specification, section 3, and
@@ -198,6 +312,8 @@ kept, because a byte with strobe 0 is not written. When SYNC is set in the
 same write, the commit comes first and the sync follows it.
 
 To end a trace, raise ctl_stop, or request a flush on atb_afvalid, and wait
-for ctl_stopped or atb_afready. STATUS.EMPTY shows when the burst FIFO has no
-unsent line, and DROPS0 to DROPS3 give the records dropped for each hart.
-The registers keep their values through a core reset and an ATB reset.
+for ctl_stopped or atb_afready. ctl_stop must stay high until ctl_stopped
+has risen, since a stop whose ctl_stop falls first is not reported.
+STATUS.EMPTY shows when the burst FIFO has no unsent line, and DROPS0 to
+DROPS3 give the records dropped for each hart. The registers keep their
+values through a core reset and an ATB reset.

@@ -24,7 +24,7 @@ The block has four clock inputs, listed in the table below.
 ============  ===========  ===============================================
 Port          Frequency    Use
 ============  ===========  ===============================================
-clk_core      1062.5 MHz   record port, encoder, packer, burst FIFO, ctl_
+clk_core      1062.5 MHz   record port, encoder, packer, burst FIFO, ctl\_
 clk_cfg       531.25 MHz   AXI4-Lite slave and register map
 clk_atb       800 MHz      ATB master
 scan_clk      100 MHz      scan shift only
@@ -58,10 +58,13 @@ The minimum lengths cover the two-flop synchronizer of the domain itself and
 the two-flop synchronizers that carry core_rst_n into clk_atb and atb_rst_n
 into clk_core for the asynchronous FIFO.
 
-A reset ends at the second rising edge of its clock after the reset input
-rises. The interface of that domain accepts a transfer from the next rising
-edge on, the third after the reset input rises. Testbenches change a reset
-input just after a rising edge of its clock, so that this count is exact.
+The synchronized reset of a domain is asserted at the second rising edge of
+its clock after the reset input falls, and the registers of the domain are
+cleared at the third. The domain is in reset from that third edge until the
+reset ends, at the second rising edge after the reset input rises. The
+interface of that domain accepts a transfer from the next rising edge on, the
+third after the reset input rises. Testbenches change a reset input just
+after a rising edge of its clock, so that these counts are exact.
 
 At power-up all three reset inputs must be low together, each for at least
 its minimum length, because the domains read each other's state and no
@@ -69,12 +72,16 @@ flip-flop has a defined value before its first reset.
 
 No interface accepts a transfer while the logic behind it is in reset.
 
-* While the core domain is in reset no record is admitted, ctl_stopped and
-  ctl_overflow are low, and STATUS reads as after reset.
-* While the cfg domain is in reset axi_awready, axi_wready, axi_arready,
-  axi_bvalid and axi_rvalid are low, and the core domain sees every range and
-  every hart as disabled, so no record is admitted.
-* While the atb domain is in reset atb_valid and atb_afready are low.
+* No record sampled from the first rising edge of clk_core after core_rst_n
+  falls until the reset ends is admitted. While the core domain is in reset
+  ctl_stopped and ctl_overflow are low, and STATUS and DROPS0 to DROPS3 read
+  as after reset.
+* axi_awready, axi_wready, axi_arready, axi_bvalid and axi_rvalid are low
+  from the second edge, one edge before the cfg domain is in reset, so the
+  last transfer is accepted at that edge. From the same edge the core domain
+  sees every range and every hart as disabled, so no record is admitted.
+* While the atb domain is in reset atb_valid and atb_afready are low. A beat
+  held on atb_data can still be accepted at the third edge.
 
 The effect of a reset of one domain alone is given in section 7.
 
@@ -134,7 +141,8 @@ Port           Width   Dir.   Use
 =============  ======  =====  =====================================================
 atb_data       128     out    ATDATA; byte i of a beat on bits 8i+7:8i
 atb_bytes      4       out    ATBYTES, always 15 (16 valid bytes)
-atb_id         7       out    ATID, from the ATB_ID register
+atb_id         7       out    ATID, ATB_ID as it was when the beat left the
+                              burst FIFO
 atb_valid      1       out    ATVALID
 atb_ready      1       in     ATREADY
 atb_afvalid    1       in     AFVALID, flush request
@@ -191,7 +199,12 @@ axi_rresp      2       out    always 0 (OKAY)
 
 The slave handles one write and one read at a time, independently. The write
 address and data may arrive in either order or together, and the write takes
-effect at the edge at which the later of the two is accepted. A write to an
+effect at the edge at which the later of the two is accepted. axi_bvalid
+rises after that edge. axi_awready and axi_wready stay low from then until
+the response has been accepted, so two writes are accepted at least two
+clk_cfg cycles apart. A read returns the register as it was before the edge
+at which its address is accepted, with axi_rvalid rising after that edge, and
+axi_arready stays low until the read data has been accepted. A write to an
 unmapped address or a read-only register is accepted and has no effect. A
 read of an unmapped address returns 0.
 
@@ -206,7 +219,7 @@ The control port is in the clk_core domain.
 =============  =====  ===========================================================
 Port           Dir.   Use
 =============  =====  ===========================================================
-ctl_stop       in     trace stop: a rising edge stops tracing (section 6.2)
+ctl_stop       in     trace stop: a rising edge stops tracing (section 6.4)
 ctl_stopped    out    high once the stop has completed, until ctl_stop falls
 ctl_overflow   out    high while some hart has dropped records whose overflow
                       message has not yet been sent to the packer
@@ -270,12 +283,18 @@ change tracing until COMMIT is written, so a 48-bit bound written in two
 halves is never seen half-changed. Reads return the shadow copy.
 
 STATUS.STOPPED equals ctl_stopped and STATUS.OVERFLOW equals ctl_overflow.
-STATUS.EMPTY is high when the burst FIFO holds no line that has not been
-sent. STATUS.MARKED is high while a flush or a stop waits for its padded line
-to leave.
+STATUS.EMPTY is high when every line written into the burst FIFO has been
+accepted on ATB and the packer holds no partly filled line. Messages that are
+still in the encoder are not counted, so EMPTY can be high while records wait
+there. STATUS.MARKED is high while a flush or a stop waits for its padded
+line to leave. In the frozen RTL, an atb_rst_n that discards a flush's padded
+line leaves MARKED high, because the mark is cleared only when a padded line
+is sent. It then stays high until a later flush or stop completes. This is a
+known erratum, found by reading the RTL and seen in a trial bench run; the
+bench does not check it.
 
-DROPS counts the records of each hart that were dropped for want of queue
-space, saturating at 2^32 - 1. It is cleared by core_rst_n.
+DROPS counts every record of its hart that was dropped (section 4.4),
+saturating at 2^32 - 1. It is cleared by core_rst_n.
 
 3.1 Register timing
 -------------------
@@ -299,8 +318,9 @@ A record is admitted when all of these hold:
 * it lies in at least one live range r whose R_CFG.EN is set and whose type
   bit (LOAD, STORE or AMO) is set, where it lies in the range when
   LOW <= address <= HIGH, unsigned, on 48 bits
-* tracing is not stopped (section 6.2)
-* its hart's lane has queue space for it.
+* tracing is not stopped (section 6.4)
+* its hart's lane has queue space for it, and no drop count of its hart waits
+  behind an earlier overflow message (section 4.4).
 
 A record that fails only the last condition is dropped and counted (section
 4.4). A record that fails any other condition is filtered, silently. Neither
@@ -409,6 +429,9 @@ sync message unless both arrive before the first has acted. A loss sync
 request that meets a waiting sync request turns it into one loss sync, so a
 decoder must accept one or more loss sync lines in a row.
 
+A sync requested while the core domain is in reset is lost, and the loss
+sync that follows the reset takes its place.
+
 A sync message always starts a line; the rest of the line before it is
 padded.
 
@@ -491,13 +514,22 @@ which ctl_stop is first sampled high. No record sampled after that edge is
 admitted while ctl_stop stays high. ctl_stopped rises once the padded line has
 been accepted on ATB, and stays high until ctl_stop is sampled low. Tracing
 resumes with the records sampled at the edge at which ctl_stop is first
-sampled low.
+sampled low. When ctl_stop falls before the stop has completed, the line is
+still padded but ctl_stopped does not rise for it.
+
+ctl_stop must be held high until ctl_stopped rises. In the frozen RTL, a stop
+raised again before the padded line of an earlier, abandoned stop has left
+can see ctl_stopped rise when that earlier line leaves, before the records
+covered by the new stop have been sent. This is a known erratum, seen in a
+trial bench run with ATB ready returning in the same cycle; held as above,
+ctl_stop cannot reach that case.
 
 6.5 Meetings on one resource
 ----------------------------
 
-Where requests meet on one address or resource in the same cycle, the
-outcome is as listed below.
+Where requests meet on one address or resource, in one cycle or while an
+earlier one is still in progress, the outcome is as listed below. Resets in
+mid-traffic are given in section 7.
 
 ==========================================  ==================================================
 Case                                        Outcome
@@ -511,14 +543,35 @@ sync, flush and stop in one cycle           each acts as if alone; the sync mess
                                             covered by the marks, since the marks are set
                                             after the sync acts
 two sync requests before the first acts     one sync message
-flush and stop marks pending together       one padded line may serve both
-AXI read and write of one register, same    the read returns the old value
-edge
-range write while tracing                   no effect until COMMIT; the commit changes
-                                            every range at one clk_core edge
-COMMIT and SYNC in one write                commit, then sync
+sync request while a sync message waits     the request waits and then acts with a sync
+for the packer                              message of its own (section 5)
+flush or stop mark while a sync request     a sync that acted in the cycle of the mark or
+waits                                       before is covered; a request still waiting acts
+                                            later and is not covered
+overflow count moved while a sync waits     each message keeps its own age; within one age
+                                            the sync message goes first
 drop and overflow message in one cycle      the count in the message covers the drops of
                                             earlier cycles only
+flush and stop marks pending together       one padded line may serve both
+ATB stalled while a flush or a stop         atb_afready or ctl_stopped waits until both
+waits                                       beats of the padded line have been accepted
+ctl_stop falls before the stop completes    the line is padded, ctl_stopped does not rise
+two AXI writes to one register              cannot meet; writes are accepted one at a time
+                                            and take effect in that order
+AXI read and write of one register, same    the read returns the old value
+edge
+AXI read and write of different registers   independent; each completes as if alone
+range write while tracing                   no effect until COMMIT; the commit changes
+                                            every range at one clk_core edge
+range write and COMMIT                      COMMIT copies the shadow copy as left by every
+                                            write accepted before it
+COMMIT and SYNC in one write                commit, then sync
+ATB_ID written while beats leave            beats already past the burst FIFO (up to eight
+                                            in the asynchronous FIFO and one on atb_data)
+                                            keep the old ID, later beats carry the new one
+IDLE_FLUSH written while the idle count     the new value is compared with the cycles
+runs                                        already counted, so a smaller value can pad at
+                                            the next cycle
 ==========================================  ==================================================
 
 7 Resets of one domain alone
@@ -537,18 +590,33 @@ core_rst_n alone       Every record, message and line in the core domain is lost
                        atb_data is still sent. The ATB master may send up to 16
                        stale beats while its side empties. The first line written
                        after the reset is a loss sync line. Registers keep their
-                       values.
+                       values, while STATUS and DROPS show the cleared core
+                       state. A flush left open is answered after the reset, once
+                       the loss sync line has been accepted. A stop whose
+                       ctl_stop is still high when the reset ends is taken again
+                       and covers the loss sync line, so ctl_stopped rises once
+                       that line has been accepted.
 cfg_rst_n alone        Every register returns to its reset value, so tracing stops
                        admitting records. Messages already admitted are still
-                       sent, each beat with the ATB_ID of the time it left the burst FIFO. No
-                       loss sync follows.
+                       sent, each beat with the ATB_ID of the time it left the
+                       burst FIFO. An AXI4-Lite transfer that has not completed
+                       when the reset starts gets no response. No loss sync
+                       follows.
 atb_rst_n alone        atb_valid falls, and the beat that it held is lost. The
                        asynchronous FIFO is emptied on both sides, the burst FIFO
                        issues no reads while the reset lasts, and when it ends
                        every line not yet sent is discarded. A loss sync follows.
                        Lines sent before the loss sync line hold only records
-                       admitted before it. A flush in progress is abandoned.
+                       admitted before it. A flush in progress is abandoned. A
+                       stop whose padded line was discarded completes when the
+                       reset ends. When an odd number of atb_syncreq requests
+                       had been made since the ATB domain was last reset, the
+                       reset also requests one ordinary sync, whose message is
+                       sent ahead of the loss sync line or discarded with the
+                       unsent lines.
 all together           As core_rst_n, and registers return to reset values.
+                       When the ATB reset ends after the core reset, a second
+                       loss sync line can follow the first.
 =====================  ============================================================
 
 Records admitted before the loss sync may be lost. While the core domain is

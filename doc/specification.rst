@@ -110,18 +110,20 @@ block comes nearest its planned size. Trial synthesis of the whole block
 counted 112,585 cells at MERGE_WIDTH = 4 and 106,287 at MERGE_WIDTH = 3
 (run 007), so the block is built at MERGE_WIDTH = 3. The throughput target
 scales with it to 2,850 records per 1,000 core cycles, which is 950 for each
-merge slot (section 8.3). Width 4 had been kept only for a throughput target
+merge slot (section 8.4). Width 4 had been kept only for a throughput target
 of 3,800 records per 1,000 core cycles. That figure misstated the
 requirement, which lets the sustained throughput follow the width.
 
 1.4 Status of figures
 ---------------------
 
-The encoder units have been synthesized one at a time and placed quickly at
-SS. In that placement the worst slack is -52 ps for a lane and +7 ps for the
-merge arbiter with its crossbar. These figures are estimates, because a unit
-placement sees neither the wiring nor the clock tree of the block. The
-latency testbench has been run on the RTL (section 2.2).
+Figures of the floorplan and the clock tree as built (sections 6 and 7) are
+those of run 018, the last whole signoff run, on the frozen RTL of commit
+98585c3, and each names its run. The release run replaces them. The latency
+figures of section 2.2 come from the latency testbench on the same RTL. The
+worst slack of -52 ps for a lane and +7 ps for the merge arbiter with its
+crossbar come from a quick placement of each unit alone at SS, which sees
+neither the wiring nor the clock tree of the block.
 
 All other figures in this document are those of the plan, figures derived
 from them (marked as derived), and estimates. Figures that rest on the
@@ -553,9 +555,10 @@ scan_clk    10.0         30, 10       tester, shift mode only, south edge
 -------------
 
 clk_core and clk_cfg are related clocks, and all paths between them are timed
-as synchronous paths. The clk_cfg tree is balanced to the mean arrival of
-clk_core (section 7.2), so that these paths see the same skew as paths within
-clk_core.
+as synchronous paths. The clk_cfg tree is built by the tree builder from its
+own mux and is not balanced to clk_core (section 7.1). At SS the port
+registers see clk_cfg at a mean of 198.4 ps and clk_core at 294.2 ps (run
+018), and signoff times the paths between the two with these arrivals.
 
 Everything between clk_atb and the other clocks crosses through one of the
 structures below. Each crossing, and each reset input into its synchronizers,
@@ -650,23 +653,30 @@ with each flip-flop counted as the scan flop that replaces it, and was
 frozen with the RTL (section 1.3 gives the sizes by unit). The inputs and
 results for the frozen netlist (run 018) are listed below.
 
-========================================  ====================
+========================================  ===========================
 Item                                      Value
-========================================  ====================
-standard cells, as scan flops             14,853.6 um2
+========================================  ===========================
+standard cells, as scan flops             14,892.7 um2
 SRAMs, 8 x 8.36 um x 33.6 um              2,247.2 um2
 tap cells (estimate)                      106.8 um2
 starting utilization, over the core       54%
 aspect, width to height                   1.6
-core, 523 rows of 0.27 um                 225.936 x 141.210 um
-die, with 1.73 um and 1.08 um margins     229.392 x 143.370 um
+core area, 17,246.7 um2 / 0.54            31,938 um2 (derived)
+core height, (31,938 / 1.6) ^ 0.5         141.28 um, 523 rows of
+                                          0.27 um = 141.210 um
+core width, 1.6 x 141.210 um              225.936 um, 4,184 sites of
+                                          0.054 um
+die, with 1.728 um and 1.080 um margins   229.392 x 143.370 um
 die area                                  32,888 um2
-========================================  ====================
+placed, final database                    119,074 standard cells and
+                                          8 SRAMs (run 018)
+========================================  ===========================
 
 The core is rounded to whole rows and sites, so the starting utilization
-lands within a few tenths of a percent of 54% (check_area gives the figure of
-each run). The die area stays under the ceiling of 34,013 um2 that the outline of the
-width-4 netlist set.
+lands within a few tenths of a percent of 54% (check_area read 54.00% in run
+018). The tap area depends on the core, so the floorplan stage iterates the
+size four times. The die area stays under the ceiling of 34,013 um2 that the
+outline of the width-4 netlist set.
 
 6.2 Regions
 -----------
@@ -687,21 +697,37 @@ south and southwest          clock roots and muxes, AXI4-Lite slave,
                              registers, stop control
 ===========================  =================================================
 
-The four lanes hold 32,000 of the 53,600 estimated cells, so the lane region
-reaches well down from the north edge. Without the SRAM array and its
-channels (about 3,550 um2), the cells fill the remaining core at about 52%
-(derived).
+The four lanes hold 84,803 of the 111,499 cells measured by unit (section
+1.3), so the lane region reaches well down from the north edge. The SRAM
+array with its keep-out takes 54.44 um x 76.22 um, about 4,150 um2 of the
+core, and the cells as scan flops fill the rest at about 54% (derived). The
+placed design reached 56.2% after detailed placement (run 018).
 
 6.3 SRAM array
 --------------
 
 The eight SRAMs form an array of 2 rows by 4 columns at the northeast corner,
 flush with the north and east core edges. Each SRAM has its signal pins on
-the west edge on M4, so all are placed in the same orientation with their
-pins facing west, towards the packer. The columns are separated by channels
-of 6 um for the pin escapes. The array is 4 x 8.36 um + 3 x 6 um = 51.4 um
-wide (derived), so it spans x = 120 um to 171 um. Its two rows of 33.6 um, with a
-narrow gap between them, make it about 69 um tall. The SRAMs block M1 to M4, so signals and straps pass over them on M5 and above.
+the west edge on M4, so all are placed in orientation R0 with their pins
+facing west, towards the packer. Columns and rows are separated by channels
+of 6 um for the pin escapes. The array is 4 x 8.36 um + 3 x 6 um = 51.44 um
+wide and 2 x 33.6 um + 6 um = 73.2 um tall (derived). Group 0, which holds
+the even lines, forms the north row. The positions on the frozen outline
+are listed below.
+
+===============  ==============================================
+Item             Value
+===============  ==============================================
+north row        y = 108.672 um, lowered to the M4 track grid
+south row        y = 69.072 um
+columns          x = 176.224, 190.584, 204.944 and 219.304 um
+array            (176.224, 69.072) to (227.664, 142.272) um
+keep-out         3 um halo, and no cells in the channels
+clock pins       west face, 31.7 um above each macro's bottom edge
+===============  ==============================================
+
+The SRAMs block M1 to M4, so signals and straps pass over them on M5 and
+above.
 
 6.4 Pins
 --------
@@ -713,42 +739,62 @@ the east edge.
 =====  ===================================================  =====================================
 Edge   Pins                                                 Placement
 =====  ===================================================  =====================================
-north  rec_* (1,064)                                        x from 0 to about 115 um, west of the
-                                                            SRAM array, in hart order with hart 0
-                                                            at the west, 0.11 um mean pitch
-east   atb_* (144), clk_atb                                 below the SRAM array, with clk_atb in
-                                                            the middle
-south  clk_core, clk_cfg, scan_clk, core_rst_n, cfg_rst_n,  clocks at the west end, then resets,
-       atb_rst_n, axi_* (98), ctl_* (3), scan_* (34)        AXI and control, with the chain ports
-                                                            spread over the edge
+north  rec_* (1,064), M5 and M7                             x = 2.8 to 171.1 um, west of the SRAM
+                                                            array, in hart order with hart 0 at
+                                                            the west, then slot, field and bit,
+                                                            0.16 um mean pitch
+east   atb_* (144), clk_atb, M4 and M6                      y = 2.1 to 64.1 um, below the SRAM
+                                                            array, with clk_atb in the middle
+south  clk_core, clk_cfg, scan_clk, core_rst_n, cfg_rst_n,  x = 2.2 to 137.3 um on M5, clocks at
+       atb_rst_n, scan_mode, scan_enable, axi_* (98),       the west end, then resets, test
+       ctl_* (3)                                            controls, AXI and control
+south  scan_in, scan_out (32)                               x = 3.7 to 225.7 um on M7, in pairs
+                                                            by chain
 west   none
 =====  ===================================================  =====================================
 
-The record pins are kept west of the SRAM array. Over the array, about 320
-record nets of hart 3 would cross the pin escapes of the SRAMs on M5 to M7.
-With 532 pins on each of M5 and M7 over 115 um, a pin uses one M5 track in
-4.5 (0.048 um pitch) or one M7 track in 3.4 (0.064 um pitch) (derived).
-The lanes are spread across the same span, each under its hart.
+The record pins are kept west of the SRAM array, so that no record net
+crosses the pin escapes of the SRAMs. The span ends 5 um west of the array,
+at the edge of its keep-out less 2 um. With 532 pins on each of M5 and M7
+over 168.3 um, a pin uses one M5 track in 6.6 (0.048 um pitch) or one M7
+track in 4.9 (0.064 um pitch) (derived). Each hart takes about 42 um of the
+span (2.8 to 44.7, 44.9 to 86.9, 87.0 to 129.0 and 129.2 to 171.1 um, read by
+the floorplan check in CI). The lanes are spread across the same span, each
+under its hart.
 
 6.5 Power grid and routing layers
 ---------------------------------
 
 The power grid is listed below by layer.
 
-=========  =============================================================
-Layer      Use
-=========  =============================================================
-M1, M2     followpins along the standard-cell rows
-M4         SRAM supply pins, inside the macros
-M5, M6     straps over the core and over the SRAMs, where M5 crosses the
-           M4 supply pins of the SRAMs
-M8         straps over the whole core, which are the supply pins of the
-           block
-=========  =============================================================
+=========  ===================  ========================================
+Layer      Width, pitch (um)    Use
+=========  ===================  ========================================
+M1, M2     0.018, row pitch     followpins along the standard-cell rows
+M4         \-                   SRAM supply pins, inside the macros
+M5         0.120, 5.4           straps over the core
+M5         0.120, 2.16          straps over the SRAMs, crossing their M4
+                                supply pins
+M6         0.288, 5.4           straps over the core and the SRAMs
+M8         1.600, 10.8          straps over the whole core, which are the
+                                supply pins of the block
+=========  ===================  ========================================
+
+The M8 straps lie between the pairs of M6 straps, so that the via stacks
+from M5 to M8 never land on an M6 strap of the other net. Each stack has at
+most seven rows of cuts, because a full stack under a 1.6 um strap leaves
+M6 and M7 landing pads 1.536 um tall, over the deck's maximum of 0.64 um
+(run 012).
 
 Static IR drop must stay under 2.5% on each rail, counting 2 mW for each
-SRAM, 16 mW in all. Signals are routed on M2 to M7, within the limit of M1 to
-M7, and clock trunks use M5 to M7 at double width and spacing.
+SRAM, 16 mW in all. Run 018 read 2.20% on VDD and 2.94% on VSS, both at the
+SRAM clock taps at the array's west edge (estimates, since the SRAM power is
+the stated figure). Signals are routed on M2 to M7, within the limit of M1 to
+M7. Clock nets are given M4 to M7. The trunk, root, quadrant, SRAM source
+and SRAM tap nets are routed at twice the minimum spacing, to cut their
+coupling, while the leaf nets are routed as signals (section 7.1). The width
+stays at the minimum, because the kit's width table allows no width between
+one and five tracks on M4 and M5.
 
 7 Clock tree and skew schedule
 ==============================
@@ -779,9 +825,10 @@ cloned, one copy for each part, each on the gate's own clock, enable and test
 enable nets (155 clones of 97 gates in run 018). Leaves are held to 40 um,
 because the router takes leaf nets as signals on M2 and M3 and threads them
 through the packed queue entries. The SRAM clock pins are taken off the tree
-before it is built. Each macro gets one BUFx12f tap at the array's west edge,
-in line with its pins, on the quadrant net above the nearest free flip-flop,
-with a delay chain ahead of it that sets its arrival. The clk_cfg and clk_atb
+before it is built. A BUFx16f source at the array's west edge, fed from the
+root net, drives one BUFx12f tap for each macro. The taps of one row stand 4
+um apart down the edge, and each has a delay chain ahead of it that sets its
+arrival. The clk_cfg and clk_atb
 trees are built by the tree builder from their muxes. scan_clk reaches the
 three muxes through repeaters at most 60 um apart, and in shift mode the
 scan_clk branch of each mux is delayed until the mean arrivals of the three
@@ -791,19 +838,30 @@ trees agree within 8 ps.
 --------------------
 
 The farthest sinks are the clock pins of the SRAM array at the northeast
-corner, about 270 um of routing from the clock pin, which is 171 um + 107 um
-= 278 um from the corner itself (derived).
-The mean arrival T0 of unscheduled flip-flops is budgeted at 300 ps at SS, as
-listed below.
+corner. The plan put them about 270 um of routing from the clock pin, on a
+die of 171 um by 107 um. On the frozen outline the clock pin of the far
+column's north macro, at (219.3, 140.4) um, lies about 357 um from the
+clk_core pin at the west end of the south edge, and the path through the
+root at the core centre is about as long (derived). The mean arrival T0 of
+unscheduled flip-flops is budgeted at 300 ps at SS, as listed below with the
+figures of run 018.
 
-==================================================  ==========
-Part                                                Delay (ps)
-==================================================  ==========
-clock_mux at the root                               25
-repeated trunk and branch wire, about 270 um        170
-clock gate and leaf buffer                          100
-Total, budgeted as T0                               300
-==================================================  ==========
+==================================================  ==============  ================
+Part                                                Plan or limit   Run 018, SS
+                                                    (ps)            (ps)
+==================================================  ==============  ================
+clock_mux at the root                               25              \-
+repeated trunk and branch wire, about 270 um        170             \-
+clock gate and leaf buffer                          100             \-
+T0, mean of the unscheduled flip-flops              300             293.0
+latest sink (packer write_enable[0], in S2)         350             363.2
+skew of the unscheduled flip-flops                  under 80        67.8
+==================================================  ==============  ================
+
+At FF and TT the latest sink arrives at 263.9 and 294.0 ps, with T0 at 209.5
+and 237.6 ps and skew 65.5 and 64.8 ps (run 018). The insertion limit is
+missed at SS by an S2 sink, whose mean arrival of 335.6 ps (T0 and an offset
+of +42.5 ps) reads 363.2 ps on the late arrival with the 5% derate.
 
 Unscheduled flip-flops lie within T0 plus or minus 40 ps, which keeps their
 skew within the target of 80 ps. No sink may arrive later than 350 ps. The far-corner
@@ -848,11 +906,40 @@ data leaves the S2 registers 30 ps after the wclk edge, which adds to the hold
 margin at the SRAM inputs, whose model asks for 50 ps of setup and of hold
 (estimate).
 
+The arrivals measured on the routed database of run 018 at SS are listed
+below, against the T0 of 293.0 ps. Each offset is the mean of the early and
+late arrival less T0.
+
+=====  =====  ======  =============================  ==============  ======
+Group  Sinks  Plan    Offset, min / mean / max (ps)  Plan error max  Result
+=====  =====  ======  =============================  ==============  ======
+S1     5      -60 ps  -56.7 / -56.2 / -55.9          4.1             pass
+S2     592    +30 ps  +23.0 / +34.6 / +42.5          12.5            pass
+S3     8      0 ps    -18.1 / +11.0 / +38.1          38.1            fail
+S4     8      0 ps    -18.1 / +10.9 / +38.1          38.1            fail
+=====  =====  ======  =============================  ==============  ======
+
+The late SRAM pins are those of group 1, banks 2 and 3 (38.1 and 36.2 ps),
+in the south row of the far columns.
+
 7.4 Building the offsets
 ------------------------
 
-Offsets are built after the tree, as taps on the trunk for early sinks and as
-delay buffers on leaf nets for late ones. After routing, each offset must lie
+Offsets are built after the tree. Each scheduled set of flip-flops gets a
+buffer of its own. A set that would arrive later than its target takes its
+clock from a higher net of its own ungated branch, and one that would arrive
+earlier is delayed by a short chain of buffers ahead of its buffer. Points
+that share a net are tuned apart. Each SRAM macro gets one tap on the SRAM
+source, tuned by a delay chain ahead of it alone. Each set that misses its
+target moves one step along these options, on a fresh estimate each round,
+until none moves, and the targets follow T0 as the edits move it. A set is
+moved when it is more than 12 ps early or late, but a late group (S2) is held
+within 4 ps above its offset, because its latest sinks set the insertion
+delay. A set that swings between two options keeps the one that misses less,
+counting a late group's lateness three times. The flip-flop sets settle
+first, and the SRAM taps, on their own branch, then follow the final T0. In
+run 018 the taps hung on the quadrant nets, where the flip-flop sets' later
+edits moved them by up to 46 ps. After routing, each offset must lie
 within 30 ps of the schedule. Hold that the offsets take from neighbouring
 paths is repaired at FF. Paths from S1 into S2 lose 90 ps of hold margin,
 and paths from S1 into unscheduled flip-flops lose 60 ps. Hold buffers must
@@ -890,7 +977,7 @@ A 256-line burst at one line per cycle leaves 96 lines free, so the burst
 FIFO absorbs it. The workload burst ends with about 150 lines free, so the
 throughput figure measures the merge and packer, not the ATB. With the
 6-byte messages of the workload the ATB carries at most 2,008 records per
-1,000 core cycles, below the target of section 8.3, which is why the
+1,000 core cycles, below the target of section 8.4, which is why the
 throughput figure counts a burst and not the sustained ATB rate.
 
 8.2 Port margins
@@ -915,11 +1002,81 @@ Prefix      Edge   Clock       Period (ps)  Budget (ps)  Left inside (ps, derive
 Port registers carry no offset, so that they stay at the mean arrival against
 which the budgets count.
 
-8.3 Targets
+8.3 Timing margins
+------------------
+
+The margins that the flow holds inside the clk_core period are derived
+below. Setup is repaired after the tree on estimated parasitics, so its
+margin must cover the difference to the extracted routes.
+
+==============================================  ======================================
+Setup at SS                                     Value
+==============================================  ======================================
+period less setup uncertainty, 941 - 30         911 ps for launch, logic and capture,
+                                                with 5% late and early derate
+margin of the repair after the tree             40 ps, from the gap of 47 ps between
+                                                the tree's estimate and global routes
+                                                in run 013
+run 018, after repair and legalization          +24.4 ps
+run 018, global routes, then extracted          -18.7 ps, then -48.6 ps
+gap from the tree's estimate to extraction      73 ps, against the margin of 40 ps
+==============================================  ======================================
+
+The gap of run 018 falls on the paths from the lane queues' stored stream
+numbers into the merge's select and snapshot registers, whose placement
+buffers (141 and 155 ps) the estimate undercounts. A margin of 40 ps covers
+the other paths.
+
+Hold is repaired at FF after the tree, then on the routed database. The
+margins are derived below.
+
+==============================================  ======================================
+Hold                                            Value
+==============================================  ======================================
+hold uncertainty                                10 ps, with 5% early derate
+functional paths, repair after the tree         15 ps margin on estimates
+run 018, after repair and legalization          +1.0 ps, short of the margin
+run 018, extracted at FF                        -13.2 ps, about 14 ps below the
+                                                estimate, and the routed ECO added
+                                                125 cells
+run 018, final, func mode                       +14.9, +8.5 and +5.0 ps at SS, TT, FF
+shift paths into SI pins                        5 ps margin, since one leaf gives
+                                                about 17 ps at FF and the routed
+                                                arrivals of 95% of such pairs stayed
+                                                within 6.4 ps (run 015)
+hold lent by the schedule (plan)                90 ps from S1 into S2, 60 ps from S1
+                                                into unscheduled flip-flops
+==============================================  ======================================
+
+Shift-mode hold on D pins that are not SI pins, the first stages of the
+synchronizers and reset synchronizers, is not repaired by the flow. Run 018
+left -78.8 ps at SS on cfg_rst_n into its reset synchronizer.
+
+The SRAM inputs need 50 ps of hold after wclk in the typical model, and 10
+ps of hold uncertainty, so 60 ps in all (estimate). The S2 registers launch
+their data with their own offset against the wclk offset of S3, so their
+clock-to-output and wire must cover 60 ps less the difference of the two
+offsets. In the plan this is 60 - (30 - 0) = 30 ps. With the mean offsets of
+run 018 it is 60 - (34.6 - 11.0) = 36 ps at SS and 60 - (17.3 - 14.3) = 57 ps
+at FF, where the S2 offset shrinks. The fast corner is therefore where hold
+cells are needed at the SRAM inputs (derived).
+
+The leaf span follows from the clock-pin slew limit of 60 ps at TT. A leaf
+buffer drives at most 48 flip-flops (a BUFx16f above 30) within 40 um of
+half perimeter, and a leaf whose far pins see more than 50 ps at SS on the
+estimate is split. The router takes leaf nets as signals on M2 and M3, and
+leaves of 42 to 46 um routed up to 2.7 times their span with 126 ps at the
+far pin (run 015), so the span is held to 40 um. Run 018 read 58.9 ps at
+TT on the worst clock pin, 1.1 ps under the limit. A clock gate whose leaves
+spread over more than 60 um is cloned, and a tap drives up to 8 gates within
+60 um.
+
+8.4 Targets
 -----------
 
-The targets are listed below with the check that measures each. Only the
-latency has been measured so far (section 2.2).
+The targets are listed below with the check that measures each. The results
+of run 018 against each target are given in the README, and the release run
+replaces them.
 
 .. list-table::
    :header-rows: 1
@@ -960,7 +1117,7 @@ slots, rotating over all eight, offer in-range records with 6-byte messages.
 Any drop lowers it. Overload, with eight slots offering in each cycle, is
 tested by exact drop counts instead.
 
-8.4 Flow
+8.5 Flow
 --------
 
 The flow is written in Yosys and OpenROAD Tcl, one script per stage, each
