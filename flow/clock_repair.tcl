@@ -42,8 +42,8 @@ report_check_types -max_slew -max_capacitance -violators
 # The routed database reads setup about 70 ps worse than this stage's
 # estimates (run 018: +24.4 ps here, -45.9 ps extracted). A margin of 75
 # spread the repair over twice the endpoints and ended at +17.4 ps in a trial
-# with the new tree, so the margin stays at 40 and the routed ECO takes what
-# routing adds.
+# with the new tree, so the margin stays at 40, and setup is repaired again
+# on the global routes.
 repair_timing -setup -setup_margin 40 -repair_tns 100
 report_worst_slack -max
 
@@ -68,12 +68,6 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 15
 report_worst_slack -min
 
 set_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
-
-# An HB4xp67 put far from its load drives it at up to 400 ps (run 018 and a
-# trial on its placement, against the 320 ps limit), so slew is repaired
-# once more behind the hold cells.
-repair_design -slew_margin 10 -cap_margin 10
-report_worst_slack -min
 set_case_analysis 0 [get_ports scan_enable]
 
 # ----------------------------------------------------------------------------

@@ -52,12 +52,28 @@ global_route \
   -verbose
 
 # ----------------------------------------------------------------------------
+# Slew and setup on the global routes
+# ----------------------------------------------------------------------------
+
+# The merge's select and snapshot paths lose about 45 ps from the tree's
+# estimates to the global routes (run 018 and a trial with the new tree:
+# +24.0 ps after the tree's repair, -28.4 ps here). Setup is repaired on the
+# routes, which took that trial to +15.0 ps in 204 s with a margin of 15.
+# HB4xp67 hold cells far from their loads reach 400 ps of slew on the routes
+# but not on placement estimates, so slew is repaired here too. Hold
+# repair waits for the routed database, because with incremental routing it
+# reroutes after every buffer and did not finish in 20 minutes at this size.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 30 -repair_tns 100
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $build_dir/reports/congestion_repair.rpt
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-# No repair runs here. With incremental routing, hold repair reroutes after
-# every buffer, which at this size did not finish in 20 minutes, so the last
-# misses wait for the routed database.
 global_connect
 check_supply_pins
 
