@@ -176,7 +176,7 @@ eco_extract: eco corner_libs
 # in a session of its own.
 eco_shift: eco_extract
 	FLOW_CORNERS="slow fast" $(STAGE) eco_shift --env SHIFT_SDC_FILE,FLOW_CORNERS \
-	  --inputs $(BUILD)/eco.odb $(BUILD)/eco.spef $(SETUP) flow/slvt.tcl flow/eco_shift.tcl flow/eco_route.tcl $(SHIFT_SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
+	  --inputs $(BUILD)/eco.odb $(BUILD)/eco.spef $(BUILD)/synchronizers.txt $(SETUP) flow/slvt.tcl flow/eco_shift.tcl flow/eco_route.tcl $(SHIFT_SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
 	  --outputs $(BUILD)/eco_shift.odb \
 	  -- $(RUN_OPENROAD) flow/eco_shift.tcl
 

@@ -1,32 +1,80 @@
 # ============================================================================
-# eco_route.tcl: legalize and route the cells that an ECO round added
+# eco_route.tcl: legalize and route the cells that an ECO round changed
 # ============================================================================
 
-# Names of every instance, taken before a round's edits
-proc instance_names {} {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set names [$inst getName] 1
+# Master, location and connections of one instance
+proc instance_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
   }
-  return $names
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
 }
 
-# Only the new cells move: every other cell is locked while they are
-# legalized, and only the nets of the new cells are routed again.
+# State of every instance by name, taken before a round's edits
+proc instance_names {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [instance_state $inst]
+  }
+  return $state
+}
+
+# Size and pin shapes of a master
+proc master_footprint {name} {
+  set master [[ord::get_db] findMaster $name]
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  return $shapes
+}
+
+# A swap between threshold voltages keeps the size and pin shapes, so the
+# cell stays in place and its routes stay valid.
+proc same_footprint {old new} {
+  expr {$old eq $new || [master_footprint $old] eq [master_footprint $new]}
+}
+
+# Only new and resized cells move: every other cell is locked while they are
+# legalized. The nets of every cell whose footprint, place or connections
+# changed are routed again, and so are the old nets of removed cells.
 proc route_added_cells {before label} {
   set block [ord::get_db_block]
 
   set added {}
+  set resized {}
+  set swapped 0
   set locked {}
   foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]} {
       lappend added $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      continue
+    }
+    set old_master [lindex [dict get $before $name] 0]
+    if {![same_footprint $old_master $master]} {
+      lappend resized $inst
+      continue
+    }
+    if {$old_master ne $master} {
+      incr swapped
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  puts "$label: [llength $added] cells added"
+  puts "$label: [llength $added] cells added, [llength $resized] resized, $swapped swapped in place"
 
   detailed_placement
   foreach inst $locked {
@@ -34,22 +82,65 @@ proc route_added_cells {before label} {
   }
   check_placement -verbose
 
+  # Nets to route again
   set touched {}
-  foreach inst $added {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [instance_state $inst]
+    if {[dict exists $before $name]} {
+      set old_state [dict get $before $name]
+      if {[lrange $old_state 1 end] eq [lrange $state 1 end]
+          && [same_footprint [lindex $old_state 0] [lindex $state 0]]} {
+        continue
+      }
+    }
+    incr changed
+    set new_pins [lindex $state 3]
+    set old_pins {}
+    set kept 0
+    if {[dict exists $before $name]} {
+      set old_pins [lindex $old_state 3]
+      set kept [expr {[lrange $old_state 1 2] eq [lrange $state 1 2]
+                      && [same_footprint [lindex $old_state 0] [lindex $state 0]]}]
+    }
+    # A cell that kept its place and footprint only changes the nets of the
+    # pins that were connected again.
+    foreach {pin net_name} $new_pins {
+      if {!$kept || ![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net_name} {
+        dict set touched $net_name 1
+      }
+    }
+    foreach {pin net_name} $old_pins {
+      if {!$kept || ![dict exists $new_pins $pin] || [dict get $new_pins $pin] ne $net_name} {
+        dict set touched $net_name 1
       }
     }
   }
-  foreach net [dict values $touched] {
+  set removed 0
+  dict for {name state} $before {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed
+      foreach {pin net_name} [lindex $state 3] {
+        dict set touched $net_name 1
+      }
+    }
+  }
+  puts "$label: $changed cells changed or moved, $removed removed"
+
+  set nets 0
+  foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    incr nets
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "$label: [dict size $touched] nets to route again"
+  puts "$label: $nets nets to route again"
 
   # The incremental global route stopped on congestion (GRT-0116) in a trial
   # on run 013's routed database, with no overflow before the edit; the
@@ -59,6 +150,10 @@ proc route_added_cells {before label} {
     -congestion_report_file $::build_dir/reports/${label}_congestion.rpt
   global_connect
 
+  if {$nets == 0} {
+    puts "$label: nothing to route"
+    return
+  }
   detailed_route \
     -droute_end_iter 64 \
     -output_drc      $::build_dir/reports/${label}_route_drc.rpt \
