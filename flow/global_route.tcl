@@ -23,18 +23,20 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
 # Upper clock nets
-# The trunk, root, quadrant and SRAM tap nets carry long wires, whose
+# The trunk, root, quadrant and SRAM source nets carry long wires, whose
 # coupling to neighbours set much of T0 in run 018 (18 to 25 ps of wire at
 # each trunk and quadrant input). They are routed at twice the spacing. The
 # width stays, since the kit's width table allows no width between one and
-# five tracks on M4 and M5.
+# five tracks on M4 and M5. The SRAM tap nets keep the default rule: each
+# rclk pin lies 24 nm from the macro's VDD bar on M4, and with the wider
+# spacing the detailed router stalled at about 100 violations.
 create_ndr -name clock_spaced \
   -width   {M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
   -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set spaced_nets 0
 foreach net [[ord::get_db_block] getNets] {
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^(u_core_clock_mux|clock_trunk|clock_root|clock_quadrant|sram_source|sram_[0-9]+_clock_tap)} [[$iterm getInst] getName]]} {
+    if {[$iterm isOutputSignal] && [regexp {^(u_core_clock_mux|clock_trunk|clock_root|clock_quadrant|sram_source)} [[$iterm getInst] getName]]} {
       assign_ndr -ndr clock_spaced -net [$net getName]
       incr spaced_nets
     }
