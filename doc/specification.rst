@@ -790,11 +790,12 @@ Static IR drop must stay under 2.5% on each rail, counting 2 mW for each
 SRAM, 16 mW in all. Run 018 read 2.20% on VDD and 2.94% on VSS, both at the
 SRAM clock taps at the array's west edge (estimates, since the SRAM power is
 the stated figure). Signals are routed on M2 to M7, within the limit of M1 to
-M7. Clock nets are given M4 to M7. The trunk, root, quadrant, SRAM source
-and SRAM tap nets are routed at twice the minimum spacing, to cut their
-coupling, while the leaf nets are routed as signals (section 7.1). The width
-stays at the minimum, because the kit's width table allows no width between
-one and five tracks on M4 and M5.
+M7. Clock nets are given M4 to M7. The trunk, root, quadrant and SRAM
+source nets are routed at twice the minimum spacing, to cut their coupling,
+while the leaf nets are routed as signals (section 7.1). The width stays at
+the minimum, because the kit's width table allows no width between one and
+five tracks on M4 and M5. The SRAM tap nets keep the default rule, because
+each rclk pin lies 24 nm from the macro's VDD bar on M4.
 
 7 Clock tree and skew schedule
 ==============================

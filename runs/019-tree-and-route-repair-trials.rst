@@ -41,9 +41,13 @@ the mean of early and late. S2 sets are now moved once they are more than
 4 ps late, a set that swings keeps the option that misses less (lateness of
 a late group counted three times), points on one net are tuned apart, and a
 single BUFx16f is added between no delay and one BUFx8. The trunk, root,
-quadrant and SRAM nets are routed at twice the minimum spacing, to cut the
-coupling on the wires that carried 18 to 25 ps at each trunk and quadrant
-input (the kit's width table allows no double width on M4 and M5).
+quadrant and SRAM source nets are routed at twice the minimum spacing, to
+cut the coupling on the wires that carried 18 to 25 ps at each trunk and
+quadrant input (the kit's width table allows no double width on M4 and M5).
+The SRAM tap nets had the wider spacing too in the first release attempt,
+whose detailed route stalled between 100 and 180 violations after 20
+iterations: each rclk pin lies 24 nm from the macro's VDD bar on M4. That
+route was stopped, and the tap nets keep the default rule.
 
 Tree stage on placement estimates, SS::
 
