@@ -218,6 +218,11 @@ views: final_extract gds corner_libs
 	cp $(SHIFT_SDC) $(BUILD)/views/$(TOP)_shift.sdc
 	bash tests/views/load_views.sh --views $(BUILD)/views --threads $(THREADS)
 
+# README picture of the final database (doc/images/layout.png)
+.PHONY: picture
+picture: final
+	CHECK_DB=$(BUILD)/final.odb PICTURE=doc/images/layout.png $(RUN_OPENROAD) scripts/layout_picture.tcl
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
