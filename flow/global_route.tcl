@@ -69,6 +69,12 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 30 -repair_tns 100
+
+# The new and resized cells are legalized before their nets are routed
+# again. Left where the repair put them, 143 cells overlapped others and 7
+# stood off the rows, and detailed routing stalled at 68 to 180 violations.
+detailed_placement
+check_placement -verbose
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build_dir/reports/congestion_repair.rpt
 
