@@ -35,6 +35,7 @@ Run   Stage reached        WNS (ps)    TNS (ps)      Hold (ps)  Overflow  DRC   
 017   tree trials          \-          \-            \-         \-        \-     \-
 018   signoff run          -45.9       -698          -78.8      0         0      16,548
 019   tree and GR trials   +30.1       0             -24.9      0         \-     \-
+020   release, GR (stop)   +30.1       0             -24.3      0         \-     \-
 ====  ===================  ==========  ============  =========  ========  =====  ==========
 
 The setup and TNS of runs 015 and 018 are signoff's,
@@ -42,5 +43,5 @@ and their hold the worst in shift mode (func mode met). Run 011's timing is
 the flow's own extraction, which signoff read about
 150 ps worse on the same layout (run 012). Run 013 is a trial of the own
 clock tree, taken through global routing only.
-Run 019's figures are the global-route estimates of its last trial, before
-detailed routing.
+Run 019's figures are the global-route estimates of its last trial, and
+run 020's those of its second attempt, whose detailed route was stopped.
