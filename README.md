@@ -7,19 +7,33 @@ address ranges become delta messages, are merged oldest first, packed into
 256-bit lines in a burst FIFO of eight two-clock 128x64 SRAMs, and leave on a
 128-bit AMBA ATB master. A 32-bit AXI4-Lite slave sets the ranges and enables.
 
-![routed layout of dte](doc/images/routed.png)
+![layout of dte: SRAM array, pins and M8 grid](doc/images/layout.png)
 
-The picture is the final database of run 018: the SRAM array at the
-northeast, the record pins along the north edge west of it, the ATB pins on
-the east edge and the AXI4-Lite, control and scan pins on the south edge.
+The picture is run 018's final database drawn by `make picture`
+(scripts/layout_picture.tcl) with the cells and the layers below M7 hidden:
+the eight SRAMs at the northeast, the record pins along the north edge west
+of them, the AXI4-Lite, control and scan pins along the south edge, and the
+M8 supply straps. The ATB pins on the east edge lie on M4 and M6 and are not
+drawn. `doc/images/routed.png` shows the same database with its routing.
 
 ## Status
 
-The block is **not signed off**. The RTL is built three messages wide and
-frozen again, and the frozen netlist is routed to a GDS with the new tree,
-hold and ECO stages (run 018). The whole `signoff` run on that layout is
-given below with what it left open. Every miss stands in `signoff/pending`
-with its figure.
+The block is **not signed off**, and release 1.0 is **not made**. The last
+whole `signoff` run is run 018's (SIGNOFF FAIL, 23 checks passed), and its
+figures below are still the measured ones. Every miss stands in
+`signoff/pending` with its figure.
+
+Since run 018 the flow has changed for each open class. Each change was
+tried on run 018's databases without a new detailed route of the whole
+block (runs 019 and 020, estimates), except the shift ECO, which was routed
+on run 018's ECO database: the SRAM taps on a branch of their own, S2 sets held off the
+insertion cap, setup and slew repaired on the global routes (+30.1 ps there,
+against -28.4 ps without), one routed ECO round for setup, hold and slew,
+and delay cells in front of the synchronizer first stages in shift mode. A
+clean-checkout run with these changes (run 020) stalled twice in detailed
+routing, because the repair on the global routes left 143 cells overlapping
+(now legalized, commit 6f5295c). It was started again and had not finished
+routing when this stop was made, so no routed figure of the new flow exists.
 
 **RTL freeze**: the RTL is frozen at commit 98585c3, the last commit that
 changed rtl/. It sets MERGE_WIDTH to 3, since the sizing rule takes the width
@@ -69,48 +83,56 @@ failed only because its pending row had nothing left to hold.
 Closed:
 
 - Specification, interface specification, review tables and integration
-  notes in doc/. Reference model (23 tests) and directed vectors.
+  notes in doc/, read once more against the frozen RTL, bench and flow. Two
+  errata of the frozen RTL are stated in the interface specification (design
+  review R-1 and R-2). Reference model (23 tests) and directed vectors.
 - RTL at MERGE_WIDTH 3, frozen and reviewed. Testbench with twelve runs,
   coverage and mutants in CI.
 - Flow from synthesis to GDS, one script a stage with content-checked
   checkpoints: chains ordered by clock gate, the own clk_core tree (leaves
-  within 40 um, gates cloned over 60 um, SRAM taps at the array's edge) with
-  the skew schedule, repair on the tree with shift paths held to 5 ps, global
-  and detailed routing, extraction in a session of its own, a functional
-  hold ECO and a shift-mode hold ECO on the routed database, fill and GDS.
-  Every timing figure after routing comes from a SPEF read back per corner.
-- Hold buffers: 3,697 from the tree's repair and 125 from the ECO, against
-  17,711 and 2,837 in run 015, 2.36% of cell area (run 017 gives the
-  causes).
+  within 40 um, gates cloned over 60 um, SRAM taps on a branch of their own)
+  with the skew schedule, repair on the tree with shift paths held to 5 ps,
+  global routing with setup and slew repair and legalization, detailed
+  routing, extraction in a session of its own, one routed ECO round for
+  setup, hold and slew, a shift-mode ECO for SI pins and synchronizer first
+  stages, fill and GDS. Every timing figure after routing comes from a SPEF
+  read back per corner.
+- Hold buffers: 3,697 from the tree's repair and 125 from the ECO in run
+  018, against 17,711 and 2,837 in run 015, 2.36% of cell area.
 - Hand-off views (`make views`): GDS, LEF, Liberty at SS, TT and FF, netlists
   with and without physical cells, SPEF per corner and both SDCs, each loaded
-  once by `tests/views/load_views.sh`.
-- CI: the signoff checks run beside placement. A clean-clone `.ci/run`
-  passed 4 of 4 in 24.7 minutes at commit bb5b41d (with a flow run beside
-  it) and in 27.4 minutes at commit d82a781, against about 35 before; the
-  aim is 20.
+  once by `tests/views/load_views.sh` (run 018).
+- CI: a clean-clone `.ci/run` passed 4 of 4 at commit 6c91cda in about 30
+  minutes, run at low priority beside a detailed route. It passed in 27.4
+  minutes at commit d82a781 with nothing beside it; the aim is 20.
 
 Open:
 
-- Setup -45.9 ps at SS: placement buffers of 141 and 155 ps on the lane
-  queues' stored_index fanout into the merge select. The flow's post-tree
-  estimate read +24.4 ps, global routes -18.7 ps and the extraction -48.6
-  ps, a gap of 73 ps against the 40 ps margin of the tree's repair.
-- Shift-mode hold on 6 to 11 D pins of synchronizer first stages and reset
-  synchronizers; the shift ECO repairs SI pins only.
-- Slew after the HB4xp67 hold cells (8 pins), the VSS drop of 2.94% where
-  the eight SRAM taps now stand together, and one V1.S.2 DRC marker, whose
-  cause is not traced.
-- Clock tree: insertion 363.2 ps at S2's late sinks, and two far SRAMs 36
-  to 38 ps late. In the tree stage the SRAM taps still swing between
-  options in the last rounds (run 017).
-- The make signoff run of run 018 failed scan_shift, because the chain
-  tracer stopped at the HB cells. With the tracer fixed (commit 9217002) the
-  same netlist passed 16 of 16; the whole make signoff has not been run
-  again.
-- The run was made in the main checkout with the build folder given on the
-  command line, not from a clean checkout, and only one candidate was run.
-- Release 1.0 (views recorded, documents, release run) is not made.
+- Setup -45.9 ps at SS in run 018, on the lane queues' stored_index fanout
+  into the merge select. The flow now repairs setup on the global routes
+  (+30.1 ps there in run 020) and again on the routed database; neither is
+  measured after routing yet.
+- Shift-mode hold on 6 to 11 D pins of synchronizer first stages in run 018.
+  The shift ECO now delays those pins too: +11.2, +6.4 and +1.9 ps at SS,
+  TT and FF on run 018's ECO database, in the flow's own sessions.
+- Slew after HB4xp67 hold cells (8 pins in run 018): repaired on the global
+  routes and in the routed ECO, not yet measured by signoff.
+- VSS drop 2.94% in run 018 where four SRAM taps stood on one spot at the
+  north corner of the array; the taps now stand 4 um apart, not yet
+  measured.
+- One V1.S.2 DRC marker in run 018: a router via 22.4 nm corner to corner
+  from the V1 of an ICGx8DC clock pin. The technology LEF gives V1 only its
+  edge spacing, so the router cannot see the corner rule. No fix is in the
+  flow.
+- Clock tree: insertion 363.2 ps at an S2 sink and two far SRAMs 36 to 38 ps
+  late in run 018. The new tree holds the SRAM sets within -3 to +10 ps and
+  S2 within +20 to +38 ps of T0 on placement estimates; routed arrivals are
+  not measured.
+- Release run 020 (clean checkout) had not finished detailed routing when
+  this stop was made. `make signoff` from a clean checkout, its record in
+  runs/signoff.csv, `make views` on it and release 1.0 are still to do.
+- The stalls of run 020 are put down to the unlegalized repair cells; a part
+  played by the double spacing of the upper clock nets is not ruled out.
 
 ## Building and testing
 
@@ -136,6 +158,26 @@ Builds go to `build/`, which can be a link to a scratch folder.
 The tools are used as installed: `signoff` (the project's sign-off command),
 Yosys with read_slang, OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3.11, and
 the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+
+## Hand-off
+
+Chip integration receives the items below. Each is rebuilt by the make
+target given, into `build/dte` unless the folder is named.
+
+| item | source or output | make target |
+|---|---|---|
+| RTL | rtl/, file list in design.json | - |
+| flow scripts | flow/, scripts/stage.py, Makefile | - |
+| constraints, func and shift | constraints/func.sdc, constraints/shift.sdc | - |
+| skew schedule | constraints/skew_schedule.tcl | - |
+| routed database | final.odb, final.def | `make final` |
+| GDS | views/dte.gds | `make views` |
+| LEF abstract | views/dte.lef | `make views` |
+| Liberty, SS, TT and FF | views/dte_slow.lib, dte_typical.lib, dte_fast.lib | `make views` |
+| netlist, with and without physical cells | views/dte_physical.v, views/dte.v | `make views` |
+| SPEF per corner | views/dte_slow.spef, dte_typical.spef, dte_fast.spef | `make views` |
+| SDC as signoff reads them | views/dte_func.sdc, views/dte_shift.sdc | `make views` |
+| clock arrivals | check_clocks/ (every corner and mode) | `make check_clocks` |
 
 ## Contents
 
