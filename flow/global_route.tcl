@@ -73,7 +73,10 @@ repair_timing -setup -setup_margin 30 -repair_tns 100
 # The new and resized cells are legalized before their nets are routed
 # again. Left where the repair put them, 143 cells overlapped others and 7
 # stood off the rows, and detailed routing stalled at 68 to 180 violations.
-detailed_placement
+# Two wire repeaters of the slew repair stood over the SRAM array, beyond the
+# default reach of 500 sites and 100 rows, so the reach is widened to one
+# macro's size.
+detailed_placement -max_displacement {1200 300}
 check_placement -verbose
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build_dir/reports/congestion_repair.rpt
