@@ -74,9 +74,11 @@ repair_timing -setup -setup_margin 30 -repair_tns 100
 # again. Left where the repair put them, 143 cells overlapped others and 7
 # stood off the rows, and detailed routing stalled at 68 to 180 violations.
 # Two wire repeaters of the slew repair stood over the SRAM array, beyond the
-# default reach of 500 sites and 100 rows, so the reach is widened to one
-# macro's size.
-detailed_placement -max_displacement {1200 300}
+# default reach of 500 sites and 100 rows (27 um), so the reach is widened
+# to 60 um, which clears a macro from any point over it. With a reach of
+# 1200 um the largest move was 47.1 um and setup fell from +30.1 to +15.0 ps
+# (run 020).
+detailed_placement -max_displacement {60 60}
 check_placement -verbose
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $build_dir/reports/congestion_repair.rpt
