@@ -44,8 +44,15 @@ route database of the second attempt failed check_placement with 143
 overlaps, 7 cells off the rows and 2 off the sites: the repair on the global
 routes had added and resized cells without legalizing them. Both routes
 were stopped. The repair is now followed by detailed placement and
-check_placement (commit 6f5295c), and the run was started again from the
-global route stage.
+check_placement (commit 6f5295c). Its first start stopped on DPL-0036: two
+wire repeaters of the slew repair stood over the SRAM array, beyond the
+default reach. With the reach widened (commit 9bc2431, which gave it as
+1200 by 300 um; commit 3ffd8d0 sets 60 um), the stage passed::
+
+    global_route         setup +30.1 ps after the repair, +15.0 ps after
+                         legalization (largest move 47.1 um); hold -23.8 ps
+
+The third detailed route was started from that database.
 
 Not reached: extraction, the ECO stages, GDS, ``make signoff`` and ``make
 views``. No figure of this run replaces run 018's in the README, and
