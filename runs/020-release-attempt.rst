@@ -52,7 +52,10 @@ default reach. With the reach widened (commit 9bc2431, which gave it as
     global_route         setup +30.1 ps after the repair, +15.0 ps after
                          legalization (largest move 47.1 um); hold -23.8 ps
 
-The third detailed route was started from that database.
+The third detailed route was started from that database. It had not
+reported its first iteration after 47 minutes (the two earlier attempts
+reported theirs at about 35), and it was stopped there, so whether the
+legalized database routes clean is not known.
 
 Not reached: extraction, the ECO stages, GDS, ``make signoff`` and ``make
 views``. No figure of this run replaces run 018's in the README, and

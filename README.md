@@ -32,8 +32,9 @@ against -28.4 ps without), one routed ECO round for setup, hold and slew,
 and delay cells in front of the synchronizer first stages in shift mode. A
 clean-checkout run with these changes (run 020) stalled twice in detailed
 routing, because the repair on the global routes left 143 cells overlapping
-(now legalized, commit 6f5295c). It was started again and had not finished
-routing when this stop was made, so no routed figure of the new flow exists.
+(now legalized, commits 6f5295c and 3ffd8d0). Its third detailed route
+had not reported a first iteration after 47 minutes and was stopped, so no
+routed figure of the new flow exists.
 
 **RTL freeze**: the RTL is frozen at commit 98585c3, the last commit that
 changed rtl/. It sets MERGE_WIDTH to 3, since the sizing rule takes the width
@@ -128,8 +129,7 @@ Open:
   late in run 018. The new tree holds the SRAM sets within -3 to +10 ps and
   S2 within +20 to +38 ps of T0 on placement estimates; routed arrivals are
   not measured.
-- Release run 020 (clean checkout) had not finished detailed routing when
-  this stop was made. `make signoff` from a clean checkout, its record in
+- Release run 020 (clean checkout) was stopped in its third detailed route. `make signoff` from a clean checkout, its record in
   runs/signoff.csv, `make views` on it and release 1.0 are still to do.
 - The stalls of run 020 are put down to the unlegalized repair cells; a part
   played by the double spacing of the upper clock nets is not ruled out.
