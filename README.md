@@ -129,8 +129,9 @@ Open:
   late in run 018. The new tree holds the SRAM sets within -3 to +10 ps and
   S2 within +20 to +38 ps of T0 on placement estimates; routed arrivals are
   not measured.
-- Release run 020 (clean checkout) was stopped in its third detailed route. `make signoff` from a clean checkout, its record in
-  runs/signoff.csv, `make views` on it and release 1.0 are still to do.
+- Release run 020 (clean checkout) was stopped in its third detailed route.
+  `make signoff` from a clean checkout, its record in runs/signoff.csv,
+  `make views` on it and release 1.0 are still to do.
 - The stalls of run 020 are put down to the unlegalized repair cells; a part
   played by the double spacing of the upper clock nets is not ruled out.
 
