@@ -13,7 +13,9 @@ set_dont_use $dont_use_cells
 # The SPEF is read ahead of the SDC so that at_mean_arrival picks its
 # reference registers on routed parasitics, as signoff does. Read after the
 # SDC alone, it left the port paths about 20 ps better than signoff (run
-# 018, cfg_rst_n at SS: -58.1 ps against -78.8 ps).
+# 018, cfg_rst_n at SS: -58.1 ps against -78.8 ps). Nets that the edits add
+# fall back to placement estimates.
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $build_dir/eco.spef
 }
@@ -29,11 +31,6 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_enable]
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
 set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
-
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/eco.spef
-}
 report_worst_slack -min
 report_tns -min
 
