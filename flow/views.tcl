@@ -14,21 +14,14 @@ file mkdir $views_dir
 # Timing view
 # ----------------------------------------------------------------------------
 
-# The SDC gives every input the cluster's BUFx2 as driving cell, clock ports
-# included, and neither set_input_transition nor set_drive takes it off
-# again. The model would count that driver into every arc, on top of the
-# cluster's own, so while the SDC is read the driving cell goes on data
-# inputs only.
+# The SDC gives every input the cluster's BUFx2 as driving cell, and
+# neither set_input_transition nor set_drive takes it off again. The model
+# counts that driver into every arc, on top of the driver that the cluster
+# puts on the port in its own timing, so the driving cell is left out while
+# the SDC is read. The model's input checks are then taken at an ideal
+# input slew; its output arcs are tables of the load.
 rename set_driving_cell set_driving_cell_sdc
-proc set_driving_cell {args} {
-  set data_inputs [all_inputs -no_clocks]
-  set ports [lmap port [get_ports [lindex $args end]] {
-    expr {$port in $data_inputs ? $port : [continue]}
-  }]
-  if {[llength $ports] > 0} {
-    set_driving_cell_sdc {*}[lrange $args 0 end-1] $ports
-  }
-}
+proc set_driving_cell {args} {}
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
