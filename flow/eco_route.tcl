@@ -44,6 +44,92 @@ proc same_footprint {old new} {
   expr {$old eq $new || [master_footprint $old] eq [master_footprint $new]}
 }
 
+# Standard cells of each row, by the lower edge, sorted by their left edge
+proc row_index {block} {
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  dict for {y cells} $rows {
+    dict set rows $y [lsort -integer -index 0 $cells]
+  }
+  return $rows
+}
+
+# Names of the cells that touch a box, one site to either side, in its row
+# and the rows above and below it
+proc neighbours {rows box site row_height} {
+  lassign $box x_min y_min x_max
+  set found {}
+  foreach y [list [expr {$y_min - $row_height}] $y_min [expr {$y_min + $row_height}]] {
+    if {![dict exists $rows $y]} {
+      continue
+    }
+    foreach cell [dict get $rows $y] {
+      lassign $cell left right name
+      if {$left > $x_max + $site} {
+        break
+      }
+      if {$right >= $x_min - $site} {
+        lappend found $name
+      }
+    }
+  }
+  return $found
+}
+
+# Detailed route of the nets without wires. The router picks access points
+# again for every cell whose row neighbours changed, and it can stop with
+# DRT-1231 (a pin without access point) on a net whose wire it was to keep,
+# as on the SE pin of a lane queue flop in run 021. The signal nets of the
+# changed cells' neighbours are therefore routed again beforehand (clock
+# nets keep their wires, since func hold is not repaired after this route).
+# A pin that the router still names loses its net's wire, and the route
+# starts again, up to three times.
+proc route_nets {label} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -droute_end_iter 64 \
+        -output_drc      $::build_dir/reports/${label}_route_drc.rpt \
+        -verbose         1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [lsort -unique [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {set pin}]]
+    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt >= 3} {
+      error "$label: detailed route failed on attempt $attempt: $message"
+    }
+    foreach pin $pins {
+      # The router prints the database name, brackets escaped as stored
+      set name $pin
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "$label: no instance for pin $name"
+      }
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      if {$net eq "NULL"} {
+        error "$label: pin $name has no net"
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "$label: attempt $attempt stopped at $name without access point, net [$net getName] routed again"
+    }
+  }
+}
+
 # Only new and resized cells move: every other cell is locked while they are
 # legalized. The nets of every cell whose footprint, place or connections
 # changed are routed again, and so are the old nets of removed cells.
@@ -85,6 +171,7 @@ proc route_added_cells {before label} {
   # Nets to route again
   set touched {}
   set changed 0
+  set changed_boxes {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set state [instance_state $inst]
@@ -96,6 +183,7 @@ proc route_added_cells {before label} {
       }
     }
     incr changed
+    lappend changed_boxes [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax]
     set new_pins [lindex $state 3]
     set old_pins {}
     set kept 0
@@ -124,9 +212,37 @@ proc route_added_cells {before label} {
       foreach {pin net_name} [lindex $state 3] {
         dict set touched $net_name 1
       }
+      lassign [lindex $state 1] x y
+      set width [[[ord::get_db] findMaster [lindex $state 0]] getWidth]
+      lappend changed_boxes $x $y [expr {$x + $width}]
     }
   }
   puts "$label: $changed cells changed or moved, $removed removed"
+
+  # Nets of the cells beside each changed, moved or removed cell
+  set row [lindex [$block getRows] 0]
+  set site [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  set rows [row_index $block]
+  set beside {}
+  foreach {x_min y_min x_max} $changed_boxes {
+    foreach name [neighbours $rows [list $x_min $y_min $x_max] $site $row_height] {
+      dict set beside $name 1
+    }
+  }
+  set neighbour_nets 0
+  foreach name [dict keys $beside] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+          || [dict exists $touched [$net getName]]} {
+        continue
+      }
+      dict set touched [$net getName] 1
+      incr neighbour_nets
+    }
+  }
+  puts "$label: [dict size $beside] cells beside them, $neighbour_nets more nets of theirs"
 
   set nets 0
   foreach net_name [dict keys $touched] {
@@ -154,9 +270,6 @@ proc route_added_cells {before label} {
     puts "$label: nothing to route"
     return
   }
-  detailed_route \
-    -droute_end_iter 64 \
-    -output_drc      $::build_dir/reports/${label}_route_drc.rpt \
-    -verbose         1
+  route_nets $label
   check_antennas -report_file $::build_dir/reports/${label}_antenna.rpt
 }

@@ -57,6 +57,14 @@ reported its first iteration after 47 minutes (the two earlier attempts
 reported theirs at about 35), and it was stopped there, so whether the
 legalized database routes clean is not known.
 
+The stop was a misreading. The router's log reaches the file in blocks,
+so it stays silent for long stretches: the run 021 routes of the same
+database (equal global-route figures, +15.03 ps and a largest move of
+47.1 um) showed the same last line, "Init gr pin query", for about 40
+minutes while the router held 14 GB and seven cores, and then reached no
+violation in 2,935 s. A route is judged by its process (memory and CPU
+time) until its log is flushed.
+
 Not reached: extraction, the ECO stages, GDS, ``make signoff`` and ``make
 views``. No figure of this run replaces run 018's in the README, and
 release 1.0 is not made. Whether the doubled spacing of the nine upper
