@@ -44,52 +44,13 @@ proc same_footprint {old new} {
   expr {$old eq $new || [master_footprint $old] eq [master_footprint $new]}
 }
 
-# Standard cells of each row, by the lower edge, sorted by their left edge
-proc row_index {block} {
-  set rows {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
-  }
-  dict for {y cells} $rows {
-    dict set rows $y [lsort -integer -index 0 $cells]
-  }
-  return $rows
-}
-
-# Names of the cells that touch a box, one site to either side, in its row
-# and the rows above and below it
-proc neighbours {rows box site row_height} {
-  lassign $box x_min y_min x_max
-  set found {}
-  foreach y [list [expr {$y_min - $row_height}] $y_min [expr {$y_min + $row_height}]] {
-    if {![dict exists $rows $y]} {
-      continue
-    }
-    foreach cell [dict get $rows $y] {
-      lassign $cell left right name
-      if {$left > $x_max + $site} {
-        break
-      }
-      if {$right >= $x_min - $site} {
-        lappend found $name
-      }
-    }
-  }
-  return $found
-}
-
-# Detailed route of the nets without wires. The router picks access points
-# again for every cell whose row neighbours changed, and it can stop with
-# DRT-1231 (a pin without access point) on a net whose wire it was to keep,
-# as on the SE pin of a lane queue flop in run 021. The signal nets of the
-# changed cells' neighbours are therefore routed again beforehand (clock
-# nets keep their wires, since func hold is not repaired after this route).
+# Detailed route of the nets without wires. The router picks every cell's
+# access points again, and it can stop with DRT-1231 (a pin without access
+# point) on a net whose wire it was to keep, where that wire ends off the
+# new points. In run 021 it did so twice on SE pins of scan flops, neither
+# beside a changed cell: the SE nets are therefore routed again in any case.
 # A pin that the router still names loses its net's wire, and the route
-# starts again, up to three times.
+# starts again, up to five times.
 proc route_nets {label} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
@@ -105,7 +66,7 @@ proc route_nets {label} {
       return
     }
     set pins [lsort -unique [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {set pin}]]
-    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt >= 3} {
+    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt >= 5} {
       error "$label: detailed route failed on attempt $attempt: $message"
     }
     foreach pin $pins {
@@ -171,7 +132,6 @@ proc route_added_cells {before label} {
   # Nets to route again
   set touched {}
   set changed 0
-  set changed_boxes {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set state [instance_state $inst]
@@ -183,7 +143,6 @@ proc route_added_cells {before label} {
       }
     }
     incr changed
-    lappend changed_boxes [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax]
     set new_pins [lindex $state 3]
     set old_pins {}
     set kept 0
@@ -212,37 +171,24 @@ proc route_added_cells {before label} {
       foreach {pin net_name} [lindex $state 3] {
         dict set touched $net_name 1
       }
-      lassign [lindex $state 1] x y
-      set width [[[ord::get_db] findMaster [lindex $state 0]] getWidth]
-      lappend changed_boxes $x $y [expr {$x + $width}]
     }
   }
   puts "$label: $changed cells changed or moved, $removed removed"
 
-  # Nets of the cells beside each changed, moved or removed cell
-  set row [lindex [$block getRows] 0]
-  set site [[$row getSite] getWidth]
-  set row_height [[$row getSite] getHeight]
-  set rows [row_index $block]
-  set beside {}
-  foreach {x_min y_min x_max} $changed_boxes {
-    foreach name [neighbours $rows [list $x_min $y_min $x_max] $site $row_height] {
-      dict set beside $name 1
+  # Scan enable nets
+  set scan_enable_nets 0
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net_name [[$iterm getNet] getName]
+    if {![dict exists $touched $net_name]} {
+      dict set touched $net_name 1
+      incr scan_enable_nets
     }
   }
-  set neighbour_nets 0
-  foreach name [dict keys $beside] {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
-          || [dict exists $touched [$net getName]]} {
-        continue
-      }
-      dict set touched [$net getName] 1
-      incr neighbour_nets
-    }
-  }
-  puts "$label: [dict size $beside] cells beside them, $neighbour_nets more nets of theirs"
+  puts "$label: $scan_enable_nets scan enable nets"
 
   set nets 0
   foreach net_name [dict keys $touched] {
