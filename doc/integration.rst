@@ -249,8 +249,9 @@ SDC, shift        dte_shift.sdc                copied               constraints/
 ================  ===========================  ===================  ==========================================
 
 Each Liberty view is written in a session with one corner loaded, from
-constraints without a driving cell on the clock ports, so that the driver of
-the cluster is counted once. The models carry the block's own 5% OCV and the
+constraints without a driving cell on any port, so that the driver of the
+cluster is counted once; the input checks are taken at an ideal input
+slew. The models carry the block's own 5% OCV and the
 10% derate of the SRAM, so a cluster that applies its own OCV derates the
 block's arcs twice. The kit's extraction rules have one corner, so the three
 SPEF files hold the same extraction.
