@@ -218,9 +218,13 @@ views: final_extract gds corner_libs
 	cp $(SHIFT_SDC) $(BUILD)/views/$(TOP)_shift.sdc
 	bash tests/views/load_views.sh --views $(BUILD)/views --threads $(THREADS)
 
-# README picture of the final database (doc/images/layout.png)
+# README picture of the final database (doc/images/layout.png). It draws
+# the database as built and builds nothing: the thread count is part of each
+# stage's hash, so a chain through the stages at another THREADS would run
+# the whole flow again.
 .PHONY: picture
-picture: final
+picture:
+	@test -f $(BUILD)/final.odb || { echo "picture: no $(BUILD)/final.odb, run make final first" >&2; exit 1; }
 	CHECK_DB=$(BUILD)/final.odb PICTURE=doc/images/layout.png $(RUN_OPENROAD) scripts/layout_picture.tcl
 
 # ----------------------------------------------------------------------------

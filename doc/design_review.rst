@@ -21,11 +21,12 @@ A finding is serious when the design as planned gives a wrong or lost output
 or misses a target, and moderate when it uses up a margin or puts a target at
 risk. The findings are listed below with the result of each covering test or
 run on the frozen RTL of commit 98585c3. Bench results are those of the
-twelve runs of the top-level testbench in the signoff run of run 018, whose
-RTL, testbench and constraints are those of the release. Model results are
+twelve runs of the top-level testbench in the signoff run of run 021, the
+release run from a clean checkout, whose RTL, testbench and constraints are
+those of the release. Model results are
 the 23 tests of the reference model, and latency results the 71 records of
 the latency testbench run beside that signoff run. Layout figures are those
-of run 018. A case that still names run 015 or an earlier run says that the
+of run 021. A case that still names run 018 or an earlier run says that the
 figure is superseded.
 
 .. list-table::
@@ -46,7 +47,7 @@ figure is superseded.
      - serious
      - Lane queue of 10 entries, age number widened to 8 bits.
      - ``test=one_hart``, zero drops
-     - passed in run 018, no overflow message; the queue is 12 entries
+     - passed in run 021, no overflow message; the queue is 12 entries
        since C-1
    * - DR-2
      - Drops are followed by a cycle in which both slots are admitted. The
@@ -56,7 +57,7 @@ figure is superseded.
      - One-entry overflow register per lane, paid for by the kept credit.
      - ``test=overload``, each offered in-range record decoded or counted
        without error
-     - passed in run 018
+     - passed in run 021
    * - DR-3
      - A chunk completes line 5 and the line pointer moves to 6. The idle read
        side reads line 5 before the SRAM write of its last bytes and sends
@@ -67,7 +68,7 @@ figure is superseded.
      - directed bench case (a message completes a line while the read side
        is idle), SRAM model assertion that no address is read and written in
        one cycle
-     - passed in run 018 (``test=stall_idle``, six line splits), no SRAM
+     - passed in run 021 (``test=stall_idle``, six line splits), no SRAM
        model assertion fired in any of the twelve runs
    * - DR-4
      - The ATB carries 12.05 bytes per core cycle, so counting at the ATB
@@ -81,7 +82,7 @@ figure is superseded.
        FIFO can fill. The ATB rate is checked apart.
      - ``test=workload`` (records_per_kcycle, atb_bytes_per_kcycle), locked
        goal
-     - passed in run 018 at MERGE_WIDTH = 3, 3,000 records and 16,000
+     - passed in run 021 at MERGE_WIDTH = 3, 3,000 records and 16,000
        bytes per kcycle against a goal of 2,850 records
    * - DR-5
      - Loads at 0x1000, 0x1008 and 0x1010 with a sync between the second and
@@ -92,7 +93,7 @@ figure is superseded.
      - Edge-detected sync acting in one core cycle, with a sync message at a
        line start, ordered before each record sent against zero.
      - ``test=sync``, from atb_syncreq and from CTRL.SYNC in mid-traffic
-     - passed in run 018
+     - passed in run 021
    * - DR-6
      - Both slots of one hart carry unrelated 8-byte accesses, 18 bytes of
        message each. The second waits a cycle and was written at n+9, or at
@@ -101,7 +102,7 @@ figure is superseded.
      - The E6 registers drive the SRAM pins, so writes are at n+7, or n+8 for
        such a pair, with one stage spare.
      - latency testbench, the four ``wide pair`` cases
-     - passed in run 018, the second message at n+9, since C-1 spent the
+     - passed in run 021, the second message at n+9, since C-1 spent the
        spare stage
    * - DR-7
      - A long ATB stall fills the burst FIFO while the idle count runs. The
@@ -112,7 +113,7 @@ figure is superseded.
        idle count runs only while the encoder holds no message.
      - ``test=stall_idle``, atb_ready low for over 300 core cycles, then idle,
        then a flush
-     - passed in run 018
+     - passed in run 021
    * - DR-8
      - The burst FIFO is full and atb_rst_n is low for 100 clk_atb cycles. The
        read side keeps reading into a FIFO held empty and loses about 66
@@ -124,7 +125,7 @@ figure is superseded.
        line.
      - ``test=reset_atb``, alone in mid-traffic and in each cycle of an
        asynchronous FIFO transfer
-     - passed in run 018
+     - passed in run 021
    * - DR-9
      - atb_afvalid is seen at edge p while a record sampled at p-3 is in E3.
        The pad at p closes the line ahead of it, and atb_afready comes too
@@ -136,14 +137,14 @@ figure is superseded.
        message. atb_afready and ctl_stopped follow the departure of the padded
        line.
      - ``test=flush_stop``, with records in each stage and a count pending
-     - passed in run 018
+     - passed in run 021
    * - DR-10
      - Slot 0 is out of range and slot 1 in range, with the same size. Slot 1
        is encoded against the address of slot 0, which the decoder never saw.
      - serious
      - Forwarding only from a slot 0 that was admitted.
      - ``test=pairs``, and a directed case of model/test_dte_model.py
-     - passed, bench in run 018 and model test (23 of 23)
+     - passed, bench in run 021 and model test (23 of 23)
    * - DR-11
      - ATB_ID is written, or cfg_rst_n is asserted alone, while beats leave. A
        beat can carry a mix of old and new ID bits.
@@ -151,7 +152,7 @@ figure is superseded.
      - The ID is registered on the clk_core side and carried in each
        asynchronous FIFO entry.
      - ``test=config`` (ID changed in mid-traffic), ``test=reset_cfg``
-     - passed in run 018
+     - passed in run 021
    * - DR-12
      - The SRAMs are the farthest sinks, and a dedicated branch reaches them
        at best about 46 ps before T0, against the planned -60 ps, which misses
@@ -161,9 +162,9 @@ figure is superseded.
      - SRAM clock pins planned at 0 ps, with an early branch of about -30 ps
        only if the trial shows a need.
      - clock-arrival check (check_clocks) on the routed database at SS
-     - failed in run 018: S3 and S4 mean +11.0 ps, but group 1 banks 2
-       and 3 arrive 38.1 and 36.2 ps late against the limit of 30 ps
-       (pending list). Run 015's three SRAMs 35 to 39 ps late are
+     - passed in run 021: S3 and S4 within 23.7 and 22.9 ps of plan at SS
+       (means +0.1 and -0.1 ps), with the SRAM taps on their own branch.
+       Run 018's 38.1 and 36.2 ps and run 015's 35 to 39 ps are
        superseded.
    * - DR-13
      - The far sinks are about 270 um from the clock pin. With the clock gate
@@ -176,9 +177,10 @@ figure is superseded.
        balanced.
      - clock-arrival check (insertion, skew and offsets at all corners) on
        the routed database
-     - failed in run 018 at SS: insertion 363.2 ps at an S2 sink against
-       350, with T0 at 293.0 ps and skew 67.8 ps. FF and TT pass (263.9
-       and 294.0 ps). Run 015's 362.8 ps and 80.4 ps are superseded.
+     - failed in run 021 at SS: insertion 354.2 ps at an S2 sink against
+       350, with T0 at 282.6 ps and skew 69.6 ps (pending list). FF and TT
+       pass (252.1 and 285.9 ps). Run 018's 363.2 ps and run 015's 362.8
+       ps and 80.4 ps are superseded.
    * - DR-14
      - An SRAM array of 2 by 4 at x = 120 to 171 um lies under all record pins
        of hart 3, and about 320 record nets would cross it on M5 to M7 against
@@ -220,7 +222,7 @@ Specification.
        placed among them by age, and never before an older record still in
        E2 or E3.
      - directed case of model/test_dte_model.py, ``test=overload``
-     - passed, bench in run 018 and model test
+     - passed, bench in run 021 and model test
    * - S-2
      - A second sync request arrives while a sync message waits at the merge.
        It clears the bases again without a message of its own, so the
@@ -229,7 +231,7 @@ Specification.
      - A request waits while a sync message waits, and acts after that
        message has been taken.
      - directed case of model/test_dte_model.py, ``test=sync``
-     - passed, bench in run 018 and model test
+     - passed, bench in run 021 and model test
    * - S-3
      - A sync clears the bases of the records then in E2, which are older
        than its age and so ordered ahead of its message, and the message
@@ -240,7 +242,7 @@ Specification.
        E1, clears the bases at E2 ahead of the records of its cycle, and is
        offered to the merge with the E3 output of that cycle.
      - directed case of model/test_dte_model.py, ``test=sync``
-     - passed, bench in run 018 and model test
+     - passed, bench in run 021 and model test
    * - S-4
      - core_rst_n is asserted alone in mid-traffic. The lanes restart from
        zero bases while the decoder keeps the bases of the last records it
@@ -250,7 +252,7 @@ Specification.
        a whole line of 0xFF bytes that no other part of the stream can
        contain.
      - ``test=reset_core``, directed case of model/test_dte_model.py
-     - passed, bench in run 018 and model test
+     - passed, bench in run 021 and model test
    * - S-5
      - cfg_rst_n is asserted in the middle of a clk_cfg cycle. The
        asynchronous assertion reaches the synchronous-reset flip-flops of the
@@ -261,11 +263,12 @@ Specification.
        reset lengths include those cycles, and the reset paths are timed.
      - timed reset paths of the constraints (signoff timing),
        ``test=reset_cfg``
-     - ``test=reset_cfg`` passed in run 018. The internal resets are timed
-       as plain paths in signoff timing, and none is among run 018's setup
-       misses. Its shift-mode hold misses include the reset ports into the
-       first stages of their synchronizers (-78.8 ps at SS, pending list).
-       The placed timing report of earlier runs is superseded.
+     - ``test=reset_cfg`` passed in run 021. The internal resets are timed
+       as plain paths in signoff timing, and setup is met in run 021. The
+       reset ports into the first stages of their synchronizers meet shift
+       hold in run 021, with the shift ECO's delay cells; run 018's -78.8
+       ps at SS and the placed timing report of earlier runs are
+       superseded.
 
 3 Review of the split merge select
 ==================================
@@ -298,11 +301,10 @@ findings are C-2 and C-3.
        lane queue grows to 12 entries for the five-cycle credit loop.
      - latency testbench, signoff timing of the routed block
      - latency 71 of 71 within n+9 (n+10 behind six messages of their
-       cycle) in run 018. Timing not met: setup -45.9 ps at SS in run 018,
-       where 44 of the first 60 failing endpoints are the merge's select and
-       snapshot registers, reached from the lanes' stored stream numbers
-       through placement buffers (pending list). The unit placement's
-       +7 ps is superseded.
+       cycle) in run 021. Setup met in run 021 (+25.9 ps at SS, the worst
+       path again into the merge's select registers), after repair on the
+       global routes and the routed ECO. Run 018's -45.9 ps and the unit
+       placement's +7 ps are superseded.
    * - C-2
      - One hart offers both slots every cycle with small messages, after one
        cycle whose pair exceeds 32 bytes. A lane gives at most two messages
@@ -346,7 +348,7 @@ findings are C-2 and C-3.
      - minor
      - Any acting sync clears the waiting request.
      - review's encoder testbench, not in the repository. ``test=sync``
-       and ``test=reset_atb`` pass in run 018, but neither ends an ATB
+       and ``test=reset_atb`` pass in run 021, but neither ends an ATB
        reset while a sync request waits.
      - passed in the review; not covered by the top-level testbench
 
@@ -384,7 +386,7 @@ findings are below.
        gives n+9 for the fourth to sixth message of a cycle and n+10 for
        the seventh and eighth. This is a changed promise, not a fix.
      - latency testbench, cases ``eight 4-byte`` and ``seven 4-byte``
-     - accepted: 71 of 71 records within their limits in run 018
+     - accepted: 71 of 71 records within their limits in run 021
    * - W-2
      - The interface gave n+9 only for the second message of a wide pair,
        and the latency testbench enforced only the bound, never its own
@@ -395,7 +397,7 @@ findings are below.
        testbench holds each record to n+9, or n+10 behind six messages of
        its cycle, and still prints where the plan differs.
      - latency testbench, case ``three harts 12B``
-     - passed in run 018; the plan column still ignores byte limits across
+     - passed in run 021; the plan column still ignores byte limits across
        harts
    * - W-3
      - The testbench and the latency testbench keep their own copy of the
@@ -414,7 +416,7 @@ findings are below.
      - \-
      - latency testbench, cases ``4 10 18``, ``14 14 4`` and ``18 10 4``;
        top-level testbench 18 of 18
-     - passed in run 018
+     - passed in run 021
    * - W-5
      - The packer's loss, sync and length terms without chunk_valid. From
        reset, whenever chunk_valid is low, chunk_sync and chunk_loss are
@@ -428,7 +430,7 @@ findings are below.
        opened, since the frozen RTL was built as it stands.
      - k-induction proof of the review (not in the repository, so it
        cannot be run again); top-level testbench 18 of 18
-     - passed in run 018 (testbench); the proof is recorded only as the
+     - passed in run 021 (testbench); the proof is recorded only as the
        review's result
 
 5 Findings at release

@@ -118,8 +118,9 @@ requirement, which lets the sustained throughput follow the width.
 ---------------------
 
 Figures of the floorplan and the clock tree as built (sections 6 and 7) are
-those of run 018, the last whole signoff run, on the frozen RTL of commit
-98585c3, and each names its run. The release run replaces them. The latency
+those of run 021, the release run from a clean checkout, on the frozen RTL
+of commit 98585c3, and each names its run. Where a figure of run 018 stays,
+it is named as such. The latency
 figures of section 2.2 come from the latency testbench on the same RTL. The
 worst slack of -52 ps for a lane and +7 ps for the merge arbiter with its
 crossbar come from a quick placement of each unit alone at SS, which sees
@@ -668,13 +669,13 @@ core width, 1.6 x 141.210 um              225.936 um, 4,184 sites of
                                           0.054 um
 die, with 1.728 um and 1.080 um margins   229.392 x 143.370 um
 die area                                  32,888 um2
-placed, final database                    119,074 standard cells and
-                                          8 SRAMs (run 018)
+placed, final database                    119,289 standard cells with
+                                          taps, and 8 SRAMs (run 021)
 ========================================  ===========================
 
 The core is rounded to whole rows and sites, so the starting utilization
-lands within a few tenths of a percent of 54% (check_area read 54.00% in run
-018). The tap area depends on the core, so the floorplan stage iterates the
+lands within a few tenths of a percent of 54% (check_area read 54.00% in
+runs 018 and 021). The tap area depends on the core, so the floorplan stage iterates the
 size four times. The die area stays under the ceiling of 34,013 um2 that the
 outline of the width-4 netlist set.
 
@@ -701,7 +702,8 @@ The four lanes hold 84,803 of the 111,499 cells measured by unit (section
 1.3), so the lane region reaches well down from the north edge. The SRAM
 array with its keep-out takes 54.44 um x 76.22 um, about 4,150 um2 of the
 core, and the cells as scan flops fill the rest at about 54% (derived). The
-placed design reached 56.2% after detailed placement (run 018).
+placed design reached 56.2% after detailed placement (run 018; run 021's
+placement is equal to it).
 
 6.3 SRAM array
 --------------
@@ -823,7 +825,7 @@ leaf       BUFx12 or BUFx16f       up to 48 flip-flops within 40 um of half peri
 
 A clock gate whose leaves spread over more than 60 um of half perimeter is
 cloned, one copy for each part, each on the gate's own clock, enable and test
-enable nets (155 clones of 97 gates in run 018). Leaves are held to 40 um,
+enable nets (155 clones of 97 gates in runs 018 and 021). Leaves are held to 40 um,
 because the router takes leaf nets as signals on M2 and M3 and threads them
 through the packed queue entries. The SRAM clock pins are taken off the tree
 before it is built. A BUFx16f source at the array's west edge, fed from the
@@ -845,24 +847,25 @@ column's north macro, at (219.3, 140.4) um, lies about 357 um from the
 clk_core pin at the west end of the south edge, and the path through the
 root at the core centre is about as long (derived). The mean arrival T0 of
 unscheduled flip-flops is budgeted at 300 ps at SS, as listed below with the
-figures of run 018.
+figures of run 021.
 
 ==================================================  ==============  ================
-Part                                                Plan or limit   Run 018, SS
+Part                                                Plan or limit   Run 021, SS
                                                     (ps)            (ps)
 ==================================================  ==============  ================
 clock_mux at the root                               25              \-
 repeated trunk and branch wire, about 270 um        170             \-
 clock gate and leaf buffer                          100             \-
-T0, mean of the unscheduled flip-flops              300             293.0
-latest sink (packer write_enable[0], in S2)         350             363.2
-skew of the unscheduled flip-flops                  under 80        67.8
+T0, mean of the unscheduled flip-flops              300             282.6
+latest sink (packer group[0].mask[29], in S2)       350             354.2
+skew of the unscheduled flip-flops                  under 80        69.6
 ==================================================  ==============  ================
 
-At FF and TT the latest sink arrives at 263.9 and 294.0 ps, with T0 at 209.5
-and 237.6 ps and skew 65.5 and 64.8 ps (run 018). The insertion limit is
-missed at SS by an S2 sink, whose mean arrival of 335.6 ps (T0 and an offset
-of +42.5 ps) reads 363.2 ps on the late arrival with the 5% derate.
+At FF and TT the latest sink arrives at 252.1 and 285.9 ps, with T0 at 202.5
+and 229.2 ps and skew 63.3 and 63.6 ps (run 021). The insertion limit is
+missed at SS by an S2 sink, whose mean arrival of 325.2 ps (T0 and an offset
+of +42.7 ps) reads 354.2 ps on the late arrival with the 5% derate. Run 018
+read 363.2 ps on an S2 sink 42.5 ps after a T0 of 293.0 ps.
 
 Unscheduled flip-flops lie within T0 plus or minus 40 ps, which keeps their
 skew within the target of 80 ps. No sink may arrive later than 350 ps. The far-corner
@@ -907,21 +910,23 @@ data leaves the S2 registers 30 ps after the wclk edge, which adds to the hold
 margin at the SRAM inputs, whose model asks for 50 ps of setup and of hold
 (estimate).
 
-The arrivals measured on the routed database of run 018 at SS are listed
-below, against the T0 of 293.0 ps. Each offset is the mean of the early and
+The arrivals measured on the routed database of run 021 at SS are listed
+below, against the T0 of 282.6 ps. Each offset is the mean of the early and
 late arrival less T0.
 
 =====  =====  ======  =============================  ==============  ======
 Group  Sinks  Plan    Offset, min / mean / max (ps)  Plan error max  Result
 =====  =====  ======  =============================  ==============  ======
-S1     5      -60 ps  -56.7 / -56.2 / -55.9          4.1             pass
-S2     592    +30 ps  +23.0 / +34.6 / +42.5          12.5            pass
-S3     8      0 ps    -18.1 / +11.0 / +38.1          38.1            fail
-S4     8      0 ps    -18.1 / +10.9 / +38.1          38.1            fail
+S1     5      -60 ps  -55.1 / -54.9 / -54.8          5.2             pass
+S2     592    +30 ps  +12.8 / +29.6 / +42.7          17.2            pass
+S3     8      0 ps    -23.7 / +0.1 / +18.5           23.7            pass
+S4     8      0 ps    -22.9 / -0.1 / +17.8           22.9            pass
 =====  =====  ======  =============================  ==============  ======
 
-The late SRAM pins are those of group 1, banks 2 and 3 (38.1 and 36.2 ps),
-in the south row of the far columns.
+In run 018, with the SRAM taps on the quadrant nets, group 1 banks 2 and 3
+were 38.1 and 36.2 ps late. At FF and TT the offsets are reported only; the
+largest plan error there is S2's, 35.5 ps at FF, where its mean offset
+shrinks to +16.0 ps.
 
 7.4 Building the offsets
 ------------------------
@@ -1021,12 +1026,24 @@ margin of the repair after the tree             40 ps, from the gap of 47 ps bet
 run 018, after repair and legalization          +24.4 ps
 run 018, global routes, then extracted          -18.7 ps, then -48.6 ps
 gap from the tree's estimate to extraction      73 ps, against the margin of 40 ps
+margin of the repair on the global routes       30 ps
+run 021, after the tree's repair                +19.3 ps
+run 021, global routes, before and after        -25.9 ps (read on a clone
+the repair there                                without the repair), then +30.1
+                                                ps, and +15.0 ps after
+                                                legalization
+run 021, extracted, then after the routed ECO   +5.6 ps, then +25.9 ps (margin 25)
+run 021, signoff                                +25.9 ps
 ==============================================  ======================================
 
 The gap of run 018 falls on the paths from the lane queues' stored stream
 numbers into the merge's select and snapshot registers, whose placement
 buffers (141 and 155 ps) the estimate undercounts. A margin of 40 ps covers
-the other paths.
+the other paths. The flow therefore repairs setup again on the global routes,
+with a margin of 30 ps, and on the extracted routes in the ECO stage with a
+margin of 25 ps, where the flow's figure equalled signoff's in run 021. A
+clone that skipped the repair on the global routes read -39.8 ps after
+extraction, against +5.6 ps with it (run 021).
 
 Hold is repaired at FF after the tree, then on the routed database. The
 margins are derived below.
@@ -1041,6 +1058,11 @@ run 018, extracted at FF                        -13.2 ps, about 14 ps below the
                                                 estimate, and the routed ECO added
                                                 125 cells
 run 018, final, func mode                       +14.9, +8.5 and +5.0 ps at SS, TT, FF
+run 021, after repair and legalization          +1.0 ps
+run 021, extracted (SS and FF in one session)   -20.8 ps; the routed ECO added 134
+                                                cells, and read -1.3 ps after its
+                                                route and +1.3 ps at final
+run 021, signoff, func mode                     +22.0, +11.0 and +5.0 ps at SS, TT, FF
 shift paths into SI pins                        5 ps margin, since one leaf gives
                                                 about 17 ps at FF and the routed
                                                 arrivals of 95% of such pairs stayed
@@ -1049,16 +1071,21 @@ hold lent by the schedule (plan)                90 ps from S1 into S2, 60 ps fro
                                                 into unscheduled flip-flops
 ==============================================  ======================================
 
-Shift-mode hold on D pins that are not SI pins, the first stages of the
-synchronizers and reset synchronizers, is not repaired by the flow. Run 018
-left -78.8 ps at SS on cfg_rst_n into its reset synchronizer.
+Shift-mode hold is repaired by the shift ECO on the routed database, with
+a delay cell in front of each SI pin and each synchronizer first stage
+below the margin of 5 ps; other D pins are left to the functional repair.
+Run 018, before the synchronizer stages were added, left -78.8 ps at SS on
+cfg_rst_n into its reset synchronizer. Run 021 meets shift hold at SS and
+TT (+8.1 and +5.2 ps) and misses it at FF by 1.9 ps on 4 D pins of the ATB
+master's atb_data registers, fed from the async FIFO's slots, which that
+rule leaves (open).
 
 The SRAM inputs need 50 ps of hold after wclk in the typical model, and 10
 ps of hold uncertainty, so 60 ps in all (estimate). The S2 registers launch
 their data with their own offset against the wclk offset of S3, so their
 clock-to-output and wire must cover 60 ps less the difference of the two
 offsets. In the plan this is 60 - (30 - 0) = 30 ps. With the mean offsets of
-run 018 it is 60 - (34.6 - 11.0) = 36 ps at SS and 60 - (17.3 - 14.3) = 57 ps
+run 021 it is 60 - (29.6 - 0.1) = 30 ps at SS and 60 - (16.0 - 1.3) = 45 ps
 at FF, where the S2 offset shrinks. The fast corner is therefore where hold
 cells are needed at the SRAM inputs (derived).
 
@@ -1068,7 +1095,10 @@ half perimeter, and a leaf whose far pins see more than 50 ps at SS on the
 estimate is split. The router takes leaf nets as signals on M2 and M3, and
 leaves of 42 to 46 um routed up to 2.7 times their span with 126 ps at the
 far pin (run 015), so the span is held to 40 um. Run 018 read 58.9 ps at
-TT on the worst clock pin, 1.1 ps under the limit. A clock gate whose leaves
+TT on the worst clock pin, 1.1 ps under the limit; run 021 read up to 67.4 ps
+on 12 pins behind two BUFx12 leaves of 28 flip-flops or fewer, over the
+limit and open: the rule's switch to a BUFx16f above 30 flip-flops does not
+hold those leaves under 60 ps once routed. A clock gate whose leaves
 spread over more than 60 um is cloned, and a tap drives up to 8 gates within
 60 um.
 
@@ -1076,8 +1106,8 @@ spread over more than 60 um is cloned, and a tap drives up to 8 gates within
 -----------
 
 The targets are listed below with the check that measures each. The results
-of run 018 against each target are given in the README, and the release run
-replaces them.
+of run 021, the release run, against each target are given in the
+README.
 
 .. list-table::
    :header-rows: 1

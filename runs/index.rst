@@ -36,6 +36,7 @@ Run   Stage reached        WNS (ps)    TNS (ps)      Hold (ps)  Overflow  DRC   
 018   signoff run          -45.9       -698          -78.8      0         0      16,548
 019   tree and GR trials   +30.1       0             -24.9      0         \-     \-
 020   release, GR (stop)   +30.1       0             -24.3      0         \-     \-
+021   signoff run          +25.9       0             -1.9       0         0      16,485
 ====  ===================  ==========  ============  =========  ========  =====  ==========
 
 The setup and TNS of runs 015 and 018 are signoff's,
@@ -45,3 +46,5 @@ the flow's own extraction, which signoff read about
 clock tree, taken through global routing only.
 Run 019's figures are the global-route estimates of its last trial, and
 run 020's those of its second attempt, whose detailed route was stopped.
+Run 021 is the release run from a clean checkout: signoff's setup and TNS,
+and its worst hold, in shift mode at FF (func mode met).

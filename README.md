@@ -9,7 +9,7 @@ address ranges become delta messages, are merged oldest first, packed into
 
 ![layout of dte: SRAM array, pins and M8 grid](doc/images/layout.png)
 
-The picture is run 018's final database drawn by `make picture`
+The picture is run 021's final database drawn by `make picture`
 (scripts/layout_picture.tcl) with the cells and the layers below M7 hidden:
 the eight SRAMs at the northeast, the record pins along the north edge west
 of them, the AXI4-Lite, control and scan pins along the south edge, and the
@@ -18,23 +18,29 @@ drawn. `doc/images/routed.png` shows the same database with its routing.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is **not made**. The last
-whole `signoff` run is run 018's (SIGNOFF FAIL, 23 checks passed), and its
-figures below are still the measured ones. Every miss stands in
-`signoff/pending` with its figure.
+The block is **not signed off**, and release 1.0 is **not made**. The
+release run, run 021, took a clean checkout to GDS and through the whole
+`signoff` run: SIGNOFF FAIL, 22 checks passed. Three items stay open, each
+in `signoff/pending` with its figure:
 
-Since run 018 the flow has changed for each open class. Each change was
-tried on run 018's databases without a new detailed route of the whole
-block (runs 019 and 020, estimates), except the shift ECO, which was routed
-on run 018's ECO database: the SRAM taps on a branch of their own, S2 sets held off the
-insertion cap, setup and slew repaired on the global routes (+30.1 ps there,
-against -28.4 ps without), one routed ECO round for setup, hold and slew,
-and delay cells in front of the synchronizer first stages in shift mode. A
-clean-checkout run with these changes (run 020) stalled twice in detailed
-routing, because the repair on the global routes left 143 cells overlapping
-(now legalized, commits 6f5295c and 3ffd8d0). Its third detailed route
-had not reported a first iteration after 47 minutes and was stopped, so no
-routed figure of the new flow exists.
+- hold in shift mode at FF: -1.9 ps on 4 of 36,931 endpoints, from the
+  async FIFO's slot values into the ATB master's atb_data D pins, which the
+  shift ECO does not delay (it delays only SI pins and synchronizer first
+  stages);
+- clock-pin slew at TT: 67.4 ps against 60 on 12 pins, behind two BUFx12
+  leaves (signoff clocks);
+- clk_core insertion at SS: 354.2 ps against 350 at an S2 sink, 42.7 ps
+  after T0 on the late arrival (own check_clocks).
+
+The other three checks that failed (electrical, drc and ir) failed only
+because their pending rows had nothing left to hold, and those rows are
+removed. Setup is met (+25.9 ps), and the slew, DRC and IR drop misses of
+run 018 are gone. `make views` wrote and loaded every hand-off view from
+run 021's database.
+
+The flow's stage inputs are unchanged since commit 30de57b, at which run
+021's ECO stages ran; at any later commit `make signoff` keeps every stage
+of that run and runs the checks alone.
 
 **RTL freeze**: the RTL is frozen at commit 98585c3, the last commit that
 changed rtl/. It sets MERGE_WIDTH to 3, since the sizing rule takes the width
@@ -45,48 +51,43 @@ The frozen outline is 229.392 um wide and 143.370 um high (ratio 1.600), die
 area 32,888 um2, computed from the frozen netlist at 54% starting
 utilization, under the ceiling of 34,013 um2 that the width-4 outline set.
 
-The table gives each target against its measured result. Figures come from
-run 018 (flow scripts of commit f937096, RTL of commit 98585c3) unless the
-run column names another run. Figures resting on the typical-only SRAM model
-are estimates.
-
-The whole signoff run on run 018's layout ended with 23 checks passed and
-SIGNOFF FAIL: setup and shift-mode hold (slack), slew after hold cells
-(electrical), one DRC marker and the VSS drop are open, and the clocks check
-failed only because its pending row had nothing left to hold.
+The table gives each target against its measured result in run 021 (flow
+scripts of commit 30de57b, RTL of commit 98585c3). Figures resting on the
+typical-only SRAM model are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, func, SS, 5% OCV, extracted | met | -45.9 ps, 52 endpoints (lane queue stored_index into the merge select) | signoff, run 018 |
-| hold, func, SS, TT and FF | met | met at all three (+5.0 ps worst, FF) | signoff, run 018 |
-| hold, shift | met | -78.8, -57.8 and -51.5 ps at SS, TT and FF on 6, 7 and 11 endpoints (reset ports and synchronizer first stages) | signoff, run 018 |
-| clk_core insertion | at most 350 ps from its pin | 363.2 ps at SS at an S2 sink; 263.9 at FF, 294.0 at TT | check_clocks, run 018 |
-| skew among unscheduled flops | under 80 ps | 67.8 ps at SS (T0 293.0 ps); 65.5 at FF, 64.8 at TT | check_clocks, run 018 |
-| scheduled offsets | within 30 ps of plan at SS | S1 and S2 within; group 1 banks 2 and 3 38.1 and 36.2 ps late against 0 | check_clocks, run 018 |
-| clock-pin slew | at most 60 ps | pass | signoff clocks, run 018 |
-| slew, capacitance, fanout | within limits | 8 pins over 320 ps at SS, up to 407.7 ps, on HB4xp67 hold cells | signoff electrical, run 018 |
-| hold buffers | under 8% of cell area | 2.36% (3,822 cells) | check_area, run 018 |
-| SLVT share | at most 35% of cells | 2.86% of cells | check_area, run 018 |
-| outline | width 1.6 times height, start at 54% | 229.392 x 143.370 um (1.600), 54.00%, die area 32,888 um2 | check_area, run 018 |
-| signal layers | M1 to M7 | M2 to M7, no global overflow, no violation left by the router | run 018 |
-| routing rules | no violation | pass | signoff routing, run 018 |
-| DRC | no class beyond a stock block's | one V1.S.2 marker on the 69 of 345 windows drawn | signoff drc, run 018 |
-| LVS | pass | pass | signoff lvs, run 018 |
-| IR drop | under 2.5% per rail | VDD within; VSS 2.94% at the SRAM taps (power 94.3 mW, estimates) | signoff ir and power, run 018 |
-| record port to SRAM write | at most 9 cycles without contention | n+8, n+9 for wide pairs and the fourth to sixth message of a cycle, n+10 behind six of its cycle (contention) | latency testbench, 71 of 71 |
-| throughput, bench_records_per_kcycle | at least 2,850 | 3,000 | signoff bench, run 018 |
-| testbench, coverage, mutants | pass | 18 of 18, coverage and mutants pass (28 of 30 caught) | signoff, run 018 |
-| gate-level simulation | the bench passes on the final netlist | 24 of 24 items | signoff gatesim, run 018 |
-| equivalence, crossings, structure | pass | pass on the routed netlist | signoff, run 018 |
-| scan chains | every chain shifts | 16 of 16 on the final netlist (after the tracer fix, see below) | scan_shift, run 018 |
-| size | about 50,000 placed instances | 119,074 placed, 106,959 synthesized; the specification's corrected plan (section 1.3) | run 018 |
+| setup, func, SS, 5% OCV, extracted | met | +25.9 ps (lane queue stored_older into the merge select) | signoff, run 021 |
+| hold, func, SS, TT and FF | met | +22.0, +11.0 and +5.0 ps | signoff, run 021 |
+| hold, shift | met | met at SS (+8.1 ps) and TT (+5.2 ps); -1.9 ps at FF on 4 endpoints (async FIFO slot values into atb_data) | signoff, run 021 |
+| clk_core insertion | at most 350 ps from its pin | 354.2 ps at SS at an S2 sink; 252.1 at FF, 285.9 at TT | check_clocks, run 021 |
+| skew among unscheduled flops | under 80 ps | 69.6 ps at SS (T0 282.6 ps); 63.3 at FF, 63.6 at TT | check_clocks, run 021 |
+| scheduled offsets | within 30 ps of plan at SS | S1 5.2, S2 17.2, SRAM wclk 23.7 and rclk 22.9 ps off plan at most | check_clocks, run 021 |
+| clock-pin slew | at most 60 ps | 67.4 ps at TT on 12 of 17,763 pins | signoff clocks, run 021 |
+| slew, capacitance, fanout | within limits | no pin over; worst slew 279.7 ps against 320 at SS | signoff electrical, run 021 |
+| hold buffers | under 8% of cell area | 2.39% (3,877 cells) | check_area, run 021 |
+| SLVT share | at most 35% of cells | 3.51% of logic cells | check_area, run 021 |
+| outline | width 1.6 times height, start at 54% | 229.392 x 143.370 um (1.600), 54.00%, die area 32,888 um2 | check_area, run 021 |
+| signal layers | M1 to M7 | M2 to M7, no global overflow, no violation left by the router | run 021 |
+| routing rules | no violation | pass | signoff routing, run 021 |
+| DRC | no class beyond a stock block's | pass on the 69 of 345 windows drawn | signoff drc, run 021 |
+| LVS | pass | pass | signoff lvs, run 021 |
+| IR drop | under 2.5% per rail | VDD 1.20%, VSS 1.99% (power 94.5 mW, estimates) | signoff ir and power, run 021 |
+| record port to SRAM write | at most 9 cycles without contention | n+8, n+9 for wide pairs and the fourth to sixth message of a cycle, n+10 behind six of its cycle (contention) | latency testbench, 71 of 71, run 021 |
+| throughput, bench_records_per_kcycle | at least 2,850 | 3,000 | signoff bench, run 021 |
+| testbench, coverage, mutants | pass | 18 of 18, coverage and mutants pass (28 of 30 caught) | signoff, run 021 |
+| gate-level simulation | the bench passes on the final netlist | 24 of 24 items | signoff gatesim, run 021 |
+| equivalence, crossings, structure | pass | pass on the routed netlist | signoff, run 021 |
+| scan chains | every chain shifts | 16 of 16 on the final netlist | scan_shift, run 021 |
+| reset checks | every reset case passes | 5 of 5 | xcheck, run 021 |
+| size | about 50,000 placed instances | 119,289 standard cells with taps and 8 SRAMs placed, 106,951 synthesized; the specification's corrected plan (section 1.3) | run 021 |
 
 Closed:
 
 - Specification, interface specification, review tables and integration
-  notes in doc/, read once more against the frozen RTL, bench and flow. Two
-  errata of the frozen RTL are stated in the interface specification (design
-  review R-1 and R-2). Reference model (23 tests) and directed vectors.
+  notes in doc/, read against the frozen RTL, bench and flow. Two errata of
+  the frozen RTL are stated in the interface specification (design review
+  R-1 and R-2). Reference model (23 tests) and directed vectors.
 - RTL at MERGE_WIDTH 3, frozen and reviewed. Testbench with twelve runs,
   coverage and mutants in CI.
 - Flow from synthesis to GDS, one script a stage with content-checked
@@ -98,42 +99,32 @@ Closed:
   setup, hold and slew, a shift-mode ECO for SI pins and synchronizer first
   stages, fill and GDS. Every timing figure after routing comes from a SPEF
   read back per corner.
-- Hold buffers: 3,697 from the tree's repair and 125 from the ECO in run
-  018, against 17,711 and 2,837 in run 015, 2.36% of cell area.
+- Setup (+25.9 ps), slew after hold cells, the V1.S.2 marker and the VSS
+  drop of run 018: met or gone in run 021.
+- SRAM clock arrivals: within 23.7 ps of plan at SS (38.1 ps in run 018).
 - Hand-off views (`make views`): GDS, LEF, Liberty at SS, TT and FF, netlists
   with and without physical cells, SPEF per corner and both SDCs, each loaded
-  once by `tests/views/load_views.sh` (run 018).
-- CI: a clean-clone `.ci/run` passed 4 of 4 at commit 6c91cda in about 30
-  minutes, run at low priority beside a detailed route. It passed in 27.4
-  minutes at commit d82a781 with nothing beside it; the aim is 20.
+  once by `tests/views/load_views.sh` (run 021).
 
 Open:
 
-- Setup -45.9 ps at SS in run 018, on the lane queues' stored_index fanout
-  into the merge select. The flow now repairs setup on the global routes
-  (+30.1 ps there in run 020) and again on the routed database; neither is
-  measured after routing yet.
-- Shift-mode hold on 6 to 11 D pins of synchronizer first stages in run 018.
-  The shift ECO now delays those pins too: +11.2, +6.4 and +1.9 ps at SS,
-  TT and FF on run 018's ECO database, in the flow's own sessions.
-- Slew after HB4xp67 hold cells (8 pins in run 018): repaired on the global
-  routes and in the routed ECO, not yet measured by signoff.
-- VSS drop 2.94% in run 018 where four SRAM taps stood on one spot at the
-  north corner of the array; the taps now stand 4 um apart, not yet
-  measured.
-- One V1.S.2 DRC marker in run 018: a router via 22.4 nm corner to corner
-  from the V1 of an ICGx8DC clock pin. The technology LEF gives V1 only its
-  edge spacing, so the router cannot see the corner rule. No fix is in the
-  flow.
-- Clock tree: insertion 363.2 ps at an S2 sink and two far SRAMs 36 to 38 ps
-  late in run 018. The new tree holds the SRAM sets within -3 to +10 ps and
-  S2 within +20 to +38 ps of T0 on placement estimates; routed arrivals are
-  not measured.
-- Release run 020 (clean checkout) was stopped in its third detailed route.
-  `make signoff` from a clean checkout, its record in runs/signoff.csv,
-  `make views` on it and release 1.0 are still to do.
-- The stalls of run 020 are put down to the unlegalized repair cells; a part
-  played by the double spacing of the upper clock nets is not ruled out.
+- Shift-mode hold at FF, -1.9 ps on 4 D pins of the ATB master (see
+  above). The shift ECO would have to delay these D pins too, without
+  breaking func setup into them.
+- Clock-pin slew at TT on 12 pins (up to 67.4 ps), all behind two BUFx12
+  leaves of lane last-value registers (28 flip-flops on one), which kept
+  the size the tree stage gave them: its rule takes a BUFx16f only above 30
+  flip-flops. The leaf rule, or a routed slew check in the ECO, must change
+  so that no leaf misses the limit after routing.
+- clk_core insertion 354.2 ps at SS, 4.2 ps over, at an S2 sink 42.7 ps
+  after T0. Runs 015, 018 and 021 missed it with three different trees
+  (362.8, 363.2 and 354.2 ps).
+- Release 1.0: the release run is recorded, but it is not signed off.
+- CI: `.ci/run` passed in 1,529 s (25.5 minutes) at the last stop,
+  against an aim of 20.
+- Leftovers in the code: the synchronizer list is parsed in two stage
+  scripts, the post-tree preamble is repeated, the DUT hookup is repeated in
+  four testbenches, and cell_models.py repeats its branches.
 
 ## Building and testing
 
