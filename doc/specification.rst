@@ -1072,13 +1072,18 @@ hold lent by the schedule (plan)                90 ps from S1 into S2, 60 ps fro
 ==============================================  ======================================
 
 Shift-mode hold is repaired by the shift ECO on the routed database, with
-a delay cell in front of each SI pin and each synchronizer first stage
-below the margin of 5 ps; other D pins are left to the functional repair.
+a delay cell in front of each SI pin, each synchronizer first stage and each
+D pin of the ATB master's beat registers (atb_data, atb_id) below the
+margin of 5 ps; other D pins are left to the functional repair. The beat
+registers' paths from the async FIFO's entries are bounded to 941 ps with
+their hold cut in func.sdc, and their clk_atb paths had 152.6 ps of setup
+at SS in run 021, so the cells cost no mission timing.
 Run 018, before the synchronizer stages were added, left -78.8 ps at SS on
 cfg_rst_n into its reset synchronizer. Run 021 meets shift hold at SS and
 TT (+8.1 and +5.2 ps) and misses it at FF by 1.9 ps on 4 D pins of the ATB
-master's atb_data registers, fed from the async FIFO's slots, which that
-rule leaves (open).
+master's atb_data registers, fed from the async FIFO's slots, which the
+shift ECO of run 021 left; a trial with the beat registers delayed (run
+022) read +1.5 ps at FF.
 
 The SRAM inputs need 50 ps of hold after wclk in the typical model, and 10
 ps of hold uncertainty, so 60 ps in all (estimate). The S2 registers launch
@@ -1098,7 +1103,8 @@ far pin (run 015), so the span is held to 40 um. Run 018 read 58.9 ps at
 TT on the worst clock pin, 1.1 ps under the limit; run 021 read up to 67.4 ps
 on 12 pins behind two BUFx12 leaves of 28 flip-flops or fewer, over the
 limit and open: the rule's switch to a BUFx16f above 30 flip-flops does not
-hold those leaves under 60 ps once routed. A clock gate whose leaves
+hold those leaves under 60 ps once routed, and a BUFx16f on the worst of
+them read 68.1 ps (trial run 022), so the leaf's wire sets the slew. A clock gate whose leaves
 spread over more than 60 um is cloned, and a tap drives up to 8 gates within
 60 um.
 

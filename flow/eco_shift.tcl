@@ -67,8 +67,12 @@ close $stream
 # crossing sources reach the D pins of the synchronizer first stages as
 # ordinary hold paths (run 018: -78.8 ps at SS from cfg_rst_n). These pins
 # take delay cells too. In mission mode their hold is cut and their setup is
-# bounded to 941 ps in func.sdc, so the cells cost no mission timing. Every
-# other D pin is left to the functional repair.
+# bounded to 941 ps in func.sdc, so the cells cost no mission timing. The
+# same holds for the ATB master's beat registers (atb_data, atb_id), read
+# from the async FIFO's entries: run 021 missed shift hold there by 1.9 ps at
+# FF. Their own clk_atb paths had 152.6 ps of setup at SS in run 021, more
+# than a delay cell takes. Every other D pin is left to the functional
+# repair.
 set scan_pins {}
 set sync_pins {}
 set others 0
@@ -78,13 +82,15 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -slack_
   set lib_pin [get_property $pin lib_pin_name]
   if {$lib_pin eq "SI"} {
     lappend scan_pins $name
-  } elseif {$lib_pin eq "D" && [dict exists $first_stages [file dirname $name]]} {
+  } elseif {$lib_pin eq "D" && ([dict exists $first_stages [file dirname $name]]
+                                 || [string match u_trace_buffer.atb_master.atb_data* $name]
+                                 || [string match u_trace_buffer.atb_master.atb_id* $name])} {
     lappend sync_pins $name
   } else {
     incr others
   }
 }
-puts "eco_shift: [llength $scan_pins] SI pins, [llength $sync_pins] synchronizer D pins and $others other endpoints under $margin ps"
+puts "eco_shift: [llength $scan_pins] SI pins, [llength $sync_pins] synchronizer and beat D pins and $others other endpoints under $margin ps"
 
 set cells 0
 foreach name [concat $scan_pins $sync_pins] {

@@ -37,6 +37,7 @@ Run   Stage reached        WNS (ps)    TNS (ps)      Hold (ps)  Overflow  DRC   
 019   tree and GR trials   +30.1       0             -24.9      0         \-     \-
 020   release, GR (stop)   +30.1       0             -24.3      0         \-     \-
 021   signoff run          +25.9       0             -1.9       0         0      16,485
+022   shift ECO trial      +25.9       0             +1.5       0         0      \-
 ====  ===================  ==========  ============  =========  ========  =====  ==========
 
 The setup and TNS of runs 015 and 018 are signoff's,
@@ -47,4 +48,6 @@ clock tree, taken through global routing only.
 Run 019's figures are the global-route estimates of its last trial, and
 run 020's those of its second attempt, whose detailed route was stopped.
 Run 021 is the release run from a clean checkout: signoff's setup and TNS,
-and its worst hold, in shift mode at FF (func mode met).
+and its worst hold, in shift mode at FF (func mode met). Run 022 is a trial
+of the shift ECO on run 021's database: the flow's setup, and signoff's
+shift hold at FF read from its timing report before its run ended.

@@ -38,9 +38,12 @@ removed. Setup is met (+25.9 ps), and the slew, DRC and IR drop misses of
 run 018 are gone. `make views` wrote and loaded every hand-off view from
 run 021's database.
 
-The flow's stage inputs are unchanged since commit 30de57b, at which run
-021's ECO stages ran; at any later commit `make signoff` keeps every stage
-of that run and runs the checks alone.
+Run 021's stages ran with the flow of commit 30de57b. Since then the shift
+ECO also delays the ATB master's beat registers (flow/eco_shift.tcl), which
+a trial on run 021's database (run 022) took from -1.9 to +1.5 ps of shift
+hold at FF in signoff's timing; the trial's signoff run had not ended at
+landing. At the current commit `make signoff` keeps run 021's stages up to
+eco_extract and reruns the shift ECO and the stages after it.
 
 **RTL freeze**: the RTL is frozen at commit 98585c3, the last commit that
 changed rtl/. It sets MERGE_WIDTH to 3, since the sizing rule takes the width
@@ -96,8 +99,8 @@ Closed:
   with the skew schedule, repair on the tree with shift paths held to 5 ps,
   global routing with setup and slew repair and legalization, detailed
   routing, extraction in a session of its own, one routed ECO round for
-  setup, hold and slew, a shift-mode ECO for SI pins and synchronizer first
-  stages, fill and GDS. Every timing figure after routing comes from a SPEF
+  setup, hold and slew, a shift-mode ECO for SI pins, synchronizer first
+  stages and (since run 021) the ATB beat registers, fill and GDS. Every timing figure after routing comes from a SPEF
   read back per corner.
 - Setup (+25.9 ps), slew after hold cells, the V1.S.2 marker and the VSS
   drop of run 018: met or gone in run 021.
@@ -108,14 +111,16 @@ Closed:
 
 Open:
 
-- Shift-mode hold at FF, -1.9 ps on 4 D pins of the ATB master (see
-  above). The shift ECO would have to delay these D pins too, without
-  breaking func setup into them.
+- Shift-mode hold at FF, -1.9 ps on 4 D pins of the ATB master in run 021.
+  The shift ECO now delays those beat registers' D pins (their func paths
+  from the FIFO entries are bounded to 941 ps with hold cut, and their
+  clk_atb paths had 152.6 ps of setup); trial run 022 read +1.5 ps. Not yet
+  in a release run.
 - Clock-pin slew at TT on 12 pins (up to 67.4 ps), all behind two BUFx12
-  leaves of lane last-value registers (28 flip-flops on one), which kept
-  the size the tree stage gave them: its rule takes a BUFx16f only above 30
-  flip-flops. The leaf rule, or a routed slew check in the ECO, must change
-  so that no leaf misses the limit after routing.
+  leaves of lane last-value registers (28 flip-flops on one). A BUFx16f in
+  place of the worst leaf (trial run 022) read 68.1 ps, so the leaf's wire,
+  not its driver, sets the slew: the leaf must be split or routed shorter
+  in the tree stage.
 - clk_core insertion 354.2 ps at SS, 4.2 ps over, at an S2 sink 42.7 ps
   after T0. Runs 015, 018 and 021 missed it with three different trees
   (362.8, 363.2 and 354.2 ps).
