@@ -24,9 +24,9 @@ release run, run 021, took a clean checkout to GDS and through the whole
 in `signoff/pending` with its figure:
 
 - hold in shift mode at FF: -1.9 ps on 4 of 36,931 endpoints, from the
-  async FIFO's slot values into the ATB master's atb_data D pins, which the
-  shift ECO does not delay (it delays only SI pins and synchronizer first
-  stages);
+  async FIFO's slot values into the ATB master's atb_data D pins, which
+  run 021's shift ECO did not delay (it delayed only SI pins and
+  synchronizer first stages);
 - clock-pin slew at TT: 67.4 ps against 60 on 12 pins, behind two BUFx12
   leaves (signoff clocks);
 - clk_core insertion at SS: 354.2 ps against 350 at an S2 sink, 42.7 ps
