@@ -63,9 +63,11 @@ plan). The larger leaves changed no figure of check_clocks by more than
 Result
 ======
 
-Read from the trial's signoff timing folder and the flow's own sessions at
-landing time; the signoff run of the trial was still running then, and its
-verdict is not recorded here.
+The trial's signoff run ended with SIGNOFF FAIL, 26 checks passed and only
+clocks failed: slew/func/TT and slew/shift/TT 68.088 ps (at most 60) at
+u_encoder.g_lane[2].u_lane.g_last[1].stored_address[2]/CLK, 8 of 17,763
+pins over. slack, electrical, drc and ir passed with the slack and clocks
+rows taken out of the pending list.
 
 - Shift hold at FF: signoff's hold report gives +1.5 ps (axi_rready into
   u_axil_slave.read_valid), against -1.9 ps on the atb_data pins in run

@@ -50,4 +50,4 @@ run 020's those of its second attempt, whose detailed route was stopped.
 Run 021 is the release run from a clean checkout: signoff's setup and TNS,
 and its worst hold, in shift mode at FF (func mode met). Run 022 is a trial
 of the shift ECO on run 021's database: the flow's setup, and signoff's
-shift hold at FF read from its timing report before its run ended.
+shift hold at FF; its signoff failed on clock-pin slew alone.

@@ -41,8 +41,8 @@ run 021's database.
 Run 021's stages ran with the flow of commit 30de57b. Since then the shift
 ECO also delays the ATB master's beat registers (flow/eco_shift.tcl), which
 a trial on run 021's database (run 022) took from -1.9 to +1.5 ps of shift
-hold at FF in signoff's timing; the trial's signoff run had not ended at
-landing. At the current commit `make signoff` keeps run 021's stages up to
+hold at FF in signoff's timing. The trial's signoff run ended SIGNOFF FAIL
+with 26 checks passed and only clocks failed (68.1 ps on 8 pins). At the current commit `make signoff` keeps run 021's stages up to
 eco_extract and reruns the shift ECO and the stages after it.
 
 **RTL freeze**: the RTL is frozen at commit 98585c3, the last commit that
