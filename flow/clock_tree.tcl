@@ -88,9 +88,16 @@ set trunk_count   2
 # more of the wire hangs on the taps, which drive fewer loads.
 set tap_pull      0.3
 
-# Leaves whose far pins see more slew than this at SS are split in two, to
-# keep the clock pins under the 60 ps of the typical corner.
-set leaf_slew     50.0
+# Leaves whose far pins see more slew than this at SS on placement
+# estimates are split in two, to keep the clock pins under the 60 ps of the
+# typical corner. The router takes leaf nets on M2 and M3 and detours them
+# through the packed lane registers, which the estimate does not see: in run
+# 021 the routed slew at TT came to up to 1.9 times the estimate at SS
+# (clock_leaf_596, 67.4 ps routed against 37.2 estimated; clock_leaf_618,
+# 59.2 against 31.1), and no leaf crossed the earlier bound of 50 ps. At 30
+# ps, 115 of run 021's 996 leaves are split, and the leaves left whole read
+# at most 41.6 ps routed.
+set leaf_slew     30.0
 
 set clock_buffers 0
 
@@ -751,8 +758,8 @@ foreach {group spec} $skew_schedule {
 # edge, fed from the root net, and is tuned by a delay chain ahead of it
 # alone. Run 018 hung the taps on the quadrant nets, where the flip-flop sets'
 # later edits moved them by up to 46 ps (group 1 banks 2 and 3 ended 38 ps
-# late). The taps of one row stand 4 um apart down the edge, since the four
-# stacked taps of run 018 drew 20.6 mV of VSS drop at the north corner.
+# late). The taps of one row stand 4 um apart down the edge, since run 018's
+# worst VSS drop, 20.6 mV, lay at its four stacked taps at the north corner.
 set sram_tap_cell    BUFx12f_ASAP7_75t_SL
 set sram_tap_spacing [expr {4 * $dbu}]
 set array_west {}

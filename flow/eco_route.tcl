@@ -47,10 +47,10 @@ proc same_footprint {old new} {
 # Detailed route of the nets without wires. The router picks every cell's
 # access points again, and it can stop with DRT-1231 (a pin without access
 # point) on a net whose wire it was to keep, where that wire ends off the
-# new points. In run 021 it did so twice on SE pins of scan flops, neither
-# beside a changed cell: the SE nets are therefore routed again in any case.
-# A pin that the router still names loses its net's wire, and the route
-# starts again, up to five times.
+# new points. In run 021 it did so three times, on SE pins of three scan
+# flops, none beside a changed cell: the SE nets are therefore routed again
+# in any case. A pin that the router still names loses its net's wire, and
+# the route starts again, up to five times.
 proc route_nets {label} {
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
