@@ -1096,15 +1096,17 @@ cells are needed at the SRAM inputs (derived).
 
 The leaf span follows from the clock-pin slew limit of 60 ps at TT. A leaf
 buffer drives at most 48 flip-flops (a BUFx16f above 30) within 40 um of
-half perimeter, and a leaf whose far pins see more than 50 ps at SS on the
-estimate is split. The router takes leaf nets as signals on M2 and M3, and
-leaves of 42 to 46 um routed up to 2.7 times their span with 126 ps at the
-far pin (run 015), so the span is held to 40 um. Run 018 read 58.9 ps at
-TT on the worst clock pin, 1.1 ps under the limit; run 021 read up to 67.4 ps
-on 12 pins behind two BUFx12 leaves of 28 flip-flops or fewer, over the
-limit and open: the rule's switch to a BUFx16f above 30 flip-flops does not
-hold those leaves under 60 ps once routed, and a BUFx16f on the worst of
-them read 68.1 ps (trial run 022), so the leaf's wire sets the slew. A clock gate whose leaves
+half perimeter. The router takes leaf nets as signals on M2 and M3 and
+detours them through the packed lane registers, so the routed slew at a
+leaf's far pins is well above the placement estimate. Leaves of 42 to 46 um
+routed up to 2.7 times their span with 126 ps at the far pin (run 015), so
+the span is held to 40 um. In run 021 the routed slew at TT reached 1.9
+times the tree stage's estimate at SS (67.4 ps against 37.2 ps on a BUFx12
+leaf of 28 flip-flops), and a BUFx16f on that leaf read 68.1 ps (trial run
+022), so the wire, not the driver, sets the slew. A leaf whose far pins see
+more than 30 ps at SS on the estimate is therefore split in two, since
+60 / 1.9 = 31.6 ps (derived). Run 023 split 125 leaves this way, and its
+worst clock pin read 42.3 ps at TT after detailed routing. A clock gate whose leaves
 spread over more than 60 um is cloned, and a tap drives up to 8 gates within
 60 um.
 
