@@ -71,8 +71,19 @@ close $stream
 # same holds for the ATB master's beat registers (atb_data, atb_id), read
 # from the async FIFO's entries: run 021 missed shift hold there by 1.9 ps at
 # FF. Their own clk_atb paths had 152.6 ps of setup at SS in run 021, more
-# than a delay cell takes. Every other D pin is left to the functional
-# repair.
+# than a delay cell takes. The ATB and AXI4-Lite inputs are timed in shift
+# mode from the mean register arrival with no minimum delay, like the
+# scan_in ports: atb_syncreq missed hold into syncreq_sample by 3.4 ps at FF
+# in signoff (run 023), where the flow read +1.2 ps, and axi_rready into
+# read_valid read +1.5 ps in run 022. Their mission budgets are 560 ps of
+# input delay in the 1250 ps of clk_atb (519.6 ps of setup at SS into
+# syncreq_sample in run 023) and 750 ps in the 1882 ps of clk_cfg, so the D
+# pins that they reach take delay cells too. Every other D pin is left to
+# the functional repair.
+set control_inputs {}
+foreach port [get_ports {atb_ready atb_afvalid atb_syncreq axi_*}] {
+  dict set control_inputs [get_full_name $port] 1
+}
 set scan_pins {}
 set sync_pins {}
 set others 0
@@ -84,13 +95,14 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -slack_
     lappend scan_pins $name
   } elseif {$lib_pin eq "D" && ([dict exists $first_stages [file dirname $name]]
                                  || [string match u_trace_buffer.atb_master.atb_data* $name]
-                                 || [string match u_trace_buffer.atb_master.atb_id* $name])} {
+                                 || [string match u_trace_buffer.atb_master.atb_id* $name]
+                                 || [dict exists $control_inputs [get_full_name [get_property $path startpoint]]])} {
     lappend sync_pins $name
   } else {
     incr others
   }
 }
-puts "eco_shift: [llength $scan_pins] SI pins, [llength $sync_pins] synchronizer and beat D pins and $others other endpoints under $margin ps"
+puts "eco_shift: [llength $scan_pins] SI pins, [llength $sync_pins] synchronizer, beat and port D pins and $others other endpoints under $margin ps"
 
 set cells 0
 foreach name [concat $scan_pins $sync_pins] {
