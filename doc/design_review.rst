@@ -21,13 +21,14 @@ A finding is serious when the design as planned gives a wrong or lost output
 or misses a target, and moderate when it uses up a margin or puts a target at
 risk. The findings are listed below with the result of each covering test or
 run on the frozen RTL of commit 98585c3. Bench results are those of the
-twelve runs of the top-level testbench in the signoff run of run 021, the
+twelve runs of the top-level testbench in the signoff run of run 024, the
 release run from a clean checkout, whose RTL, testbench and constraints are
-those of the release. Model results are
-the 23 tests of the reference model, and latency results the 71 records of
-the latency testbench run beside that signoff run. Layout figures are those
-of run 021. A case that still names run 018 or an earlier run says that the
-figure is superseded.
+those of the release. Model results are the 23 tests of the reference model,
+and latency results the 71 records of the latency testbench run beside that
+signoff run. Layout figures are those of run 024, which kept the placement,
+clock tree and routing of run 023. A case that still names run 021 or an
+earlier run for a figure says that the figure is superseded, or that run 024
+did not measure it again.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +48,7 @@ figure is superseded.
      - serious
      - Lane queue of 10 entries, age number widened to 8 bits.
      - ``test=one_hart``, zero drops
-     - passed in run 021, no overflow message; the queue is 12 entries
+     - passed in run 024, no overflow message; the queue is 12 entries
        since C-1
    * - DR-2
      - Drops are followed by a cycle in which both slots are admitted. The
@@ -57,7 +58,7 @@ figure is superseded.
      - One-entry overflow register per lane, paid for by the kept credit.
      - ``test=overload``, each offered in-range record decoded or counted
        without error
-     - passed in run 021
+     - passed in run 024
    * - DR-3
      - A chunk completes line 5 and the line pointer moves to 6. The idle read
        side reads line 5 before the SRAM write of its last bytes and sends
@@ -68,8 +69,9 @@ figure is superseded.
      - directed bench case (a message completes a line while the read side
        is idle), SRAM model assertion that no address is read and written in
        one cycle
-     - passed in run 021 (``test=stall_idle``, six line splits), no SRAM
-       model assertion fired in any of the twelve runs
+     - passed in run 024 (``test=stall_idle``), no SRAM model assertion
+       fired in any of the twelve runs; the six line splits are run 021's
+       count
    * - DR-4
      - The ATB carries 12.05 bytes per core cycle, so counting at the ATB
        gives at most 2,008 records per 1,000 cycles with 6-byte messages,
@@ -82,7 +84,7 @@ figure is superseded.
        FIFO can fill. The ATB rate is checked apart.
      - ``test=workload`` (records_per_kcycle, atb_bytes_per_kcycle), locked
        goal
-     - passed in run 021 at MERGE_WIDTH = 3, 3,000 records and 16,000
+     - passed in run 024 at MERGE_WIDTH = 3, 3,000 records and 16,000
        bytes per kcycle against a goal of 2,850 records
    * - DR-5
      - Loads at 0x1000, 0x1008 and 0x1010 with a sync between the second and
@@ -93,7 +95,7 @@ figure is superseded.
      - Edge-detected sync acting in one core cycle, with a sync message at a
        line start, ordered before each record sent against zero.
      - ``test=sync``, from atb_syncreq and from CTRL.SYNC in mid-traffic
-     - passed in run 021
+     - passed in run 024
    * - DR-6
      - Both slots of one hart carry unrelated 8-byte accesses, 18 bytes of
        message each. The second waits a cycle and was written at n+9, or at
@@ -102,7 +104,7 @@ figure is superseded.
      - The E6 registers drive the SRAM pins, so writes are at n+7, or n+8 for
        such a pair, with one stage spare.
      - latency testbench, the four ``wide pair`` cases
-     - passed in run 021, the second message at n+9, since C-1 spent the
+     - passed in run 024, the second message at n+9, since C-1 spent the
        spare stage
    * - DR-7
      - A long ATB stall fills the burst FIFO while the idle count runs. The
@@ -113,7 +115,7 @@ figure is superseded.
        idle count runs only while the encoder holds no message.
      - ``test=stall_idle``, atb_ready low for over 300 core cycles, then idle,
        then a flush
-     - passed in run 021
+     - passed in run 024
    * - DR-8
      - The burst FIFO is full and atb_rst_n is low for 100 clk_atb cycles. The
        read side keeps reading into a FIFO held empty and loses about 66
@@ -125,7 +127,7 @@ figure is superseded.
        line.
      - ``test=reset_atb``, alone in mid-traffic and in each cycle of an
        asynchronous FIFO transfer
-     - passed in run 021
+     - passed in run 024
    * - DR-9
      - atb_afvalid is seen at edge p while a record sampled at p-3 is in E3.
        The pad at p closes the line ahead of it, and atb_afready comes too
@@ -137,14 +139,14 @@ figure is superseded.
        message. atb_afready and ctl_stopped follow the departure of the padded
        line.
      - ``test=flush_stop``, with records in each stage and a count pending
-     - passed in run 021
+     - passed in run 024
    * - DR-10
      - Slot 0 is out of range and slot 1 in range, with the same size. Slot 1
        is encoded against the address of slot 0, which the decoder never saw.
      - serious
      - Forwarding only from a slot 0 that was admitted.
      - ``test=pairs``, and a directed case of model/test_dte_model.py
-     - passed, bench in run 021 and model test (23 of 23)
+     - passed, bench in run 024 and model test (23 of 23)
    * - DR-11
      - ATB_ID is written, or cfg_rst_n is asserted alone, while beats leave. A
        beat can carry a mix of old and new ID bits.
@@ -152,7 +154,7 @@ figure is superseded.
      - The ID is registered on the clk_core side and carried in each
        asynchronous FIFO entry.
      - ``test=config`` (ID changed in mid-traffic), ``test=reset_cfg``
-     - passed in run 021
+     - passed in run 024
    * - DR-12
      - The SRAMs are the farthest sinks, and a dedicated branch reaches them
        at best about 46 ps before T0, against the planned -60 ps, which misses
@@ -162,10 +164,10 @@ figure is superseded.
      - SRAM clock pins planned at 0 ps, with an early branch of about -30 ps
        only if the trial shows a need.
      - clock-arrival check (check_clocks) on the routed database at SS
-     - passed in run 021: S3 and S4 within 23.7 and 22.9 ps of plan at SS
-       (means +0.1 and -0.1 ps), with the SRAM taps on their own branch.
-       Run 018's 38.1 and 36.2 ps and run 015's 35 to 39 ps are
-       superseded.
+     - passed in run 024: S3 and S4 within 18.0 and 17.2 ps of plan at SS
+       (means +0.1 and +0.5 ps), with the SRAM taps on their own branch.
+       Run 021's 23.7 and 22.9 ps, run 018's 38.1 and 36.2 ps and run
+       015's 35 to 39 ps are superseded.
    * - DR-13
      - The far sinks are about 270 um from the clock pin. With the clock gate
        and leaf levels T0 comes to 255 to 300 ps, so late offsets of 50 to
@@ -177,10 +179,11 @@ figure is superseded.
        balanced.
      - clock-arrival check (insertion, skew and offsets at all corners) on
        the routed database
-     - failed in run 021 at SS: insertion 354.2 ps at an S2 sink against
-       350, with T0 at 282.6 ps and skew 69.6 ps (pending list). FF and TT
-       pass (252.1 and 285.9 ps). Run 018's 363.2 ps and run 015's 362.8
-       ps and 80.4 ps are superseded.
+     - passed in run 024, where run 021 failed: insertion 343.5 ps at an
+       S2 sink at SS against 350, with T0 at 277.9 ps and skew 69.9 ps.
+       FF and TT pass (248.0 and 277.4 ps). Run 021's failing 354.2 ps at
+       SS, run 018's 363.2 ps and run 015's 362.8 ps and 80.4 ps are
+       superseded.
    * - DR-14
      - An SRAM array of 2 by 4 at x = 120 to 171 um lies under all record pins
        of hart 3, and about 320 record nets would cross it on M5 to M7 against
@@ -222,7 +225,7 @@ Specification.
        placed among them by age, and never before an older record still in
        E2 or E3.
      - directed case of model/test_dte_model.py, ``test=overload``
-     - passed, bench in run 021 and model test
+     - passed, bench in run 024 and model test
    * - S-2
      - A second sync request arrives while a sync message waits at the merge.
        It clears the bases again without a message of its own, so the
@@ -231,7 +234,7 @@ Specification.
      - A request waits while a sync message waits, and acts after that
        message has been taken.
      - directed case of model/test_dte_model.py, ``test=sync``
-     - passed, bench in run 021 and model test
+     - passed, bench in run 024 and model test
    * - S-3
      - A sync clears the bases of the records then in E2, which are older
        than its age and so ordered ahead of its message, and the message
@@ -242,7 +245,7 @@ Specification.
        E1, clears the bases at E2 ahead of the records of its cycle, and is
        offered to the merge with the E3 output of that cycle.
      - directed case of model/test_dte_model.py, ``test=sync``
-     - passed, bench in run 021 and model test
+     - passed, bench in run 024 and model test
    * - S-4
      - core_rst_n is asserted alone in mid-traffic. The lanes restart from
        zero bases while the decoder keeps the bases of the last records it
@@ -252,7 +255,7 @@ Specification.
        a whole line of 0xFF bytes that no other part of the stream can
        contain.
      - ``test=reset_core``, directed case of model/test_dte_model.py
-     - passed, bench in run 021 and model test
+     - passed, bench in run 024 and model test
    * - S-5
      - cfg_rst_n is asserted in the middle of a clk_cfg cycle. The
        asynchronous assertion reaches the synchronous-reset flip-flops of the
@@ -263,12 +266,17 @@ Specification.
        reset lengths include those cycles, and the reset paths are timed.
      - timed reset paths of the constraints (signoff timing),
        ``test=reset_cfg``
-     - ``test=reset_cfg`` passed in run 021. The internal resets are timed
-       as plain paths in signoff timing, and setup is met in run 021. The
+     - ``test=reset_cfg`` passed in run 024. The internal resets are timed
+       as plain paths in signoff timing, and setup is met in run 024. The
        reset ports into the first stages of their synchronizers meet shift
-       hold in run 021, with the shift ECO's delay cells; run 018's -78.8
-       ps at SS and the placed timing report of earlier runs are
-       superseded.
+       hold in run 024, with the shift ECO's delay cells, and every shift
+       hold item passes (worst +1.9 ps at FF, atb_afvalid into the ATB
+       master). Run 023 missed shift hold by 1.4 to 3.4 ps from the
+       atb_syncreq input into syncreq_sample, not a reset path, at a D pin
+       that its shift ECO left to the functional repair. The shift ECO now
+       also delays the D pins reached from the ATB and AXI4-Lite inputs,
+       and that path reads +39.0 ps at FF in run 024. Run 018's -78.8 ps
+       at SS and the placed timing report of earlier runs are superseded.
 
 3 Review of the split merge select
 ==================================
@@ -301,9 +309,10 @@ findings are C-2 and C-3.
        lane queue grows to 12 entries for the five-cycle credit loop.
      - latency testbench, signoff timing of the routed block
      - latency 71 of 71 within n+9 (n+10 behind six messages of their
-       cycle) in run 021. Setup met in run 021 (+25.9 ps at SS, the worst
-       path again into the merge's select registers), after repair on the
-       global routes and the routed ECO. Run 018's -45.9 ps and the unit
+       cycle) in run 024. Setup met in run 024 (+19.5 ps at SS, the worst
+       path now inside lane 3, from port_address into drop_run), after
+       repair on the global routes and the routed ECO. Run 021's +25.9 ps
+       into the merge's select registers, run 018's -45.9 ps and the unit
        placement's +7 ps are superseded.
    * - C-2
      - One hart offers both slots every cycle with small messages, after one
@@ -348,7 +357,7 @@ findings are C-2 and C-3.
      - minor
      - Any acting sync clears the waiting request.
      - review's encoder testbench, not in the repository. ``test=sync``
-       and ``test=reset_atb`` pass in run 021, but neither ends an ATB
+       and ``test=reset_atb`` pass in run 024, but neither ends an ATB
        reset while a sync request waits.
      - passed in the review; not covered by the top-level testbench
 
@@ -386,7 +395,7 @@ findings are below.
        gives n+9 for the fourth to sixth message of a cycle and n+10 for
        the seventh and eighth. This is a changed promise, not a fix.
      - latency testbench, cases ``eight 4-byte`` and ``seven 4-byte``
-     - accepted: 71 of 71 records within their limits in run 021
+     - accepted: 71 of 71 records within their limits in run 024
    * - W-2
      - The interface gave n+9 only for the second message of a wide pair,
        and the latency testbench enforced only the bound, never its own
@@ -397,7 +406,7 @@ findings are below.
        testbench holds each record to n+9, or n+10 behind six messages of
        its cycle, and still prints where the plan differs.
      - latency testbench, case ``three harts 12B``
-     - passed in run 021; the plan column still ignores byte limits across
+     - passed in run 024; the plan column still ignores byte limits across
        harts
    * - W-3
      - The testbench and the latency testbench keep their own copy of the
@@ -416,7 +425,7 @@ findings are below.
      - \-
      - latency testbench, cases ``4 10 18``, ``14 14 4`` and ``18 10 4``;
        top-level testbench 18 of 18
-     - passed in run 021
+     - passed in run 024
    * - W-5
      - The packer's loss, sync and length terms without chunk_valid. From
        reset, whenever chunk_valid is low, chunk_sync and chunk_loss are
@@ -430,7 +439,7 @@ findings are below.
        opened, since the frozen RTL was built as it stands.
      - k-induction proof of the review (not in the repository, so it
        cannot be run again); top-level testbench 18 of 18
-     - passed in run 021 (testbench); the proof is recorded only as the
+     - passed in run 024 (testbench); the proof is recorded only as the
        review's result
 
 5 Findings at release

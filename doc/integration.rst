@@ -17,10 +17,16 @@ Interface Specification. A record sampled at the record port reaches the
 burst FIFO within the bound of section 4.3 of that document, which the
 trace-stop logic of the cluster may rely on.
 
-The block is routed but is not signed off, and the README lists what is
-open. Each figure in these notes that depends on the layout names the run
-that measured it. The figures are those of run 021, the release run from a
-clean checkout, whose signoff run failed on three items (README).
+The block is signed off. Run 024, the release run from a clean checkout at
+commit 2c5ef7a, gave SIGNOFF PASS, and the project's scripts run beside it
+passed. Each figure in these notes that depends on the layout names the run
+that measured it. Run 024 kept every stage of run 023 up to the routed ECO,
+so the placement, clock tree and routing are run 023's, and it ran the
+shift ECO and the final stages again. Run 023 had missed shift hold by 1.4
+to 3.4 ps on the input path from atb_syncreq to
+u_trace_buffer.atb_master.syncreq_sample/D, which its shift ECO left to the
+functional repair. The shift ECO now also delays the D pins reached from
+the ATB and AXI4-Lite inputs.
 
 The outline was frozen at RTL freeze from the netlist at MERGE_WIDTH = 3
 (dte Design Specification, section 6.1). Its coordinates are listed below,
@@ -35,8 +41,8 @@ core                              (1.728, 1.080) to (227.664, 142.290) um
 SRAM array, 2 rows of 4           (176.224, 69.072) to (227.664, 142.272) um,
                                   flush with the north and east core edges,
                                   with a 3 um keep-out around it
-placed instances                  119,289 standard cells with taps, and 8
-                                  SRAMs (run 021)
+placed instances                  119,321 standard cells with taps, and 8
+                                  SRAMs (run 024)
 ================================  ============================================
 
 An earlier freeze at MERGE_WIDTH = 4 had set 233.28 um by 145.80 um, whose
@@ -66,22 +72,22 @@ timing and must be held by the cluster within its own clock budget.
 
 Port budgets count from the mean clock arrival at the port registers of
 each clock, so the cluster balances each clock to that arrival. The mean
-arrivals measured by the signoff clocks check in run 021 are listed below.
+arrivals measured by the signoff clocks check in run 024 are listed below.
 
 ==========  =====  ============  ============  ============
 Clock       Mode   SS (ps)       TT (ps)       FF (ps)
 ==========  =====  ============  ============  ============
-clk_core    func   283.6         230.0         203.0
-clk_cfg     func   200.6         150.8         124.7
-clk_atb     func   150.3         115.1         95.4
-scan_clk    shift  323.2         258.7         225.8
+clk_core    func   278.8         225.1         198.0
+clk_cfg     func   201.9         151.8         125.5
+clk_atb     func   151.8         116.0         96.0
+scan_clk    shift  318.2         253.7         220.7
 ==========  =====  ============  ============  ============
 
 The clk_core insertion inside the block is at most 350 ps from its pin
-(target). Run 021 measured 354.2 ps at SS on the latest sink (an S2
-flip-flop, over the target), 282.6 ps for the mean of the unscheduled
-flip-flops, and 252.1 ps and 285.9 ps for the latest sink at FF and TT. The Liberty views carry the arrivals of the
-database that they were written from.
+(target). Run 024 measured 343.5 ps at SS on the latest sink (an S2
+flip-flop), 277.9 ps for the mean of the unscheduled flip-flops, and 248.0
+ps and 277.4 ps for the latest sink at FF and TT. The Liberty views carry
+the arrivals of the database that they were written from.
 
 3 Pins and port budgets
 =======================
@@ -138,9 +144,9 @@ scan_enable
 In the shift mode every port is timed against scan_clk, with 3 ns each way
 for the tester, and scan_mode and scan_enable are held high. In both modes
 every input is driven by a BUFx2_ASAP7_75t_L of the cluster, and every output
-sees 10 fF beyond the block edge. The clocks check of run 021 found the
+sees 10 fF beyond the block edge. The clocks check of run 024 found the
 skew among the port registers of each clock within its limit at every
-corner (38.9 ps for clk_core at SS, against 47.1).
+corner (38.8 ps for clk_core at SS, against 47.1).
 
 4 Resets
 ========
@@ -174,29 +180,29 @@ to them from M9. Signals of the block use M2 to M7, within the limit of M1 to
 M7, and above M7 the block holds only its M8 supply straps.
 
 The power of the block at the workload run of the testbench, computed by the
-signoff power check of run 021 at TT with its switching activity, is listed
+signoff power check of run 024 at TT with its switching activity, is listed
 below. It is an estimate, because the SRAMs are counted at the stated 2 mW
 each and the activity comes from a simulation without cell delays.
 
 ==================================  ==========
 Part                                Power (mW)
 ==================================  ==========
-internal                            62.5
+internal                            62.7
 switching                           14.8
 leakage                             1.2
 SRAMs, 8 x 2 mW                     16.0
-Total                               94.5
+Total                               94.7
 ==================================  ==========
 
 The static IR drop inside the block must stay under 2.5% on each rail
-(target). Run 021 measured it with ideal supplies at the M8 pins of each
+(target). Run 024 measured it with ideal supplies at the M8 pins of each
 net (estimates, since the SRAMs are counted at 2 mW each).
 
 ======  ==============  ==================================================
 Rail    Drop            Worst point
 ======  ==============  ==================================================
-VDD     1.20%, 8.4 mV   SRAM clock tap of sram_0 at (172.6, 140.7) um
-VSS     1.99%, 13.9 mV  hold cell hold21915 at (172.7, 140.4) um, beside
+VDD     1.14%, 8.0 mV   SRAM clock tap of sram_2 at (172.6, 132.6) um
+VSS     1.75%, 12.3 mV  hold cell hold21799 at (172.7, 140.4) um, beside
                         the SRAM taps at the array's north-west corner
 ======  ==============  ==================================================
 
@@ -266,8 +272,8 @@ model.
 
 The loading check reads the LEF and both netlists into OpenROAD, each
 Liberty model and SPEF with the netlist into OpenSTA, and compares the GDS
-outline with the LEF size. In run 021 it passed: the LEF is 229.392 x
-143.370 um with 1,350 signal pins matching the netlist, 116,310 instances
+outline with the LEF size. In run 024 it passed: the LEF is 229.392 x
+143.370 um with 1,350 signal pins matching the netlist, 116,342 instances
 linked, three Liberty models of 2,461 arc sets each, and each SPEF read with
 26 drivers unannotated, none of them with loads. The SRAM instances appear in
 the GDS as the empty fakeregfile_128x64 cells of the ASAP7 platform, which

@@ -118,13 +118,16 @@ requirement, which lets the sustained throughput follow the width.
 ---------------------
 
 Figures of the floorplan and the clock tree as built (sections 6 and 7) are
-those of run 021, the release run from a clean checkout, on the frozen RTL
-of commit 98585c3, and each names its run. Where a figure of run 018 stays,
-it is named as such. The latency
-figures of section 2.2 come from the latency testbench on the same RTL. The
-worst slack of -52 ps for a lane and +7 ps for the merge arbiter with its
-crossbar come from a quick placement of each unit alone at SS, which sees
-neither the wiring nor the clock tree of the block.
+those of run 024, the release run from a clean checkout, on the frozen RTL of
+commit 98585c3, and each names its run. Run 024 kept every stage of run 023
+up to the routed ECO, and ran the shift ECO and the final stages again. The
+tree, routing and ECO stages were built in run 023 on the placement of run
+021, so figures of those stages name run 023. Where a figure of run 018
+stays, it is named as such. The latency figures of section 2.2 come from the
+latency testbench on the same RTL. The worst slack of -52 ps for a lane and
++7 ps for the merge arbiter with its crossbar come from a quick placement of
+each unit alone at SS, which sees neither the wiring nor the clock tree of
+the block.
 
 All other figures in this document are those of the plan, figures derived
 from them (marked as derived), and estimates. Figures that rest on the
@@ -669,15 +672,15 @@ core width, 1.6 x 141.210 um              225.936 um, 4,184 sites of
                                           0.054 um
 die, with 1.728 um and 1.080 um margins   229.392 x 143.370 um
 die area                                  32,888 um2
-placed, final database                    119,289 standard cells with
-                                          taps, and 8 SRAMs (run 021)
+placed, final database                    119,321 standard cells with
+                                          taps, and 8 SRAMs (run 024)
 ========================================  ===========================
 
 The core is rounded to whole rows and sites, so the starting utilization
 lands within a few tenths of a percent of 54% (check_area read 54.00% in
-runs 018 and 021). The tap area depends on the core, so the floorplan stage iterates the
-size four times. The die area stays under the ceiling of 34,013 um2 that the
-outline of the width-4 netlist set.
+runs 018, 021, 023 and 024). The tap area depends on the core, so the
+floorplan stage iterates the size four times. The die area stays under the
+ceiling of 34,013 um2 that the outline of the width-4 netlist set.
 
 6.2 Regions
 -----------
@@ -702,8 +705,8 @@ The four lanes hold 84,803 of the 111,499 cells measured by unit (section
 1.3), so the lane region reaches well down from the north edge. The SRAM
 array with its keep-out takes 54.44 um x 76.22 um, about 4,150 um2 of the
 core, and the cells as scan flops fill the rest at about 54% (derived). The
-placed design reached 56.2% after detailed placement (run 018; run 021's
-placement is equal to it).
+placed design reached 56.2% after detailed placement (run 018; the placement
+of runs 021, 023 and 024 is equal to it).
 
 6.3 SRAM array
 --------------
@@ -825,17 +828,16 @@ leaf       BUFx12 or BUFx16f       up to 48 flip-flops within 40 um of half peri
 
 A clock gate whose leaves spread over more than 60 um of half perimeter is
 cloned, one copy for each part, each on the gate's own clock, enable and test
-enable nets (155 clones of 97 gates in runs 018 and 021). Leaves are held to 40 um,
-because the router takes leaf nets as signals on M2 and M3 and threads them
-through the packed queue entries. The SRAM clock pins are taken off the tree
-before it is built. A BUFx16f source at the array's west edge, fed from the
-root net, drives one BUFx12f tap for each macro. The taps of one row stand 4
-um apart down the edge, and each has a delay chain ahead of it that sets its
-arrival. The clk_cfg and clk_atb
-trees are built by the tree builder from their muxes. scan_clk reaches the
-three muxes through repeaters at most 60 um apart, and in shift mode the
-scan_clk branch of each mux is delayed until the mean arrivals of the three
-trees agree within 8 ps.
+enable nets (155 clones of 97 gates in runs 018, 021 and 023). Leaves are
+held to 40 um, because the router takes leaf nets as signals on M2 and M3 and
+threads them through the packed queue entries. The SRAM clock pins are taken
+off the tree before it is built. A BUFx16f source at the array's west edge,
+fed from the root net, drives one BUFx12f tap for each macro. The taps of one
+row stand 4 um apart down the edge, and each has a delay chain ahead of it
+that sets its arrival. The clk_cfg and clk_atb trees are built by the tree
+builder from their muxes. scan_clk reaches the three muxes through repeaters
+at most 60 um apart, and in shift mode the scan_clk branch of each mux is
+delayed until the mean arrivals of the three trees agree within 8 ps.
 
 7.2 Insertion budget
 --------------------
@@ -847,25 +849,27 @@ column's north macro, at (219.3, 140.4) um, lies about 357 um from the
 clk_core pin at the west end of the south edge, and the path through the
 root at the core centre is about as long (derived). The mean arrival T0 of
 unscheduled flip-flops is budgeted at 300 ps at SS, as listed below with the
-figures of run 021.
+figures of run 024.
 
 ==================================================  ==============  ================
-Part                                                Plan or limit   Run 021, SS
+Part                                                Plan or limit   Run 024, SS
                                                     (ps)            (ps)
 ==================================================  ==============  ================
 clock_mux at the root                               25              \-
 repeated trunk and branch wire, about 270 um        170             \-
 clock gate and leaf buffer                          100             \-
-T0, mean of the unscheduled flip-flops              300             282.6
-latest sink (packer group[0].mask[29], in S2)       350             354.2
-skew of the unscheduled flip-flops                  under 80        69.6
+T0, mean of the unscheduled flip-flops              300             277.9
+latest sink (packer group[0].data[194], in S2)      350             343.5
+skew of the unscheduled flip-flops                  under 80        69.9
 ==================================================  ==============  ================
 
-At FF and TT the latest sink arrives at 252.1 and 285.9 ps, with T0 at 202.5
-and 229.2 ps and skew 63.3 and 63.6 ps (run 021). The insertion limit is
-missed at SS by an S2 sink, whose mean arrival of 325.2 ps (T0 and an offset
-of +42.7 ps) reads 354.2 ps on the late arrival with the 5% derate. Run 018
-read 363.2 ps on an S2 sink 42.5 ps after a T0 of 293.0 ps.
+At FF and TT the latest sink arrives at 248.0 and 277.4 ps, with T0 at 197.5
+and 224.4 ps and skew 64.3 and 64.4 ps (run 024). The insertion limit is met
+at SS with 6.5 ps to spare. The latest mean arrival there, 316.1 ps, is T0
+and the largest S2 offset of +38.2 ps, and the latest sink reads 343.5 ps on
+the late arrival with the 5% derate. The limit was missed by S2 sinks in
+run 021 (354.2 ps, 42.7 ps after a T0 of 282.6 ps) and in run 018 (363.2 ps,
+42.5 ps after a T0 of 293.0 ps).
 
 Unscheduled flip-flops lie within T0 plus or minus 40 ps, which keeps their
 skew within the target of 80 ps. No sink may arrive later than 350 ps. The far-corner
@@ -910,23 +914,23 @@ data leaves the S2 registers 30 ps after the wclk edge, which adds to the hold
 margin at the SRAM inputs, whose model asks for 50 ps of setup and of hold
 (estimate).
 
-The arrivals measured on the routed database of run 021 at SS are listed
-below, against the T0 of 282.6 ps. Each offset is the mean of the early and
+The arrivals measured on the routed database of run 024 at SS are listed
+below, against the T0 of 277.9 ps. Each offset is the mean of the early and
 late arrival less T0.
 
 =====  =====  ======  =============================  ==============  ======
 Group  Sinks  Plan    Offset, min / mean / max (ps)  Plan error max  Result
 =====  =====  ======  =============================  ==============  ======
-S1     5      -60 ps  -55.1 / -54.9 / -54.8          5.2             pass
-S2     592    +30 ps  +12.8 / +29.6 / +42.7          17.2            pass
-S3     8      0 ps    -23.7 / +0.1 / +18.5           23.7            pass
-S4     8      0 ps    -22.9 / -0.1 / +17.8           22.9            pass
+S1     5      -60 ps  -55.1 / -54.9 / -54.9          5.1             pass
+S2     592    +30 ps  +17.1 / +27.7 / +38.2          12.9            pass
+S3     8      0 ps    -18.0 / +0.1 / +12.4           18.0            pass
+S4     8      0 ps    -17.2 / +0.5 / +12.9           17.2            pass
 =====  =====  ======  =============================  ==============  ======
 
 In run 018, with the SRAM taps on the quadrant nets, group 1 banks 2 and 3
 were 38.1 and 36.2 ps late. At FF and TT the offsets are reported only; the
-largest plan error there is S2's, 35.5 ps at FF, where its mean offset
-shrinks to +16.0 ps.
+largest plan error there is S2's, 32.8 ps at FF, where its mean offset
+shrinks to +15.2 ps.
 
 7.4 Building the offsets
 ------------------------
@@ -1034,6 +1038,14 @@ the repair there                                without the repair), then +30.1
                                                 legalization
 run 021, extracted, then after the routed ECO   +5.6 ps, then +25.9 ps (margin 25)
 run 021, signoff                                +25.9 ps
+run 023, after the tree's repair                +19.9 ps
+run 023, global routes, before and after        -24.6 ps, then +30.2 ps, and +16.7 ps
+the repair there                                after legalization
+run 023, extracted, then after the routed ECO   -0.4 ps, then +25.2 ps in the ECO
+                                                (margin 25) and +19.6 ps once
+                                                routed
+run 023, signoff                                +19.5 ps
+run 024, signoff                                +19.5 ps
 ==============================================  ======================================
 
 The gap of run 018 falls on the paths from the lane queues' stored stream
@@ -1041,9 +1053,11 @@ numbers into the merge's select and snapshot registers, whose placement
 buffers (141 and 155 ps) the estimate undercounts. A margin of 40 ps covers
 the other paths. The flow therefore repairs setup again on the global routes,
 with a margin of 30 ps, and on the extracted routes in the ECO stage with a
-margin of 25 ps, where the flow's figure equalled signoff's in run 021. A
-clone that skipped the repair on the global routes read -39.8 ps after
-extraction, against +5.6 ps with it (run 021).
+margin of 25 ps, where the flow's figure equalled signoff's in run 021. In
+run 023 the ECO read +25.2 ps and its routed changes +19.6 ps, and signoff
+read +19.5 ps in runs 023 and 024. A clone that skipped the repair on the
+global routes read -39.8 ps after extraction, against +5.6 ps with it (run
+021).
 
 Hold is repaired at FF after the tree, then on the routed database. The
 margins are derived below.
@@ -1063,6 +1077,14 @@ run 021, extracted (SS and FF in one session)   -20.8 ps; the routed ECO added 1
                                                 cells, and read -1.3 ps after its
                                                 route and +1.3 ps at final
 run 021, signoff, func mode                     +22.0, +11.0 and +5.0 ps at SS, TT, FF
+run 023, after repair and legalization          +1.9 ps
+run 023, extracted (SS and FF in one session)   -21.4 ps; the routed ECO added 152
+                                                hold buffers and 9 delay cells,
+                                                and read +5.1 ps after its route
+                                                and at final
+run 023, signoff, func mode                     +23.2, +12.4 and +4.8 ps at SS, TT, FF
+run 024, signoff, func mode                     +23.3, +12.4 and +4.1 ps at SS, TT, FF
+run 024, signoff, shift mode                    +13.8, +4.6 and +1.9 ps at SS, TT, FF
 shift paths into SI pins                        5 ps margin, since one leaf gives
                                                 about 17 ps at FF and the routed
                                                 arrivals of 95% of such pairs stayed
@@ -1071,26 +1093,41 @@ hold lent by the schedule (plan)                90 ps from S1 into S2, 60 ps fro
                                                 into unscheduled flip-flops
 ==============================================  ======================================
 
-Shift-mode hold is repaired by the shift ECO on the routed database, with
-a delay cell in front of each SI pin, each synchronizer first stage and each
-D pin of the ATB master's beat registers (atb_data, atb_id) below the
-margin of 5 ps; other D pins are left to the functional repair. The beat
-registers' paths from the async FIFO's entries are bounded to 941 ps with
-their hold cut in func.sdc, and their clk_atb paths had 152.6 ps of setup
-at SS in run 021, so the cells cost no mission timing.
+Shift-mode hold is repaired by the shift ECO on the routed database. It
+puts a delay cell in front of each pin below the margin of 5 ps that is an
+SI pin, a synchronizer first stage, a D pin of the ATB master's beat
+registers (atb_data, atb_id) or a D pin reached from an ATB or AXI4-Lite
+input (atb_ready, atb_afvalid, atb_syncreq, axi\_\*). Other D pins are left
+to the functional repair. The beat registers' paths from the async FIFO's
+entries are bounded to 941 ps with their hold cut in func.sdc, and their
+clk_atb paths had 148.9 ps of setup at SS in run 024. The ATB and AXI4-Lite
+inputs are timed in shift mode from the mean register arrival with no
+minimum delay, as the scan_in ports are, while in func mode their budgets
+leave room for a delay cell (560 ps of input delay in the 1,250 ps of
+clk_atb, 750 ps in the 1,882 ps of clk_cfg). From atb_syncreq into the ATB
+master's syncreq_sample register, setup at SS read 519.6 ps in run 023 and
+416.8 ps with the delay cell in run 024, so the cells cost no mission
+timing.
+
 Run 018, before the synchronizer stages were added, left -78.8 ps at SS on
-cfg_rst_n into its reset synchronizer. Run 021 meets shift hold at SS and
-TT (+8.1 and +5.2 ps) and misses it at FF by 1.9 ps on 4 D pins of the ATB
-master's atb_data registers, fed from the async FIFO's slots, which the
-shift ECO of run 021 left; a trial with the beat registers delayed (run
-022) read +1.5 ps at FF.
+cfg_rst_n into its reset synchronizer. Run 021 missed shift hold at FF by
+1.9 ps on 4 D pins of the ATB master's atb_data registers, fed from the
+async FIFO's slots, which its shift ECO left. Run 023 delayed the beat
+registers and missed shift hold by 1.4, 2.8 and 3.4 ps at SS, TT and FF on
+one endpoint, the atb_syncreq port into syncreq_sample. Its shift ECO left
+that pin to the functional repair, and the flow's single-corner sessions
+read it 4 to 7 ps above signoff (+5.4, +0.5 and +1.2 ps). Run 024 also
+delays the D pins reached from the ATB and AXI4-Lite inputs (134 delay
+cells, against 132 in run 023) and meets shift hold at signoff. Its worst
+shift endpoint is the atb_afvalid port into atb_flush_request_reg (+1.9 ps
+at FF), and syncreq_sample reads +39.0 ps at FF.
 
 The SRAM inputs need 50 ps of hold after wclk in the typical model, and 10
 ps of hold uncertainty, so 60 ps in all (estimate). The S2 registers launch
 their data with their own offset against the wclk offset of S3, so their
 clock-to-output and wire must cover 60 ps less the difference of the two
 offsets. In the plan this is 60 - (30 - 0) = 30 ps. With the mean offsets of
-run 021 it is 60 - (29.6 - 0.1) = 30 ps at SS and 60 - (16.0 - 1.3) = 45 ps
+run 024 it is 60 - (27.7 - 0.1) = 32 ps at SS and 60 - (15.2 - 1.5) = 46 ps
 at FF, where the S2 offset shrinks. The fast corner is therefore where hold
 cells are needed at the SRAM inputs (derived).
 
@@ -1105,16 +1142,16 @@ times the tree stage's estimate at SS (67.4 ps against 37.2 ps on a BUFx12
 leaf of 28 flip-flops), and a BUFx16f on that leaf read 68.1 ps (trial run
 022), so the wire, not the driver, sets the slew. A leaf whose far pins see
 more than 30 ps at SS on the estimate is therefore split in two, since
-60 / 1.9 = 31.6 ps (derived). Run 023 split 125 leaves this way, and its
-worst clock pin read 42.3 ps at TT after detailed routing. A clock gate whose leaves
-spread over more than 60 um is cloned, and a tap drives up to 8 gates within
-60 um.
+60 / 1.9 = 31.6 ps (derived). Run 023 split 125 leaves this way, and the
+worst clock pin read 51.1 ps at TT at the signoff of run 024, on a clk_cfg
+register. A clock gate whose leaves spread over more than 60 um is cloned,
+and a tap drives up to 8 gates within 60 um.
 
 8.4 Targets
 -----------
 
 The targets are listed below with the check that measures each. The results
-of run 021, the release run, against each target are given in the
+of run 024, the release run, against each target are given in the
 README.
 
 .. list-table::

@@ -91,3 +91,124 @@ now puts an HB4xp67 in front of each pin that the repair leaves under its
 first ECO's database, one cell on each of the eight pins took the worst
 hold to +5.1 ps, and setup stayed at +18.6 ps. The first ECO's shift ECO
 was stopped, and the run went on from the ECO at commit 63e80a2.
+
+ECO, shift ECO and final (commit 63e80a2), SS and FF loaded in one
+session, so hold here reads a few ps below signoff's single-corner
+sessions::
+
+    eco           1806 s  setup -0.4 -> +25.2 ps (61 endpoints, 56 cells
+                          resized, 55 of them to another threshold
+                          voltage); func hold -29.9 ps on 303 endpoints ->
+                          152 hold buffers, -23.5 ps left, 9 record-port
+                          paths under the margin -> 9 delay cells, +5.0
+                          ps; slew: 11 nets
+                          over 280 ps; 615 cells changed or moved, 1,320
+                          scan enable nets, 1,947 nets routed again;
+                          violations by iteration 9073 1111 587 18 3 3 0
+    eco_extract    185 s  setup +19.6 ps; hold +5.1 ps
+    eco_shift     1515 s  shift hold -98.3 ps before; 15 SI pins and 113
+                          synchronizer and beat D pins delayed, 132 delay
+                          cells; 2 other endpoints under the 5 ps margin
+                          left as they were; -0.1 ps after on estimates;
+                          1,580 nets routed again; violations by iteration
+                          7148 939 398 16 2 2 0
+    final           30 s  18,843 um2 of cells, 59% utilization
+    final_extract  175 s  setup +19.5 ps, TNS 0; func hold +5.1 ps
+    gds             17 s
+
+Neither ECO route stopped on DRT-1231, so the retry was again not used.
+Single-corner sessions of the flow on the final SPEF read shift hold at
++5.4, +0.5 and +1.2 ps at SS, TT and FF, the worst at
+u_trace_buffer.atb_master.syncreq_sample/D from the atb_syncreq port, one
+of the two endpoints that the shift ECO leaves to the functional repair.
+
+Signoff (``make signoff THREADS=7 SIGNOFF_FLAGS=--record``, commit b0231a8)
+=========================================================================
+
+The pending list was empty. SIGNOFF FAIL, 26 checks passed; failed: slack::
+
+    FAIL  slack        33 of 36 items passed, 580 s
+            fail hold/shift/SS: -0.001412 ns (at least 0), atb_syncreq to u_trace_buffer.atb_master.syncreq_sample/D; 1 of 36931 endpoints miss, by 0.001412 ns in all
+            fail hold/shift/TT: -0.002794 ns (at least 0), atb_syncreq to u_trace_buffer.atb_master.syncreq_sample/D; 1 of 36931 endpoints miss, by 0.002794 ns in all
+            fail hold/shift/FF: -0.003363 ns (at least 0), atb_syncreq to u_trace_buffer.atb_master.syncreq_sample/D; 1 of 36931 endpoints miss, by 0.003363 ns in all
+    PASS  clocks       16 of 16 items passed, 2530 s
+    SIGNOFF FAIL dte (not signed off): 26 passed; failed: slack
+
+Figures, against run 021::
+
+    figure                          run 021              run 023
+    setup, func, SS                 +25.9 ps             +19.5 ps
+    hold, func, SS / TT / FF        +22.0 / +11.0 / +5.0  +23.2 / +12.4 / +4.8 ps
+    hold, shift, SS / TT / FF       +8.1 / +5.2 / -1.9   -1.4 / -2.8 / -3.4 ps
+    slew, worst signal pin, SS      279.7 ps             296.3 ps (none over 320)
+    clock-pin slew, TT              67.4 ps (12 over)    51.1 ps (none over 60)
+    IR drop VDD / VSS (estimates)   1.20% / 1.99%        1.14% / 1.75%
+    power at TT (estimate)          94.5 mW              94.7 mW
+
+The clock-pin slew and the insertion are met. The worst clock pin is now a
+clk_cfg register (u_config_regs.live_high[3][6]), on the tree that the tree
+builder makes for clk_cfg, not a clk_core leaf. The one miss is the input
+path from atb_syncreq to syncreq_sample in shift mode, which the shift ECO
+left to the functional repair as one of its two other endpoints. The flow's
+single-corner sessions read it at +5.4, +0.5 and +1.2 ps, about 4 to 7 ps
+above signoff. The shift ECO of commit 2c5ef7a therefore also delays the D
+pins reached from the ATB and AXI4-Lite inputs (run 024).
+
+Own checks (``make signoff``): check_clocks, check_area (hold buffers 2.26%
+of cell area, SLVT 3.65% of logic cells, outline and 54.00% starting
+utilization), scan_shift (16 of 16 chains), latency (71 of 71) and xcheck
+(5 of 5) passed. Excerpt of check_clocks (reports/clock_arrival.rpt)::
+
+    Mode   Corner   Insertion  Skew     T0  |Offset| max  Plan error max  Result
+    func   slow         343.5  69.8  277.9          55.1            18.0  pass
+    func   fast         248.1  64.3  197.5          45.1            32.8  pass
+    func   typical      277.5  64.4  224.4          47.9            24.9  pass
+    shift  slow         384.3  69.8  315.9          55.1            18.0  pass
+    shift  fast         272.1  64.3  220.2          45.1            32.8  pass
+    shift  typical      307.3  64.4  252.4          47.9            24.9  pass
+
+Insertion is judged in func mode on the late arrival (5% derate); in shift
+mode it is reported only. Offsets are the mean of early and late arrivals
+less T0, judged against the plan at SS in func mode and reported elsewhere.
+Schedule groups, planned and measured offsets (ps, min / mean / max)::
+
+    group  sinks  plan  func SS              func TT              func FF
+    S1         5   -60  -55.1 -54.9 -54.8    -47.9 -47.7 -47.6    -45.1 -44.9 -44.8
+    S2       592   +30  +17.2 +27.7 +38.2     +5.1 +19.7 +29.0     -2.8 +15.2 +24.2
+    S3 wclk    8     0  -18.0  +0.1 +12.4     -7.5  +2.0 +23.3     -5.6  +1.5 +27.7
+    S4 rclk    8     0  -17.2  +0.5 +12.9     -7.5  +2.4 +23.8     -5.6  +1.8 +28.2
+
+In shift mode each corner's offsets equal those of func mode at the same
+corner. The latest sink at SS is an S2 flip-flop
+(u_trace_buffer.packer.group[0].data[194]), 38.2 ps after T0, and the
+insertion is 6.5 ps under the limit, against 4.2 ps over in run 021. The
+split leaves lowered T0 by 4.7 ps and the latest S2 offset by 4.5 ps. The
+S2 group is 32.8 ps off its plan at FF, where offsets are reported only.
+
+Views (``make views THREADS=7``, beside the signoff run)
+=======================================================
+
+Every stage was kept ("inputs unchanged"), and the views were written from
+final.odb, one OpenROAD session for each corner, with no driving cell on any
+port. ``tests/views/load_views.sh`` then loaded each view once::
+
+    files        GDS 192.7 MB, LEF 212 kB, dte.v 15.0 MB, dte_physical.v
+                 44.3 MB, Liberty 867 to 868 kB each, SPEF 242.3 MB each,
+                 func and shift SDC
+    lef_netlist  LEF dte BLOCK 229.392 x 143.370 um, 1,352 pins (1,350
+                 signal on M4 73, M5 641, M6 72, M7 564 shapes; VDD and
+                 VSS 13 shapes each on M8), obstructions on M1 to M7;
+                 dte.v linked in OpenROAD: 116,340 instances (8 macros),
+                 1,350 ports, 117,979 nets; LEF pins match the ports
+    physical     dte_physical.v linked: 520,524 instances, 404,184 of them
+                 physical-only
+    liberty      each of SS, TT and FF read with the kit libraries and the
+                 SRAM view, 2,461 timing arc sets (192 clock to output,
+                 1,121 hold, 1,142 setup, 3 + 3 clock tree path), linked
+                 as a cell of a wrapper with 2,455 timing edges
+    parasitics   dte.v with each corner's libraries and SPEF in OpenSTA:
+                 26 drivers unannotated, none with loads; func SDC read at
+                 SS, shift SDC at FF
+    gds_outline  GDS top cell box (0, 0) to (229.392, 143.370) um, equal
+                 to the LEF size
+    VIEWS PASS

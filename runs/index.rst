@@ -38,6 +38,8 @@ Run   Stage reached        WNS (ps)    TNS (ps)      Hold (ps)  Overflow  DRC   
 020   release, GR (stop)   +30.1       0             -24.3      0         \-     \-
 021   signoff run          +25.9       0             -1.9       0         0      16,485
 022   shift ECO trial      +25.9       0             +1.5       0         0      \-
+023   signoff run          +19.5       0             -3.4       0         0      16,596
+024   signoff run, PASS    +19.5       0             +1.9       0         0      16,596
 ====  ===================  ==========  ============  =========  ========  =====  ==========
 
 The setup and TNS of runs 015 and 018 are signoff's,
@@ -50,4 +52,8 @@ run 020's those of its second attempt, whose detailed route was stopped.
 Run 021 is the release run from a clean checkout: signoff's setup and TNS,
 and its worst hold, in shift mode at FF (func mode met). Run 022 is a trial
 of the shift ECO on run 021's database: the flow's setup, and signoff's
-shift hold at FF; its signoff failed on clock-pin slew alone.
+shift hold at FF; its signoff failed on clock-pin slew alone. Runs 023
+and 024 are release runs from the same clean clone, with signoff's setup
+and TNS and its worst hold in any mode and corner. Run 024 kept run 023's
+stages up to the routed ECO and ran the shift ECO and the later stages
+again.

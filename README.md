@@ -9,41 +9,33 @@ address ranges become delta messages, are merged oldest first, packed into
 
 ![layout of dte: SRAM array, pins and M8 grid](doc/images/layout.png)
 
-The picture is run 021's final database drawn by `make picture`
+The picture is run 024's final database drawn by `make picture`
 (scripts/layout_picture.tcl) with the cells and the layers below M7 hidden:
 the eight SRAMs at the northeast, the record pins along the north edge west
 of them, the AXI4-Lite, control and scan pins along the south edge, and the
 M8 supply straps. The ATB pins on the east edge lie on M4 and M6 and are not
-drawn. `doc/images/routed.png` shows the same database with its routing.
+drawn.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is **not made**. The
-release run, run 021, took a clean checkout to GDS and through the whole
-`signoff` run: SIGNOFF FAIL, 22 checks passed. Three items stay open, each
-in `signoff/pending` with its figure:
+**Release 1.0** is commit 2c5ef7a, at which the release run was made; later
+commits change only the records and documents. The block is **signed
+off**: the release run, run 024, took a clean clone at that commit through
+`make signoff` (the stages up to the routed ECO kept from run 023 by their
+content hashes) to SIGNOFF PASS with 27 checks passed, and the own checks passed (check_clocks, check_area,
+scan_shift, latency and xcheck). `make views` wrote and loaded every
+hand-off view from its database (VIEWS PASS). `signoff/pending` is empty.
 
-- hold in shift mode at FF: -1.9 ps on 4 of 36,931 endpoints, from the
-  async FIFO's slot values into the ATB master's atb_data D pins, which
-  run 021's shift ECO did not delay (it delayed only SI pins and
-  synchronizer first stages);
-- clock-pin slew at TT: 67.4 ps against 60 on 12 pins, behind two BUFx12
-  leaves (signoff clocks);
-- clk_core insertion at SS: 354.2 ps against 350 at an S2 sink, 42.7 ps
-  after T0 on the late arrival (own check_clocks).
-
-The other three checks that failed (electrical, drc and ir) failed only
-because their pending rows had nothing left to hold, and those rows are
-removed. Setup is met (+25.9 ps), and the slew, DRC and IR drop misses of
-run 018 are gone. `make views` wrote and loaded every hand-off view from
-run 021's database.
-
-Run 021's stages ran with the flow of commit 30de57b. Since then the shift
-ECO also delays the ATB master's beat registers (flow/eco_shift.tcl), which
-a trial on run 021's database (run 022) took from -1.9 to +1.5 ps of shift
-hold at FF in signoff's timing. The trial's signoff run ended SIGNOFF FAIL
-with 26 checks passed and only clocks failed (68.1 ps on 8 pins). At the current commit `make signoff` keeps run 021's stages up to
-eco_extract and reruns the shift ECO and the stages after it.
+Run 024 kept the stages from synthesis to the ECO of run 023 by their
+content hashes and ran the shift ECO and the later stages again. Against the
+first release run (run 021), the tree stage now splits every clock leaf
+whose far pins see more than 30 ps of slew at SS on placement estimates
+(125 leaves), since the router's M2 and M3 leaf nets reached 1.9 times that
+estimate. That took the worst clock-pin slew at TT from 67.4 to 51.1 ps and
+the clk_core insertion at SS from 354.2 to 343.5 ps. The routed ECO now
+puts delay cells where repair_timing leaves hold under its margin, and the
+shift ECO also delays the D pins of the ATB beat registers and of the
+registers reached from the ATB and AXI4-Lite inputs.
 
 **RTL freeze**: the RTL is frozen at commit 98585c3, the last commit that
 changed rtl/. It sets MERGE_WIDTH to 3, since the sizing rule takes the width
@@ -54,36 +46,36 @@ The frozen outline is 229.392 um wide and 143.370 um high (ratio 1.600), die
 area 32,888 um2, computed from the frozen netlist at 54% starting
 utilization, under the ceiling of 34,013 um2 that the width-4 outline set.
 
-The table gives each target against its measured result in run 021 (flow
-scripts of commit 30de57b, RTL of commit 98585c3). Figures resting on the
-typical-only SRAM model are estimates.
+The table gives each target against its measured result in run 024 (flow
+scripts and signoff run of commit 2c5ef7a, RTL of commit 98585c3). Figures
+resting on the typical-only SRAM model are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, func, SS, 5% OCV, extracted | met | +25.9 ps (lane queue stored_older into the merge select) | signoff, run 021 |
-| hold, func, SS, TT and FF | met | +22.0, +11.0 and +5.0 ps | signoff, run 021 |
-| hold, shift | met | met at SS (+8.1 ps) and TT (+5.2 ps); -1.9 ps at FF on 4 endpoints (async FIFO slot values into atb_data) | signoff, run 021 |
-| clk_core insertion | at most 350 ps from its pin | 354.2 ps at SS at an S2 sink; 252.1 at FF, 285.9 at TT | check_clocks, run 021 |
-| skew among unscheduled flops | under 80 ps | 69.6 ps at SS (T0 282.6 ps); 63.3 at FF, 63.6 at TT | check_clocks, run 021 |
-| scheduled offsets | within 30 ps of plan at SS | S1 5.2, S2 17.2, SRAM wclk 23.7 and rclk 22.9 ps off plan at most | check_clocks, run 021 |
-| clock-pin slew | at most 60 ps | 67.4 ps at TT on 12 of 17,763 pins | signoff clocks, run 021 |
-| slew, capacitance, fanout | within limits | no pin over; worst slew 279.7 ps against 320 at SS | signoff electrical, run 021 |
-| hold buffers | under 8% of cell area | 2.39% (3,877 cells) | check_area, run 021 |
-| SLVT share | at most 35% of cells | 3.51% of logic cells | check_area, run 021 |
-| outline | width 1.6 times height, start at 54% | 229.392 x 143.370 um (1.600), 54.00%, die area 32,888 um2 | check_area, run 021 |
-| signal layers | M1 to M7 | M2 to M7, no global overflow, no violation left by the router | run 021 |
-| routing rules | no violation | pass | signoff routing, run 021 |
-| DRC | no class beyond a stock block's | pass on the 69 of 345 windows drawn | signoff drc, run 021 |
-| LVS | pass | pass | signoff lvs, run 021 |
-| IR drop | under 2.5% per rail | VDD 1.20%, VSS 1.99% (power 94.5 mW, estimates) | signoff ir and power, run 021 |
-| record port to SRAM write | at most 9 cycles without contention | n+8, n+9 for wide pairs and the fourth to sixth message of a cycle, n+10 behind six of its cycle (contention) | latency testbench, 71 of 71, run 021 |
-| throughput, bench_records_per_kcycle | at least 2,850 | 3,000 | signoff bench, run 021 |
-| testbench, coverage, mutants | pass | 18 of 18, coverage and mutants pass (28 of 30 caught) | signoff, run 021 |
-| gate-level simulation | the bench passes on the final netlist | 24 of 24 items | signoff gatesim, run 021 |
-| equivalence, crossings, structure | pass | pass on the routed netlist | signoff, run 021 |
-| scan chains | every chain shifts | 16 of 16 on the final netlist | scan_shift, run 021 |
-| reset checks | every reset case passes | 5 of 5 | xcheck, run 021 |
-| size | about 50,000 placed instances | 119,289 standard cells with taps and 8 SRAMs placed, 106,951 synthesized; the specification's corrected plan (section 1.3) | run 021 |
+| setup, func, SS, 5% OCV, extracted | met | +19.5 ps (lane 3 port_address into drop_run) | signoff, run 024 |
+| hold, func, SS, TT and FF | met | +23.3, +12.4 and +4.1 ps | signoff, run 024 |
+| hold, shift | met | +13.8, +4.6 and +1.9 ps at SS, TT and FF (atb_afvalid into atb_flush_request_reg) | signoff, run 024 |
+| clk_core insertion | at most 350 ps from its pin | 343.5 ps at SS at an S2 sink; 248.0 at FF, 277.4 at TT | check_clocks, run 024 |
+| skew among unscheduled flops | under 80 ps | 69.9 ps at SS (T0 277.9 ps); 64.3 at FF, 64.4 at TT | check_clocks, run 024 |
+| scheduled offsets | within 30 ps of plan at SS | S1 5.1, S2 12.9, SRAM wclk 18.0 and rclk 17.2 ps off plan at most | check_clocks, run 024 |
+| clock-pin slew | at most 60 ps | 51.1 ps at TT on a clk_cfg register, none of 17,763 pins over | signoff clocks, run 024 |
+| slew, capacitance, fanout | within limits | no pin over; worst slew 296.3 ps against 320 at SS | signoff electrical, run 024 |
+| hold buffers | under 8% of cell area | 2.26% (3,685 cells) | check_area, run 024 |
+| SLVT share | at most 35% of cells | 3.65% of logic cells | check_area, run 024 |
+| outline | width 1.6 times height, start at 54% | 229.392 x 143.370 um (1.600), 54.00%, die area 32,888 um2 | check_area, run 024 |
+| signal layers | M1 to M7 | M2 to M7, no global overflow, no violation left by the router | run 023 (routing), run 024 (ECO routes) |
+| routing rules | no violation | pass | signoff routing, run 024 |
+| DRC | no class beyond a stock block's | pass (258 rules of the deck) | signoff drc, run 024 |
+| LVS | pass | pass | signoff lvs, run 024 |
+| IR drop | under 2.5% per rail | VDD 1.14%, VSS 1.75% (power 94.7 mW, estimates) | signoff ir and power, run 024 |
+| record port to SRAM write | at most 9 cycles without contention | n+8, n+9 for wide pairs and the fourth to sixth message of a cycle, n+10 behind six of its cycle (contention) | latency testbench, 71 of 71, run 024 |
+| throughput, bench_records_per_kcycle | at least 2,850 | 3,000 | signoff bench, run 024 |
+| testbench, coverage, mutants | pass | 18 of 18, coverage (lines 100%, branches 99.2%) and mutants (28 of 30 caught) pass | signoff, run 024 |
+| gate-level simulation | the bench passes on the final netlist | 24 of 24 items | signoff gatesim, run 024 |
+| equivalence, crossings, structure | pass | pass on the routed netlist | signoff, run 024 |
+| scan chains | every chain shifts | 16 of 16 on the final netlist | scan_shift, run 024 |
+| reset checks | every reset case passes | 5 of 5 | xcheck, run 024 |
+| size | about 50,000 placed instances | 119,321 standard cells with taps and 8 SRAMs placed, 106,951 synthesized; the specification's corrected plan (section 1.3) | run 024 |
 
 Closed:
 
@@ -95,41 +87,36 @@ Closed:
   coverage and mutants in CI.
 - Flow from synthesis to GDS, one script a stage with content-checked
   checkpoints: chains ordered by clock gate, the own clk_core tree (leaves
-  within 40 um, gates cloned over 60 um, SRAM taps on a branch of their own)
-  with the skew schedule, repair on the tree with shift paths held to 5 ps,
-  global routing with setup and slew repair and legalization, detailed
-  routing, extraction in a session of its own, one routed ECO round for
-  setup, hold and slew, a shift-mode ECO for SI pins, synchronizer first
-  stages and (since run 021) the ATB beat registers, fill and GDS. Every timing figure after routing comes from a SPEF
-  read back per corner.
-- Setup (+25.9 ps), slew after hold cells, the V1.S.2 marker and the VSS
-  drop of run 018: met or gone in run 021.
-- SRAM clock arrivals: within 23.7 ps of plan at SS (38.1 ps in run 018).
+  within 40 um and split above 30 ps of estimated slew, gates cloned over
+  60 um, SRAM taps on a branch of their own) with the skew schedule, repair
+  on the tree with shift paths held to 5 ps, global routing with setup and
+  slew repair and legalization, detailed routing, extraction in a session
+  of its own, one routed ECO round for setup, hold and slew, a shift-mode
+  ECO for SI pins, synchronizer first stages, the ATB beat registers and
+  the registers behind the ATB and AXI4-Lite inputs, fill and GDS. Every
+  timing figure after routing comes from a SPEF read back per corner.
+- Timing, clock tree, slew, DRC, LVS and IR drop: met in run 024.
 - Hand-off views (`make views`): GDS, LEF, Liberty at SS, TT and FF, netlists
   with and without physical cells, SPEF per corner and both SDCs, each loaded
-  once by `tests/views/load_views.sh` (run 021).
+  once by `tests/views/load_views.sh` (run 024).
 
 Open:
 
-- Shift-mode hold at FF, -1.9 ps on 4 D pins of the ATB master in run 021.
-  The shift ECO now delays those beat registers' D pins (their func paths
-  from the FIFO entries are bounded to 941 ps with hold cut, and their
-  clk_atb paths had 152.6 ps of setup); trial run 022 read +1.5 ps. Not yet
-  in a release run.
-- Clock-pin slew at TT on 12 pins (up to 67.4 ps), all behind two BUFx12
-  leaves of lane last-value registers (28 flip-flops on one). A BUFx16f in
-  place of the worst leaf (trial run 022) read 68.1 ps, so the leaf's wire,
-  not its driver, sets the slew: the leaf must be split or routed shorter
-  in the tree stage.
-- clk_core insertion 354.2 ps at SS, 4.2 ps over, at an S2 sink 42.7 ps
-  after T0. Runs 015, 018 and 021 missed it with three different trees
-  (362.8, 363.2 and 354.2 ps).
-- Release 1.0: the release run is recorded, but it is not signed off.
-- CI: `.ci/run` passed in 1,529 s (25.5 minutes) at the last stop,
-  against an aim of 20.
+- CI: `.ci/run` passed 4 of 4 on a clean clone of the release commit in
+  23.4 minutes, against an aim of 20. Global placement takes about 21 minutes at any thread
+  count, and a change there reruns every stage of the release run.
+- Shift hold on the port paths reads 2 to 7 ps better in the flow's own
+  sessions than in signoff (atb_syncreq at FF: +1.2 against -3.4 ps in run
+  023; atb_afvalid at FF: +3.8 against +1.9 ps in run 024). The input
+  reference register that at_mean_arrival picks differs by about 1.4 ps;
+  the rest of the gap is not explained. The shift ECO's 5 ps margin does
+  not cover it, and atb_afvalid's path is signed off with 1.9 ps.
 - Leftovers in the code: the synchronizer list is parsed in two stage
   scripts, the post-tree preamble is repeated, the DUT hookup is repeated in
-  four testbenches, and cell_models.py repeats its branches.
+  four testbenches, cell_models.py repeats its branches, and the shift ECO
+  names the ATB beat registers that func.sdc also names. The ECO route's
+  retry on DRT-1231 was not needed in runs 023 and 024 and is untested on a
+  real stop.
 
 ## Building and testing
 
