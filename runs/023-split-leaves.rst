@@ -4,7 +4,7 @@
 
 ===============================================
 Run 023: split clock leaves and the ECO hold fix
-===============================================
+================================================
 
 The release clone of run 021, with build/ linked to run 021's folder, at 7
 threads. Synthesis to detail_place were kept by their hashes. The tree
@@ -123,7 +123,7 @@ u_trace_buffer.atb_master.syncreq_sample/D from the atb_syncreq port, one
 of the two endpoints that the shift ECO leaves to the functional repair.
 
 Signoff (``make signoff THREADS=7 SIGNOFF_FLAGS=--record``, commit b0231a8)
-=========================================================================
+===========================================================================
 
 The pending list was empty. SIGNOFF FAIL, 26 checks passed; failed: slack::
 
@@ -186,7 +186,7 @@ split leaves lowered T0 by 4.7 ps and the latest S2 offset by 4.5 ps. The
 S2 group is 32.8 ps off its plan at FF, where offsets are reported only.
 
 Views (``make views THREADS=7``, beside the signoff run)
-=======================================================
+========================================================
 
 Every stage was kept ("inputs unchanged"), and the views were written from
 final.odb, one OpenROAD session for each corner, with no driving cell on any

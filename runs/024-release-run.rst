@@ -79,7 +79,7 @@ corner. The latest sink at SS is an S2 flip-flop, 38.2 ps after T0. S2 is
 32.8 ps off its plan at FF, where the offsets are reported only.
 
 Signoff (``make signoff THREADS=7 SIGNOFF_FLAGS=--record``, commit 2c5ef7a)
-=========================================================================
+===========================================================================
 
 The pending list was empty. Excerpt of the verdict lines::
 
@@ -108,7 +108,7 @@ ps. The worst func hold at FF is a record port path into lane 2's port_data
 (+4.1 ps). runs/signoff.csv is written from this run.
 
 Views (``make views THREADS=7``, beside the signoff run)
-=======================================================
+========================================================
 
 Every stage was kept, and ``tests/views/load_views.sh`` loaded each view
 once, as in run 023: LEF dte BLOCK 229.392 x 143.370 um with 1,350 signal
