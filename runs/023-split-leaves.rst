@@ -2,7 +2,7 @@
 .. 023-split-leaves.rst: split clock leaves and the ECO hold fix
 .. ==========================================================================
 
-===============================================
+================================================
 Run 023: split clock leaves and the ECO hold fix
 ================================================
 
