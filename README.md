@@ -114,7 +114,13 @@ Open:
 - Leftovers in the code: the synchronizer list is parsed in two stage
   scripts, the post-tree preamble is repeated, the DUT hookup is repeated in
   four testbenches, cell_models.py repeats its branches, and the shift ECO
-  names the ATB beat registers that func.sdc also names. The ECO route's
+  names the ATB beat registers that func.sdc also names. The delay-cell
+  loop of the ECO's hold edit (flow/eco/01_hold.tcl) repeats the shift
+  ECO's, and that edit gives its 5 ps margin twice; both belong in one proc
+  beside route_added_cells. The hold edit works round repair_timing's
+  refusal to buffer the record-port paths, whose cause was not found.
+  Mending these changes the ECO stages' hashes after the release commit,
+  so they wait for the next flow change. The ECO route's
   retry on DRT-1231 was not needed in runs 023 and 024 and is untested on a
   real stop.
 
