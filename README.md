@@ -118,7 +118,9 @@ Open:
   loop of the ECO's hold edit (flow/eco/01_hold.tcl) repeats the shift
   ECO's, and that edit gives its 5 ps margin twice; both belong in one proc
   beside route_added_cells. The hold edit works round repair_timing's
-  refusal to buffer the record-port paths, whose cause was not found.
+  refusal to buffer the record-port paths, whose cause was not found. The
+  shift ECO takes a D pin as port-fed only when its worst path starts at an
+  ATB or AXI4-Lite input.
   Mending these changes the ECO stages' hashes after the release commit,
   so they wait for the next flow change. The ECO route's
   retry on DRT-1231 was not needed in runs 023 and 024 and is untested on a
