@@ -45,8 +45,9 @@ placed instances                  119,321 standard cells with taps, and 8
                                   SRAMs (run 024)
 ================================  ============================================
 
-An earlier freeze at MERGE_WIDTH = 4 had set 233.28 um by 145.80 um, whose
-area of 34,013 um2 stays the ceiling of the die area.
+The die area must stay at or under 32,888 um2, the area of this outline.
+An earlier freeze at MERGE_WIDTH = 4 had set 233.28 um by 145.80 um
+(34,013 um2), which no longer applies.
 
 2 Clocks
 ========

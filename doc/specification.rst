@@ -679,8 +679,9 @@ placed, final database                    119,321 standard cells with
 The core is rounded to whole rows and sites, so the starting utilization
 lands within a few tenths of a percent of 54% (check_area read 54.00% in
 runs 018, 021, 023 and 024). The tap area depends on the core, so the
-floorplan stage iterates the size four times. The die area stays under the
-ceiling of 34,013 um2 that the outline of the width-4 netlist set.
+floorplan stage iterates the size four times. The ceiling of the die area
+is 32,888 um2, the area of this outline, which replaced the 34,013 um2 that
+the outline of the width-4 netlist had set.
 
 6.2 Regions
 -----------

@@ -87,7 +87,7 @@ min    = 2850
 # Outline
 # ----------------------------------------------------------------------------
 
-# Ceiling from the outline fixed at RTL freeze (233.28 x 145.80 um).
+# Ceiling from the outline fixed at RTL freeze (229.392 x 143.370 um).
 [[goal]]
 figure = "die_area_um2"
-max    = 34013
+max    = 32888

@@ -18,13 +18,18 @@ drawn.
 
 ## Status
 
-**Release 1.0** is commit 2c5ef7a, at which the release run was made; later
-commits change only the records and documents. The block is **signed
-off**: the release run, run 024, took a clean clone at that commit through
-`make signoff` (the stages up to the routed ECO kept from run 023 by their
-content hashes) to SIGNOFF PASS with 27 checks passed, and the own checks passed (check_clocks, check_area,
-scan_shift, latency and xcheck). `make views` wrote and loaded every
-hand-off view from its database (VIEWS PASS). `signoff/pending` is empty.
+**Release 1.0** is commit 2c5ef7a. It was signed off by run 024 alone:
+that run took a clean clone at the commit through `make signoff`, but kept
+the stages up to the routed ECO from run 023 by their content hashes, and
+gave SIGNOFF PASS with 27 checks passed and the own checks passed
+(check_clocks, check_area, scan_shift, latency and xcheck). **A clean
+rebuild of the same commit with no stage kept (run 025) failed**: hold in
+shift mode at FF missed by 2.4 ps, from rec_addr[300] into lane 3's
+port_address[12]. Its stages matched run 023 through clock_repair and
+differed from global_route on. Release 1.0 is therefore not a repeatable
+sign-off. The work towards release 1.0.1 (repeatable stages, port registers
+clocked within a window around T0, hold repair at its cause) is open, and
+the table below still gives run 024's figures.
 
 Run 024 kept the stages from synthesis to the ECO of run 023 by their
 content hashes and ran the shift ECO and the later stages again. Against the
@@ -44,7 +49,8 @@ nearest the planned size (106,287 cells against 112,585 at width 4, run
 setup path crossed. Both changes were reviewed (design review, W-1 to W-5).
 The frozen outline is 229.392 um wide and 143.370 um high (ratio 1.600), die
 area 32,888 um2, computed from the frozen netlist at 54% starting
-utilization, under the ceiling of 34,013 um2 that the width-4 outline set.
+utilization. The specification's ceiling on the die area is now this
+outline's 32,888 um2.
 
 The table gives each target against its measured result in run 024 (flow
 scripts and signoff run of commit 2c5ef7a, RTL of commit 98585c3). Figures
@@ -102,6 +108,9 @@ Closed:
 
 Open:
 
+- Repeatability: a clean rebuild of release 1.0 (run 025) failed hold in
+  shift mode at FF by 2.4 ps on lane 3's record port, and its stages
+  differed from run 023's from global_route on.
 - CI: `.ci/run` passed 4 of 4 on a clean clone of the release commit in
   23.4 minutes, against an aim of 20. Global placement takes about 21 minutes at any thread
   count, and a change there reruns every stage of the release run.
