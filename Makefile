@@ -19,7 +19,14 @@ PYTHON       := python3
 $(shell mkdir -p "$$(readlink -m build)/$(TOP)")
 
 RTL_FILES    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SETUP        := flow/setup.tcl
+
+# Every OpenROAD stage reads the slow views, the kit's set-up files and the
+# port budget helper that both SDCs source, so all of them go into its hash,
+# and so do the tool versions.
+SETUP        = flow/setup.tcl $(LIBS) $(KIT_FILES)
+KIT_FILES   := $(PLATFORM_DIR)/liberty_suppressions.tcl $(PLATFORM_DIR)/setRC.tcl \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef /opt/signoff/sdc.tcl
+export TOOL_VERSIONS := $(shell $(OPENROAD) -version 2>/dev/null | tail -1) $(shell $(YOSYS) -V 2>/dev/null)
 
 export TOP PLATFORM_DIR RTL_FILES FLOW_HOME
 export FLOW_DIR        := flow
@@ -31,8 +38,14 @@ export SKEW_SCHEDULE   := constraints/skew_schedule.tcl
 export CLOCK_PERIOD_PS := 941
 export QT_QPA_PLATFORM := offscreen
 
+# The tools run with the OpenMP thread count and the generic libm code
+# pinned. Left free, global routing changed with OMP_NUM_THREADS at a fixed
+# -threads, and the tree repair with the CPU's FMA and AVX2 variants of libm
+# (run 026), so a stage gave other results on a machine with other cores.
+PINNED       := env OMP_NUM_THREADS=$(THREADS) GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA,-FMA4,-AVX
+
 STAGE        := $(PYTHON) scripts/stage.py --build $(BUILD)
-RUN_OPENROAD := $(OPENROAD) -threads $(THREADS) -no_init -exit
+RUN_OPENROAD := $(PINNED) $(OPENROAD) -threads $(THREADS) -no_init -exit
 
 .PHONY: synth floorplan scan_swap place ci scan_stitch detail_place placed check_floorplan libs corner_libs \
         clock_tree clock_repair global_route detail_route extract eco eco_extract eco_shift final final_extract gds views signoff
@@ -61,21 +74,28 @@ libs: $(LIBS)
 
 corner_libs: $(CORNER_LIBS) $(SLVT_LIBS)
 
+# The kit's clock gates time their CLK to GCLK fall arc only when
+# (ENA) + (!ENA * SE), and signoff reads the gates without that condition.
+# With it, the flow's sessions put the mean clock arrival 2.0 ps later at FF
+# than signoff did on the same layout, and with it every port budget (run
+# 026). The copies in the build drop it from that arc.
+UNCONDITIONAL_GATES := sed '/timing_type : combinational_fall;/{n;/^ *when : "(ENA) + (!ENA \* SE)";$$/d}'
+
 $(LIB_DIR)/slvt/%.lib: $(KIT_LIBS)/%.lib.gz
 	@mkdir -p $(@D)
-	gunzip -c $< > $@
+	gunzip -c $< | $(UNCONDITIONAL_GATES) > $@
 
 $(LIB_DIR)/slvt/%.lib: $(KIT_LIBS)/%.lib
 	@mkdir -p $(@D)
-	cp $< $@
+	$(UNCONDITIONAL_GATES) $< > $@
 
 $(LIB_DIR)/%.lib: $(KIT_LIBS)/%.lib.gz
 	@mkdir -p $(@D)
-	gunzip -c $< > $@
+	gunzip -c $< | $(UNCONDITIONAL_GATES) > $@
 
 $(LIB_DIR)/%.lib: $(KIT_LIBS)/%.lib
 	@mkdir -p $(@D)
-	cp $< $@
+	$(UNCONDITIONAL_GATES) $< > $@
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -85,13 +105,16 @@ synth: libs
 	@mkdir -p $(BUILD)/reports
 	$(STAGE) synth --env TOP,RTL_FILES,CLOCK_PERIOD_PS \
 	  --inputs $(RTL_FILES) flow/synth.tcl flow/cells_clock.v $(LIBS) \
-	  --outputs $(BUILD)/synth.v \
-	  -- $(YOSYS) -q -l $(BUILD)/logs/synth.yosys.log -c flow/synth.tcl
+	  --outputs $(BUILD)/synth.v $(BUILD)/synchronizers.txt \
+	  -- $(PINNED) $(YOSYS) -q -l $(BUILD)/logs/synth.yosys.log -c flow/synth.tcl
 	@grep -E "^ +[0-9]+ .* cells$$" $(BUILD)/reports/synth_cells.rpt | head -1
+
+FLOORPLAN_KIT_FILES := $(addprefix $(PLATFORM_DIR)/,lef/asap7_tech_1x_201209.lef lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                         lef/asap7sc7p5t_28_R_1x_220121a.lef lef/fakeregfile_128x64.lef openRoad/make_tracks.tcl)
 
 floorplan: synth
 	$(STAGE) floorplan --env TOP \
-	  --inputs $(BUILD)/synth.v $(SETUP) flow/floorplan.tcl \
+	  --inputs $(BUILD)/synth.v $(SETUP) flow/floorplan.tcl $(FLOORPLAN_KIT_FILES) \
 	  --outputs $(BUILD)/floorplan.odb \
 	  -- $(RUN_OPENROAD) flow/floorplan.tcl
 
@@ -109,7 +132,7 @@ place: scan_swap
 
 scan_stitch: place
 	$(STAGE) scan_stitch --env SKEW_SCHEDULE \
-	  --inputs $(BUILD)/global_place.odb $(SETUP) flow/scan_stitch.tcl $(SKEW_SCHEDULE) \
+	  --inputs $(BUILD)/global_place.odb $(BUILD)/synchronizers.txt $(SETUP) flow/scan_stitch.tcl $(SKEW_SCHEDULE) \
 	  --outputs $(BUILD)/scan_stitch.odb $(BUILD)/scan_chains.txt \
 	  -- $(RUN_OPENROAD) flow/scan_stitch.tcl
 
@@ -154,7 +177,7 @@ detail_route: global_route
 # it runs apart, hands the ECO stage a SPEF and reports timing from it.
 extract: detail_route corner_libs
 	EXTRACT_STAGE=detail_route FLOW_CORNERS="slow fast" $(STAGE) extract --env EXTRACT_STAGE,SDC_FILE,FLOW_CORNERS \
-	  --inputs $(BUILD)/detail_route.odb $(SETUP) flow/slvt.tcl flow/extract.tcl $(SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
+	  --inputs $(BUILD)/detail_route.odb $(SETUP) flow/slvt.tcl flow/extract.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
 	  --outputs $(BUILD)/detail_route.spef \
 	  -- $(RUN_OPENROAD) flow/extract.tcl
 
@@ -163,12 +186,12 @@ ECO_EDITS := $(sort $(wildcard flow/eco/*.tcl))
 eco: extract
 	FLOW_CORNERS="slow fast" $(STAGE) eco --env SDC_FILE,FLOW_CORNERS \
 	  --inputs $(BUILD)/detail_route.odb $(BUILD)/detail_route.spef $(SETUP) flow/slvt.tcl flow/eco.tcl flow/eco_route.tcl $(ECO_EDITS) $(SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
-	  --outputs $(BUILD)/eco.odb \
+	  --outputs $(BUILD)/eco.odb $(BUILD)/reports/port_setup.txt \
 	  -- $(RUN_OPENROAD) flow/eco.tcl
 
 eco_extract: eco corner_libs
 	EXTRACT_STAGE=eco FLOW_CORNERS="slow fast" $(STAGE) eco_extract --env EXTRACT_STAGE,SDC_FILE,FLOW_CORNERS \
-	  --inputs $(BUILD)/eco.odb $(SETUP) flow/slvt.tcl flow/extract.tcl $(SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
+	  --inputs $(BUILD)/eco.odb $(SETUP) flow/slvt.tcl flow/extract.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
 	  --outputs $(BUILD)/eco.spef \
 	  -- $(RUN_OPENROAD) flow/extract.tcl
 
@@ -176,7 +199,7 @@ eco_extract: eco corner_libs
 # in a session of its own.
 eco_shift: eco_extract
 	FLOW_CORNERS="slow fast" $(STAGE) eco_shift --env SHIFT_SDC_FILE,FLOW_CORNERS \
-	  --inputs $(BUILD)/eco.odb $(BUILD)/eco.spef $(BUILD)/synchronizers.txt $(SETUP) flow/slvt.tcl flow/eco_shift.tcl flow/eco_route.tcl $(SHIFT_SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
+	  --inputs $(BUILD)/eco.odb $(BUILD)/eco.spef $(BUILD)/synchronizers.txt $(BUILD)/reports/port_setup.txt $(SETUP) flow/slvt.tcl flow/eco_shift.tcl flow/eco_route.tcl $(SHIFT_SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
 	  --outputs $(BUILD)/eco_shift.odb \
 	  -- $(RUN_OPENROAD) flow/eco_shift.tcl
 
@@ -188,7 +211,7 @@ final: eco_shift
 
 final_extract: final corner_libs
 	EXTRACT_STAGE=final FLOW_CORNERS="slow fast" $(STAGE) final_extract --env EXTRACT_STAGE,SDC_FILE,FLOW_CORNERS \
-	  --inputs $(BUILD)/final.odb $(SETUP) flow/slvt.tcl flow/extract.tcl $(SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
+	  --inputs $(BUILD)/final.odb $(SETUP) flow/slvt.tcl flow/extract.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
 	  --outputs $(BUILD)/final.spef \
 	  -- $(RUN_OPENROAD) flow/extract.tcl
 
@@ -221,11 +244,12 @@ views: final_extract gds corner_libs
 # README picture of the final database (doc/images/layout.png). It draws
 # the database as built and builds nothing: the thread count is part of each
 # stage's hash, so a chain through the stages at another THREADS would run
-# the whole flow again.
+# the whole flow again. The script needs the GUI, which runs offscreen, for
+# its highlights and labels, and ImageMagick to lay its views together.
 .PHONY: picture
 picture:
 	@test -f $(BUILD)/final.odb || { echo "picture: no $(BUILD)/final.odb, run make final first" >&2; exit 1; }
-	CHECK_DB=$(BUILD)/final.odb PICTURE=doc/images/layout.png $(RUN_OPENROAD) scripts/layout_picture.tcl
+	CHECK_DB=$(BUILD)/final.odb PICTURE=doc/images/layout.png $(OPENROAD) -gui -threads $(THREADS) -no_init -exit scripts/layout_picture.tcl
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -55,7 +55,8 @@ def main():
     os.makedirs(log_dir, exist_ok=True)
     stamp = os.path.join(stamp_dir, options.name + ".sha256")
 
-    current = digest(options.inputs, command, [name for name in options.env.split(",") if name])
+    variables = [name for name in options.env.split(",") if name] + ["TOOL_VERSIONS"]
+    current = digest(options.inputs, command, variables)
     outputs_present = all(os.path.isfile(path) for path in options.outputs)
     if outputs_present and os.path.isfile(stamp):
         with open(stamp) as stream:
