@@ -4,16 +4,9 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 
-read_db $build_dir/clock_tree.odb
-source $::env(FLOW_DIR)/slvt.tcl
-set_parasitic_estimates
-set_dont_use $dont_use_cells
-
 # The port budgets count from the mean register arrival once the tree is
 # built, so the constraints are read again with the flag set.
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_design $build_dir/clock_tree.odb $::env(SDC_FILE)
 check_constrained_endpoints
 
 estimate_parasitics -placement

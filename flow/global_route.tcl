@@ -4,14 +4,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 
-read_db $build_dir/clock_repair.odb
-source $::env(FLOW_DIR)/slvt.tcl
-set_parasitic_estimates
-set_dont_use $dont_use_cells
-
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_design $build_dir/clock_repair.odb $::env(SDC_FILE)
 
 # ----------------------------------------------------------------------------
 # Routing resources

@@ -62,14 +62,7 @@ proc skew_group {name} {
   return none
 }
 
-set synchronizer_stages {}
-set stream [open $build_dir/synchronizers.txt]
-foreach line [split [read $stream] "\n"] {
-  if {[regexp {^[^/]+/(.+)$} [string trim $line] -> name]} {
-    dict set synchronizer_stages $name 1
-  }
-}
-close $stream
+set synchronizer_stages [synchronizer_stages]
 
 set partitions [dict create]
 foreach inst [$block getInsts] {

@@ -108,3 +108,147 @@ proc check_supply_pins {} {
     error "supply: [llength $open] unconnected supply pins, first [lrange $open 0 9]"
   }
 }
+
+# ----------------------------------------------------------------------------
+# Sessions after the clock tree
+# ----------------------------------------------------------------------------
+
+# Reads a stage's database with its SLVT views, estimates and cell limits,
+# then the SPEF of each corner where one is given, and the constraints with
+# propagated clocks. The SPEF goes ahead of the SDC so that at_mean_arrival
+# picks its reference registers on routed parasitics, as signoff does. Read
+# after it, a port path came out 20 ps better than signoff (run 018,
+# cfg_rst_n in shift mode). Nets that a later edit adds fall back to
+# placement estimates.
+proc read_design {database sdc {spef ""}} {
+  read_db $database
+  uplevel #0 [list source $::env(FLOW_DIR)/slvt.tcl]
+  set_parasitic_estimates
+  set_dont_use $::dont_use_cells
+  if {$spef ne ""} {
+    estimate_parasitics -placement
+    foreach corner $::corners {
+      read_spef -corner $corner $spef
+    }
+  }
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Synchronizers
+# ----------------------------------------------------------------------------
+
+# Flat names of the synchronizer stages that synthesis listed, as a dict
+proc synchronizer_stages {} {
+  set stages {}
+  set stream [open $::build_dir/synchronizers.txt]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^[^/]+/(.+)$} [string trim $line] -> name]} {
+      dict set stages $name 1
+    }
+  }
+  close $stream
+  return $stages
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Data ports of each interface with their clock. Scan, test and reset ports
+# are left out, since their mission paths carry exceptions.
+set interfaces {
+  record  {clock clk_core inputs {rec_*}                             outputs {}}
+  control {clock clk_core inputs {ctl_stop}                          outputs {ctl_stopped ctl_overflow}}
+  axi     {clock clk_cfg  inputs {axi_*}                             outputs {axi_*}}
+  atb     {clock clk_atb  inputs {atb_ready atb_afvalid atb_syncreq} outputs {atb_*}}
+}
+set reset_ports {core_rst_n cfg_rst_n atb_rst_n}
+
+# Database names of the registers on an interface's port paths: those whose
+# D pins its inputs reach through logic, and those that drive its outputs
+# through logic, found on the netlist.
+proc port_registers {spec} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set direction [$bterm getIoType]
+    set side [expr {$direction eq "INPUT" ? "inputs" : ($direction eq "OUTPUT" ? "outputs" : "")}]
+    if {$side eq "" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set matched 0
+    foreach pattern [expr {[dict exists $spec $side] ? [dict get $spec $side] : {}}] {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    set seen {}
+    for {set level 0} {$level < 12 && [llength $nets] > 0} {incr level} {
+      set next {}
+      foreach net $nets {
+        if {[dict exists $seen [$net getName]]} {
+          continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock]} {
+            continue
+          }
+          set register [regexp {^(SDF|DFF)} [$master getName]]
+          set output [$iterm isOutputSignal]
+          if {$side eq "inputs" && !$output} {
+            if {$register} {
+              if {[[$iterm getMTerm] getName] eq "D"} {
+                dict set registers [$inst getName] 1
+              }
+              continue
+            }
+            foreach other [$inst getITerms] {
+              if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                lappend next [$other getNet]
+              }
+            }
+          } elseif {$side eq "outputs" && $output} {
+            if {$register} {
+              dict set registers [$inst getName] 1
+              continue
+            }
+            foreach other [$inst getITerms] {
+              if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+                lappend next [$other getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [lsort [dict keys $registers]]
+}
+
+# D pins that any data or reset input reaches, named as get_full_name
+# names them, without the database's escapes
+proc port_fed_pins {} {
+  set names {}
+  set specs [list [list inputs $::reset_ports]]
+  dict for {interface spec} $::interfaces {
+    lappend specs [list inputs [dict get $spec inputs]]
+  }
+  foreach spec $specs {
+    foreach register [port_registers $spec] {
+      dict set names "[string map {\\ {}} $register]/D" 1
+    }
+  }
+  return [dict keys $names]
+}

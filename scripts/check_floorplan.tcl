@@ -405,14 +405,7 @@ foreach inst [$block getInsts] {
 if {$looped > 0} {
   puts "check_floorplan: skip  chains: not stitched yet ($looped flops wait for stitching)"
 } else {
-  set synchronizer_stages [dict create]
-  set stream [open $build_dir/synchronizers.txt]
-  foreach line [split [read $stream] "\n"] {
-    if {[regexp {^[^/]+/(.+)$} [string trim $line] -> name]} {
-      dict set synchronizer_stages $name 1
-    }
-  }
-  close $stream
+  set synchronizer_stages [synchronizer_stages]
 
   set bad {}
   set lengths {}
