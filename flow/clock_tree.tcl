@@ -15,6 +15,21 @@ set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the mean clock arrival, so the registers on
+# clk_core's port paths get leaves of their own, which the schedule below
+# holds within port_tolerance of T0 (specification, section 8.2).
+set port_flops {}
+foreach interface {record control} {
+  foreach name [port_registers [dict get $interfaces $interface]] {
+    dict set port_flops $name $interface
+  }
+}
+puts "clock_tree: [dict size $port_flops] clk_core port registers"
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
 
@@ -177,21 +192,29 @@ proc pull {items x y weight} {
   }
 }
 
-# Leaf buffers of the flip-flops on one net; the inputs stay on the net
+# Leaf buffers of the flip-flops on one net, port registers apart; the
+# inputs stay on the net
 proc build_leaves {net} {
-  global leaf_size leaf_span big_leaf_size leaf_cell big_leaf_cell
-  set items {}
+  global leaf_size leaf_span big_leaf_size leaf_cell big_leaf_cell port_flops
+  set items {port {} other {}}
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend items [concat [list $iterm] [location $iterm]]
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match SDF* [[$inst getMaster] getName]]} {
+      set kind [expr {[dict exists $port_flops [$inst getName]] ? "port" : "other"}]
+      dict lappend items $kind [concat [list $iterm] [location $iterm]]
     }
   }
   set leaves {}
-  foreach cluster [bisect $items $leaf_size $leaf_span] {
-    set cell [expr {[llength $cluster] > $big_leaf_size ? $big_leaf_cell : $leaf_cell}]
-    set leaf [drive $cell {*}[centroid $cluster] [inputs_of $cluster] clock_leaf]
-    [lindex $leaf 0] connect $net
-    lappend leaves $leaf
+  foreach kind {port other} {
+    if {[llength [dict get $items $kind]] == 0} {
+      continue
+    }
+    foreach cluster [bisect [dict get $items $kind] $leaf_size $leaf_span] {
+      set cell [expr {[llength $cluster] > $big_leaf_size ? $big_leaf_cell : $leaf_cell}]
+      set leaf [drive $cell {*}[centroid $cluster] [inputs_of $cluster] clock_leaf]
+      [lindex $leaf 0] connect $net
+      lappend leaves $leaf
+    }
   }
   return $leaves
 }
@@ -739,6 +762,30 @@ foreach {group spec} $skew_schedule {
   }
 }
 
+# Port register sets
+# Each leaf of port registers, or the branch above where every load is one,
+# is a set of its own with T0 as its target and a tolerance of its own.
+set port_tolerance 5.0
+set tolerances {}
+set port_sinks {}
+foreach iterm [dict get $tree_sinks core_clock] {
+  if {[dict exists $port_flops [[$iterm getInst] getName]]} {
+    lappend port_sinks $iterm
+  }
+}
+set index 0
+foreach entry [drive_points $port_sinks] {
+  lassign $entry points under
+  lappend flop_sets [list "port_$index" $points $under $mean [mean_arrival $under]]
+  dict set tolerances "port_$index" $port_tolerance
+  incr index
+}
+puts "clock_tree: [llength $port_sinks] port registers in $index sets"
+
+proc tolerance {label default} {
+  expr {[dict exists $::tolerances $label] ? [dict get $::tolerances $label] : $default}
+}
+
 set schedule_sets {}
 
 # SRAM clock pins of one macro share a tap where their offsets agree. The tap
@@ -797,18 +844,38 @@ dict for {key iterms} $sram_sets {
 
 # Flip-flops: a set that is late is tapped from higher up its own ungated
 # branch, and one that is early is delayed.
+# A port set taps only the tap and group nets above it. In trials on run
+# 023's placement, port leaves tapped from the root net hung their wires on
+# it and moved T0 by 16 ps, and from the quadrant nets they moved it by 3 ps
+# and swung between options without ending nearer T0 (run 026).
+proc local_nets {nets} {
+  set local {}
+  foreach net $nets {
+    set input [driver_input $net]
+    if {$input ne "NULL" && [regexp {^clock_(tap|group)_} [[$input getInst] getName]]} {
+      lappend local $net
+    }
+  }
+  return $local
+}
+
 foreach entry $flop_sets {
   lassign $entry label points sinks target now
-  if {abs($now - $target) <= 10.0} {
+  set candidates [lrange [ungated_nets [lindex $points 0]] 1 end]
+  if {[string match port_* $label]} {
+    set candidates [local_nets $candidates]
+  }
+  if {abs($now - $target) <= [tolerance $label 10.0]} {
     lappend schedule_sets [list $label $sinks $points $target left NULL {} 0]
   } elseif {$now < $target} {
     delay_pins $points $sinks $target $label
-  } else {
-    set candidates [lrange [ungated_nets [lindex $points 0]] 1 end]
-    if {[llength $candidates] == 0} {
-      error "clock_tree: $label has no ungated net above it to tap"
-    }
+  } elseif {[llength $candidates] > 0} {
     tap_pins $points $sinks $candidates $target $label BUFx4_ASAP7_75t_SL 0
+  } elseif {[string match port_* $label]} {
+    puts [format "clock_tree: %s is %.1f ps late with no net above it to tap, and is left" $label [expr {$now - $target}]]
+    lappend schedule_sets [list $label $sinks $points $target left NULL {} 0]
+  } else {
+    error "clock_tree: $label has no ungated net above it to tap"
   }
 }
 
@@ -841,7 +908,8 @@ foreach {phase rounds} {flop 16 sram 32} {
       }
       set late_group [expr {$target - $mean > 0.0}]
       set error [expr {[mean_arrival $sinks] - $target - $shift}]
-      set step [expr {$error > ($late_group ? 4.0 : 12.0) ? 1 : ($error < -12.0 ? -1 : 0)}]
+      set bound [tolerance $label 12.0]
+      set step [expr {$error > ($late_group ? 4.0 : $bound) ? 1 : ($error < -$bound ? -1 : 0)}]
       set next [expr {max(0, min([llength $choices] - 1, $index + $step))}]
       dict set history $label $index $error
       if {$kind ne "left" && $next != $index && [dict exists $history $label $next] &&
