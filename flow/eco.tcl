@@ -4,29 +4,14 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 
-read_db $build_dir/detail_route.odb
-source $::env(FLOW_DIR)/slvt.tcl
-set_parasitic_estimates
-set_dont_use $dont_use_cells
-
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
 # The routes were extracted in a session of their own (extract.tcl), since
 # extraction here would drop the router's patches from the database written
-# below. Nets that an edit changes fall back to placement estimates. The SPEF
-# is read ahead of the SDC, so that at_mean_arrival picks its reference
-# registers on routed parasitics, as signoff does. Read after it, a port path
-# came out 20 ps better than signoff (run 018, cfg_rst_n in shift mode).
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/detail_route.spef
-}
-
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# below.
+read_design $build_dir/detail_route.odb $::env(SDC_FILE) $build_dir/detail_route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -52,5 +37,12 @@ foreach edit [lsort [glob -nocomplain $::env(FLOW_DIR)/eco/*.tcl]] {
 }
 
 route_added_cells $before eco
+
+# Setup of the port-fed D pins, for the shift ECO's delay cells
+set stream [open $build_dir/reports/port_setup.txt w]
+foreach name [port_fed_pins] {
+  puts $stream [list $name [format %.2f [get_property [get_pins $name] slack_max]]]
+}
+close $stream
 
 write_db $build_dir/eco.odb

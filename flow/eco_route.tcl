@@ -219,3 +219,57 @@ proc route_added_cells {before label} {
   route_nets $label
   check_antennas -report_file $::build_dir/reports/${label}_antenna.rpt
 }
+
+# ----------------------------------------------------------------------------
+# Hold delay cells
+# ----------------------------------------------------------------------------
+
+# Nets that an edit touches are timed on estimates until the next
+# extraction, so hold is repaired to 5 ps. D pins fed from the ports take
+# 6.3 ps more: the flow's sessions with two corners read the port paths
+# 2.0 ps better at FF than signoff, because at_mean_arrival picks one
+# reference register for both corners (run 026), and two clean builds of one
+# commit differed by up to 4.3 ps of hold on the port paths (runs 024 and
+# 025).
+set hold_margin      5.0
+set port_hold_margin 11.3
+
+# A port-fed pin with more mission setup than this takes HB4xp67 cells,
+# which give the most hold per area. The others take BUFx2, which costs about
+# half the setup at SS per ps of hold at FF (run 025: one HB4xp67 on a
+# record input took 208.6 ps at SS).
+set delay_cell       HB4xp67_ASAP7_75t_R
+set port_delay_cell  BUFx2_ASAP7_75t_R
+set delay_cell_setup 400.0
+
+# Puts delay cells in front of each named D or SI pin, one at a time, while
+# its hold slack is under the margin and its setup slack stays above the
+# floor, up to six cells. A pin named in budgets is judged on that setup
+# slack of the other mode, less what the cells took from this mode's setup
+# slack at SS. Cells never go on a flop output, and each is named here,
+# since insert_buffer crashed while naming one.
+proc pad_hold_pins {names cell margin floor label {budgets {}}} {
+  set cells 0
+  foreach name $names {
+    set pin   [get_pins $name]
+    set start [get_property $pin slack_max]
+    set spent 0.0
+    for {set step 0} {$step < 6} {incr step} {
+      set setup [expr {[dict exists $budgets $name] ? [dict get $budgets $name] - $spent : [get_property $pin slack_max]}]
+      if {[get_property $pin slack_min] >= $margin || $setup <= $floor} {
+        break
+      }
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      incr ::hold_cell_count
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name ${label}_$::hold_cell_count -net_name ${label}_net_$::hold_cell_count
+      set spent [expr {$start - [get_property $pin slack_max]}]
+      incr cells
+    }
+    puts [format "%s: %-55s %7.2f ps hold, %7.2f ps setup, %d cells of %s" $label $name \
+      [get_property $pin slack_min] [get_property $pin slack_max] $step $cell]
+  }
+  return $cells
+}
+set hold_cell_count 0

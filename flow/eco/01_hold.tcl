@@ -4,39 +4,50 @@
 
 # The tree's hold repair works on placement estimates. What the routes leave
 # is repaired here at SS and FF on the extracted parasitics, with scan_enable
-# free so that the chain paths are repaired too.
+# free so that the chain paths are repaired too. HB4xp67 stays out: offered
+# it, repair_timing takes it for every pin, refuses it where the D net is a
+# long wire (150 to 205 ps of slew at SS), and then leaves the pin as it is
+# (RSZ-0064). In run 023 that left seven record inputs into lane 3 at down
+# to -23.5 ps at FF. With buffers alone it repaired every pin (run 026).
 unset_case_analysis [get_ports scan_enable]
-unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
-# Endpoints left under the margin
-# In run 023 repair_timing inserted no buffer on eight record-port paths into
-# lane 3's port_address registers and stopped at -23.5 ps at FF (RSZ-0064),
-# although each had 278 ps of setup at SS. Delay cells go in front of each
-# D or SI pin still under the margin, one at a time, while its setup slack
-# stays above 150 ps: one HB4xp67 took 115 ps of setup at SS there, and
-# added about 57 ps of hold at FF. The pin names are taken first, since an
-# edit frees the path objects.
-set hold_margin 5.0
-set hold_pins   {}
-foreach path [find_timing_paths -path_delay min -group_path_count 10000 -slack_max $hold_margin] {
-  lappend hold_pins [get_full_name [get_property $path endpoint]]
+# Port-fed D pins
+# They need the larger margin, and take delay cells while they keep 150 ps
+# of setup. The names are taken first, since an edit frees the path objects.
+unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
+set port_pins {}
+foreach name [port_fed_pins] {
+  dict set port_pins $name 1
 }
-set hold_cells 0
-foreach name $hold_pins {
-  set pin [get_pins $name]
-  for {set step 0} {$step < 6 && [get_property $pin slack_min] < $hold_margin
-                                && [get_property $pin slack_max] > 150.0} {incr step} {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    incr hold_cells
-    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [list $pin] \
-      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-      -buffer_name hold_delay_$hold_cells -net_name hold_delay_net_$hold_cells
+set names {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $port_hold_margin] {
+  lappend names [get_full_name [get_property $path endpoint]]
+}
+set port_names  {}
+set other_names {}
+foreach name $names {
+  if {[dict exists $port_pins $name]} {
+    lappend port_names $name
+  } elseif {[get_property [get_pins $name] slack_min] < $hold_margin} {
+    lappend other_names $name
   }
-  puts [format "eco_hold: %-55s %7.2f ps hold, %7.2f ps setup" $name \
-    [get_property $pin slack_min] [get_property $pin slack_max]]
 }
-puts "eco_hold: $hold_cells delay cells"
+puts "eco_hold: [llength $port_names] port-fed D pins under $port_hold_margin ps, [llength $other_names] other pins under $hold_margin ps"
+
+set slow_names {}
+set fast_names {}
+foreach name $port_names {
+  if {[get_property [get_pins $name] slack_max] > $delay_cell_setup} {
+    lappend slow_names $name
+  } else {
+    lappend fast_names $name
+  }
+}
+set cells [pad_hold_pins $other_names $delay_cell $hold_margin 150.0 hold_delay]
+incr cells [pad_hold_pins $slow_names $delay_cell $port_hold_margin 150.0 hold_delay]
+incr cells [pad_hold_pins $fast_names $port_delay_cell $port_hold_margin 150.0 hold_delay]
+puts "eco_hold: $cells delay cells"
 report_worst_slack -min
 
 set_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]

@@ -8,7 +8,6 @@
 # slew target while its hold still meets. Any other driver over the target is
 # sized up within its own cell family and threshold voltage.
 set slew_target 280.0
-set hold_margin 5.0
 set setup_margin 10.0
 
 # Worst slew of a net, at its driver or a load
