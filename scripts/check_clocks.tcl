@@ -41,6 +41,11 @@ set plan_tolerance    30
 set plan_mode         func
 set plan_corner       slow
 
+# Port registers of each interface must be clocked within its window of the
+# mean arrival that its budgets count from, at every corner and in both
+# modes (specification, section 8.2).
+set port_windows [setting PORT_WINDOWS {record 30 control 30 axi 90 atb 60}]
+
 # The insertion limit holds clk_core from its pin, so it is judged in func
 # mode. In shift mode the arrival from scan_clk is reported, and skew and
 # offsets of the same tree are judged as in func mode.
@@ -437,6 +442,56 @@ if {[info exists ::env(CHECK_SESSION)]} {
   }
 
   # --------------------------------------------------------------------------
+  # Port registers against the mean arrival
+  # --------------------------------------------------------------------------
+
+  # The mean is the one that at_mean_arrival counts the port budgets from:
+  # the mean of early and late arrivals over every register of the clock.
+  set port_rows {}
+  dict for {interface spec} $interfaces {
+    set port_clock [expr {$mode eq "shift" ? "scan_clk" : [dict get $spec clock]}]
+    set window [dict get $port_windows $interface]
+    set reference [mean_clock_arrival $port_clock]
+    set offsets {}
+    set outside {}
+    set worst_pin ""
+    set worst 0.0
+    foreach name [port_registers [dict get $interfaces $interface]] {
+      set pin [get_pins -quiet "$name/CLK"]
+      if {[llength $pin] != 1} {
+        lappend failures "$mode $corner: port register $name has no clock pin"
+        continue
+      }
+      set max [get_property $pin arrival_max_rise]
+      set min [get_property $pin arrival_min_rise]
+      if {![string is double -strict $max] || ![string is double -strict $min] || [string match *INF* "$max $min"]} {
+        lappend failures "$mode $corner: port register $name has no $port_clock arrival"
+        continue
+      }
+      set offset [expr {($max + $min) / 2.0 - $reference}]
+      lappend offsets $offset
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_pin [get_full_name $pin]
+      }
+      if {abs($offset) > $window} {
+        lappend outside "[get_full_name $pin] [ps $offset]"
+      }
+    }
+    if {[llength $offsets] == 0} {
+      lappend failures "$mode $corner: no port register of $interface measured"
+      lappend port_rows [list $interface $port_clock 0 - - - $window fail -]
+      continue
+    }
+    set verdict [expr {[llength $outside] ? "fail" : "pass"}]
+    if {[llength $outside] > 0} {
+      lappend failures "$mode $corner: [llength $outside] $interface port registers more than $window ps from the $port_clock mean, first [lrange $outside 0 2]"
+    }
+    lappend port_rows [list $interface $port_clock [llength $offsets] [ps $reference] \
+                         [ps [tcl::mathfunc::min {*}$offsets]] [ps [tcl::mathfunc::max {*}$offsets]] $window $verdict $worst_pin]
+  }
+
+  # --------------------------------------------------------------------------
   # Clock-path slew
   # --------------------------------------------------------------------------
 
@@ -525,6 +580,10 @@ if {[info exists ::env(CHECK_SESSION)]} {
   lappend lines ""
   lappend lines [table {Group Sinks Plan "Offset min" Mean Max "|Offset| max" "Plan error max" Result} $group_rows]
   lappend lines ""
+  lappend lines "Port registers against the mean arrival of their clock, mean of early and late (ps)."
+  lappend lines ""
+  lappend lines [table {Interface Clock Registers Mean "Offset min" "Offset max" Window Result "Farthest pin"} $port_rows]
+  lappend lines ""
   if {[llength $slew_rows] > 0} {
     lappend lines "Clock-path slew at every pin of each limited tree, late and worst of rise and fall."
     lappend lines ""
@@ -539,6 +598,15 @@ if {[info exists ::env(CHECK_SESSION)]} {
     lappend summary [expr {[dict exists $figures $key] ? [ps [dict get $figures $key]] : "-"}]
   }
   lappend summary [ps $worst_offset] [ps $worst_error]
+  set port_worst 0.0
+  foreach row $port_rows {
+    foreach cell [lrange $row 4 5] {
+      if {[string is double -strict $cell]} {
+        set port_worst [expr {max($port_worst, abs($cell))}]
+      }
+    }
+  }
+  lappend summary [ps $port_worst]
   lappend summary [expr {[llength $slew_rows] ? [ps [tcl::mathfunc::max 0 {*}[lmap row $slew_rows {lindex $row 2}]]] : "-"}]
   lappend summary [expr {[llength $failures] ? "fail" : "pass"}]
 
@@ -686,7 +754,7 @@ foreach section $sections {
 }
 lappend lines [ruled Summary]
 lappend lines ""
-lappend lines [table {Mode Corner "Insertion" Skew T0 "|Offset| max" "Plan error max" "Clock slew" Result} $summaries]
+lappend lines [table {Mode Corner "Insertion" Skew T0 "|Offset| max" "Plan error max" "Port offset max" "Clock slew" Result} $summaries]
 lappend lines ""
 foreach failure $failures {
   lappend lines "FAIL $failure"
