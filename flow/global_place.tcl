@@ -20,6 +20,46 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # ----------------------------------------------------------------------------
+# Synthesis buffers
+# ----------------------------------------------------------------------------
+
+# The first timing-driven reweight rebuffers every net, and it spent 426 of
+# the placement's 716 s taking apart the 8,770 buffers that synthesis left
+# (run 026), so they are removed first. The buffers on port nets stay,
+# because they give each constant output port a driver of its own: without
+# them 20 output ports, scan_out among them, shared one tie net.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend port_buffers $inst
+    }
+  }
+}
+remove_buffers
+foreach inst $port_buffers {
+  $inst setDoNotTouch 0
+}
+
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [dict exists $port_nets [$net getName]]} {
+    error "global_place: ports [dict get $port_nets [$net getName]] and [$bterm getName] share a net"
+  }
+  if {$net ne "NULL"} {
+    dict set port_nets [$net getName] [$bterm getName]
+  }
+}
+puts "global_place: [llength $port_buffers] port buffers kept"
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
