@@ -31,7 +31,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || [$net isSpecial]} {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -50,12 +50,13 @@ foreach inst $port_buffers {
 set port_nets {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net ne "NULL" && [dict exists $port_nets [$net getName]]} {
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  if {[dict exists $port_nets [$net getName]]} {
     error "global_place: ports [dict get $port_nets [$net getName]] and [$bterm getName] share a net"
   }
-  if {$net ne "NULL"} {
-    dict set port_nets [$net getName] [$bterm getName]
-  }
+  dict set port_nets [$net getName] [$bterm getName]
 }
 puts "global_place: [llength $port_buffers] port buffers kept"
 
