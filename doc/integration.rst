@@ -149,6 +149,13 @@ sees 10 fF beyond the block edge. The clocks check of run 024 found the
 skew among the port registers of each clock within its limit at every
 corner (38.8 ps for clk_core at SS, against 47.1).
 
+The port registers of each interface are also held within a window of the
+mean arrival of their clock, at every corner and in both modes: 30 ps for
+the record and control ports, 90 ps for AXI4-Lite and 60 ps for ATB
+(specification, section 8.2). check_clocks measures them. On run 024's
+layout the record ports reached 38.8 ps before the mean at SS, outside the
+window, which the tree now builds to.
+
 4 Resets
 ========
 

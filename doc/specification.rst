@@ -950,7 +950,11 @@ delay. A set that swings between two options keeps the one that misses less,
 counting a late group's lateness three times. The flip-flop sets settle
 first, and the SRAM taps, on their own branch, then follow the final T0. In
 run 018 the taps hung on the quadrant nets, where the flip-flop sets' later
-edits moved them by up to 46 ps. After routing, each offset must lie
+edits moved them by up to 46 ps. The port registers of clk_core are sets of
+the same kind, one for each of their leaves, with T0 as target and a
+tolerance of 5 ps. They tap only the tap and group nets above them, since
+tapped from the root they hung their wires on it and moved T0 by 16 ps in a
+trial (run 026). After routing, each offset must lie
 within 30 ps of the schedule. Hold that the offsets take from neighbouring
 paths is repaired at FF. Paths from S1 into S2 lose 90 ps of hold margin,
 and paths from S1 into unscheduled flip-flops lose 60 ps. Hold buffers must
@@ -1011,7 +1015,43 @@ Prefix      Edge   Clock       Period (ps)  Budget (ps)  Left inside (ps, derive
 ==========  =====  ==========  ===========  ===========  ============================
 
 Port registers carry no offset, so that they stay at the mean arrival against
-which the budgets count.
+which the budgets count. They must also be clocked within a window of that
+mean at every corner and in both modes, because each input is timed for hold
+from the mean with no minimum delay. A capture register clocked Δ after the
+mean needs a path from its pin of at least Δ + H at FF, and delay cells make
+up what the path lacks. H is the derate on the clock paths that the
+register and the reference do not share, 22 ps in shift mode (run 025: 30.7
+ps between the late capture and the early reference arrival, 8.7 ps of it
+offset), 0.8 ps of library hold, 10 ps of uncertainty and the ECO's port
+margin of 11.3 ps, 44.1 ps in all. A delay cell takes k times its FF delay
+from setup at SS (k is about 2 for BUFx2 and 3.7 for HB4xp67), and the ECO
+keeps 150 ps of setup on every pin that it pads. With the setup R left at SS
+for Δ = 0 and the shortest path d, the window follows from
+R + Δ - k (Δ + H - d) >= 150, with k = 3.7. It is listed below, with the
+signoff limit on port registers of 5% of the period, less an allowance for
+the difference between the tree's estimates and the routed arrivals.
+
+==========  ===================  ========  ==========  ============  ======
+Interface   R at SS (ps)         d (ps)    Bound (ps)  5% of period  Window
+==========  ===================  ========  ==========  ============  ======
+record      941 - 470 - 30 -     39.2      47          47            30
+            39.7 - 88 - 16 = 297
+control     941 - 380 - 30 -     20        64          47            30
+            40 - 60 - 16 = 415
+AXI4-Lite   1,882 - 750 - 60 -   20        250         94            90
+            40 - 100 - 10 = 922
+ATB         1,250 - 560 - 40 -   20        115         62            60
+            40 - 50 - 8 = 552
+==========  ===================  ========  ==========  ============  ======
+
+The record figures are the worst of lane 3 in runs 023 and 025 (setup time
+39.7 ps, 88 ps from rec_addr[303] to its register at SS, 39.2 ps from
+rec_addr[300] at FF). The shortest paths of the other interfaces are taken
+as 20 ps, one port buffer and a gate (atb_afvalid into
+atb_flush_request_reg: 22.0 ps at FF in run 024). The tree places the port
+registers of clk_core on leaves of their own and holds each leaf within 5 ps
+of T0 on estimates (section 7.4). The clk_cfg and clk_atb trees are the tree
+builder's. check_clocks measures every interface against its window.
 
 8.3 Timing margins
 ------------------
@@ -1094,12 +1134,26 @@ hold lent by the schedule (plan)                90 ps from S1 into S2, 60 ps fro
                                                 into unscheduled flip-flops
 ==============================================  ======================================
 
+The routed ECO repairs hold with repair_timing on buffers alone. Offered
+HB4xp67, it takes that cell for every pin, cannot use it where the D net is
+a long wire, and then leaves the pin (RSZ-0064): in run 023 seven record
+inputs into lane 3, with 126 to 205 ps of slew on their D nets, stayed at
+down to -23.5 ps at FF. With buffers alone it repaired every pin on the same
+database (run 026). Every D pin that a data or reset input reaches is then
+padded to the port margin of 11.3 ps, in func mode by the ECO and in shift
+mode by the shift ECO, with one BUFx2 at a time while the pin keeps 150 ps of
+mission setup, or with HB4xp67 where it has more than 400 ps. The margin is
+the hold margin of 5 ps, the 2.0 ps by which the flow's sessions with two
+corners read the port paths better than signoff, and the 4.3 ps by which two
+clean builds of one commit differed on them (runs 024 and 025). The shift
+ECO judges each cell against the mission setup that the ECO reports for the
+pin, less what its cells take from setup at SS in shift mode.
+
 Shift-mode hold is repaired by the shift ECO on the routed database. It
-puts a delay cell in front of each pin below the margin of 5 ps that is an
-SI pin, a synchronizer first stage, a D pin of the ATB master's beat
-registers (atb_data, atb_id) or a D pin reached from an ATB or AXI4-Lite
-input (atb_ready, atb_afvalid, atb_syncreq, axi\_\*). Other D pins are left
-to the functional repair. The beat registers' paths from the async FIFO's
+also puts an HB4xp67 in front of each pin below the margin of 5 ps that is
+an SI pin, a synchronizer first stage or a D pin of the ATB master's beat
+registers (atb_data, atb_id). Other D pins are left to the functional
+repair. The beat registers' paths from the async FIFO's
 entries are bounded to 941 ps with their hold cut in func.sdc, and their
 clk_atb paths had 148.9 ps of setup at SS in run 024. The ATB and AXI4-Lite
 inputs are timed in shift mode from the mean register arrival with no
@@ -1121,7 +1175,19 @@ read it 4 to 7 ps above signoff (+5.4, +0.5 and +1.2 ps). Run 024 also
 delays the D pins reached from the ATB and AXI4-Lite inputs (134 delay
 cells, against 132 in run 023) and meets shift hold at signoff. Its worst
 shift endpoint is the atb_afvalid port into atb_flush_request_reg (+1.9 ps
-at FF), and syncreq_sample reads +39.0 ps at FF.
+at FF), and syncreq_sample reads +39.0 ps at FF. A clean rebuild of run
+024's commit missed shift hold at FF by 2.4 ps from rec_addr[300] into
+lane 3's port_address[12] (run 025).
+
+The flow's own sessions read these port paths 2 to 7 ps better than
+signoff, for two causes found in run 026. The kit's clock gates time their
+CLK to GCLK fall arc only when (ENA) + (!ENA * SE), a condition that
+signoff's libraries drop, and it put the mean arrival 2.0 ps later at FF.
+The build's copies of the libraries now drop it too, and a session at FF
+alone then read atb_afvalid at +1.86 ps, against signoff's +1.9 ps. The
+other 2.0 ps come from sessions with SS and FF loaded, where
+at_mean_arrival picks one reference register for both corners. The port
+margin covers them.
 
 The SRAM inputs need 50 ps of hold after wclk in the typical model, and 10
 ps of hold uncertainty, so 60 ps in all (estimate). The S2 registers launch
