@@ -291,7 +291,7 @@ check_floorplan:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: ci ci-signoff ci-place ci-early ci-floorplan latency xcheck model
+.PHONY: ci ci-signoff ci-place ci-early ci-floorplan latency xcheck model mutant_proofs
 
 ci: ci-signoff ci-place ci-early ci-floorplan
 
@@ -337,3 +337,8 @@ xcheck:
 
 model:
 	$(PYTHON) model/test_dte_model.py
+
+# Proofs that the two surviving mutants cannot be seen in func mode, each
+# with controls that must fail (about 6 minutes, outside CI)
+mutant_proofs:
+	MUTANT_PROOF_DIR=$(BUILD)/mutant_proofs bash tests/mutants/run.sh
