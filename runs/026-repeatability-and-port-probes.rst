@@ -101,3 +101,69 @@ failed the record window of 20 ps::
     control    clk_core          3  278.8       -12.5         2.0      20  pass
     axi        clk_cfg         907  201.9       -11.4        23.8      90  pass
     atb        clk_atb         151  151.8       -47.3        16.2      60  pass
+
+Port register sets in the tree
+==============================
+
+Trials of clock_tree.tcl on run 023's placement, with clk_core's 1,067 port
+registers on leaves of their own in 32 sets (T0 moved by 7.6 ps during the
+schedule's rounds before the change)::
+
+    taps allowed for a port set       T0 moved   port sets, SS estimate
+    every ungated net up to the root  +23.9 ps   -9 to +36 ps of T0
+    quadrant, tap and group nets      +10.8 ps   -8 to +28 ps of T0
+    tap and group nets                 +8.6 ps   -5 to +25 ps of T0
+
+Two whole lanes' port leaves hung on the root net in the first trial, and
+their wires slowed every branch. The flow keeps the last setting. The
+leaves that stay late lie far from their tap, and only a tap higher up,
+with its wire on the upper nets, would bring them earlier.
+
+Global placement time
+=====================
+
+Timed on run 023's scan_swap.odb at 4 threads, the placement took 716 s, of
+which 426 s went to the first timing-driven reweight's rebuffering of the
+8,770 buffers that synthesis left (stack samples in
+rsz::Rebuffer::importBufferTree). Removing them first, and keeping the 63
+buffers on port nets, took it to 288 s, with WNS -54.0 ps against -68.0 ps
+after its repair_design, TNS -5.0 ns against -7.8 ns, and HPWL 1.5% higher.
+A plain remove_buffers put 20 output ports on one tie net and was not used.
+A clean clone at commit 88d9747 then passed ``.ci/run`` 4 of 4 in 595 s
+(global placement 314 s at 6 threads), against 1,404 s for release 1.0.
+
+Surviving mutants
+=================
+
+Mutants 11 (group 1 bank 0's rclk inverted) and 23 (slot_head_sync[2]
+stuck at 0 under shift[3]) cannot be seen in func mode, where scan_enable
+is 0, so no test was added. For mutant 23, a stuck slot_head_sync can only
+differ where slot_sync is 1, which closes the slot, so select_valid is
+loaded with 0 and the crossbar never reads that message. For mutant 11,
+every burst FIFO input is registered on the rising edge, reads are never
+back to back (read_request includes !read_pending), and line_data loads only
+the cycle after a read, so the falling-edge read returns the same word.
+``make mutant_proofs`` (tests/mutants) proves both::
+
+    pass  slot_head_sync prove: PASS as expected          (abc pdr, aigsmt z3)
+    pass  slot_head_sync control: FAIL as expected         (slot 0 forced instead)
+    pass  slot_head_sync control_prove: FAIL as expected
+    pass  slot_head_sync scan: FAIL as expected            (scan_enable free)
+    pass  sram_read_edge prove: PASS as expected           (k-induction, z3)
+    pass  sram_read_edge control: FAIL as expected         (compare at every edge)
+    pass  sram_read_edge inputs: FAIL as expected          (inputs move at the falling edge)
+
+The proofs cover one module each, from reset or all zeros, not the whole
+block. The step from every load of line_data to the read one edge earlier
+rests on the RTL lines above. With scan_enable high, both mutants change
+what the ports see, and the specification gives no port behaviour for that
+state.
+
+Repeatability after the fix
+===========================
+
+The Makefile now runs every tool with OMP_NUM_THREADS set to the thread
+count and glibc's generic libm code. Run 027's global_route stage, repeated
+from its clock_repair.odb with the same settings but restricted to 6 of the
+machine's 15 CPUs (taskset -c 0-5), wrote a byte-identical database
+(MD5 9a52ecec).
