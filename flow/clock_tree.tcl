@@ -683,6 +683,37 @@ proc delay_pins {points sinks target label {choices {}}} {
 }
 
 # ----------------------------------------------------------------------------
+# Far sinks of the clk_cfg and clk_atb trees
+# ----------------------------------------------------------------------------
+
+# The tree builder hung cfg_rst_n's synchronizer, placed at the southwest
+# corner, on a buffer 150 um away, and its clock pin read 144 ps of slew at
+# TT against 60 (run 027). Every flip-flop of those trees farther than the
+# leaf span from its driver gets a leaf buffer of its own beside it.
+set far_sinks 0
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [root_of $iterm] ni {cfg_clock atb_clock}} {
+    continue
+  }
+  set driver [driver_input $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [location $iterm] x y
+  lassign [location $driver] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_span} {
+    [lindex [drive $leaf_cell $x $y [list $iterm] clock_leaf] 0] connect $net
+    incr far_sinks
+  }
+}
+puts "clock_tree: $far_sinks far clk_cfg and clk_atb sinks given a leaf buffer"
+
+# ----------------------------------------------------------------------------
 # Skew schedule
 # ----------------------------------------------------------------------------
 

@@ -24,8 +24,10 @@ report_tns
 # Legalization
 # ----------------------------------------------------------------------------
 
+# Cells are not mirrored for wire length: optimize_mirroring mirrored 37,174
+# and 37,176 cells of the same database in two clean runs of one commit
+# (runs 027 and 028), so every later stage differed, for 1% of HPWL.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 global_connect

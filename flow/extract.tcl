@@ -20,12 +20,15 @@ write_spef $build_dir/$stage.spef
 # Timing
 # ----------------------------------------------------------------------------
 
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+# The SPEF goes ahead of the SDC, as in read_design, so that the port paths
+# count from the reference that signoff picks. Read after it, clk_core hold
+# at FF read +0.16 ps on run 027's ECO database, against +5.03 ps.
 foreach corner $corners {
   read_spef -corner $corner $build_dir/$stage.spef
 }
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 report_worst_slack -max
 report_worst_slack -min
