@@ -41,6 +41,8 @@ Run   Stage reached        WNS (ps)    TNS (ps)      Hold (ps)  Overflow  DRC   
 023   signoff run          +19.5       0             -3.4       0         0      16,596
 024   signoff run, PASS    +19.5       0             +1.9       0         0      16,596
 025   signoff run, rebuild +17.7       0             -2.4       \-        \-     \-
+026   probes               \-          \-            \-         \-        \-     \-
+027   signoff run          +13.7       0             +4.5       0         0      16,529
 ====  ===================  ==========  ============  =========  ========  =====  ==========
 
 The setup and TNS of runs 015 and 018 are signoff's,
@@ -58,4 +60,6 @@ and 024 are release runs from the same clean clone, with signoff's setup
 and TNS and its worst hold in any mode and corner. Run 024 kept run 023's
 stages up to the routed ECO and ran the shift ECO and the later stages
 again. Run 025 is a clean rebuild of run 024's commit on a second machine,
-with no stage kept; its cell area was not reported.
+with no stage kept; its cell area was not reported. Run 026 holds probes
+only. Run 027 is a clean run of the changed flow: signoff's setup and TNS
+and its worst hold; its signoff failed on one clock-pin slew.

@@ -7,132 +7,122 @@ address ranges become delta messages, are merged oldest first, packed into
 256-bit lines in a burst FIFO of eight two-clock 128x64 SRAMs, and leave on a
 128-bit AMBA ATB master. A 32-bit AXI4-Lite slave sets the ranges and enables.
 
-![layout of dte: SRAM array, pins and M8 grid](doc/images/layout.png)
+![layout of dte: cells by module, SRAM array, pins by edge and M8 grid](doc/images/layout.png)
 
-The picture is run 024's final database drawn by `make picture`
-(scripts/layout_picture.tcl) with the cells and the layers below M7 hidden:
-the eight SRAMs at the northeast, the record pins along the north edge west
-of them, the AXI4-Lite, control and scan pins along the south edge, and the
-M8 supply straps. The ATB pins on the east edge lie on M4 and M6 and are not
-drawn.
+The picture is run 027's final database, drawn by `make picture`
+(scripts/layout_picture.tcl): standard cells coloured by module, the eight
+SRAMs at the northeast, the record pins along the north edge, the ATB pins
+on the east edge, the AXI4-Lite, control and scan pins along the south edge,
+and the M8 supply straps.
 
 ## Status
 
-**Release 1.0** is commit 2c5ef7a. It was signed off by run 024 alone:
-that run took a clean clone at the commit through `make signoff`, but kept
-the stages up to the routed ECO from run 023 by their content hashes, and
-gave SIGNOFF PASS with 27 checks passed and the own checks passed
-(check_clocks, check_area, scan_shift, latency and xcheck). **A clean
-rebuild of the same commit with no stage kept (run 025) failed**: hold in
-shift mode at FF missed by 2.4 ps, from rec_addr[300] into lane 3's
-port_address[12]. Its stages matched run 023 through clock_repair and
-differed from global_route on. Release 1.0 is therefore not a repeatable
-sign-off. The work towards release 1.0.1 (repeatable stages, port registers
-clocked within a window around T0, hold repair at its cause) is open, and
-the table below still gives run 024's figures.
+**Release 1.0** is commit 2c5ef7a. It was signed off by run 024 alone,
+whose stages up to the routed ECO were kept from run 023. A clean rebuild of
+the same commit with no stage kept (run 025) failed hold in shift mode at FF
+by 2.4 ps, from rec_addr[300] into lane 3's port_address[12], and its stages
+differed from run 023's from global_route on. Release 1.0 is therefore not a
+repeatable sign-off.
 
-Run 024 kept the stages from synthesis to the ECO of run 023 by their
-content hashes and ran the shift ECO and the later stages again. Against the
-first release run (run 021), the tree stage now splits every clock leaf
-whose far pins see more than 30 ps of slew at SS on placement estimates
-(125 leaves), since the router's M2 and M3 leaf nets reached 1.9 times that
-estimate. That took the worst clock-pin slew at TT from 67.4 to 51.1 ps and
-the clk_core insertion at SS from 354.2 to 343.5 ps. The routed ECO now
-puts delay cells where repair_timing leaves hold under its margin, and the
-shift ECO also delays the D pins of the ATB beat registers and of the
-registers reached from the ATB and AXI4-Lite inputs.
+**Release 1.0.1 is not made, and the current flow is not signed off.** The
+flow was changed at the causes that run 025 showed (run 026):
 
-**RTL freeze**: the RTL is frozen at commit 98585c3, the last commit that
-changed rtl/. It sets MERGE_WIDTH to 3, since the sizing rule takes the width
-nearest the planned size (106,287 cells against 112,585 at width 4, run
-007), and takes chunk_valid off the packer's data path, which run 015's worst
-setup path crossed. Both changes were reviewed (design review, W-1 to W-5).
-The frozen outline is 229.392 um wide and 143.370 um high (ratio 1.600), die
-area 32,888 um2, computed from the frozen netlist at 54% starting
-utilization. The specification's ceiling on the die area is now this
-outline's 32,888 um2.
+- Repeatability: part of global routing ran as many OpenMP threads as the
+  machine has CPUs, and the tree repair changed with the CPU's libm code.
+  Every tool now runs with both pinned, and the stage hashes cover the slow
+  views, the kit's set-up files, the SDC helper and the tool versions.
+- The flow read port paths 2 to 7 ps better than signoff. The kit's clock
+  gates carry a conditional fall arc that signoff's libraries drop (2.0 ps
+  at FF), and sessions with two corners pick one reference register for
+  both (2.0 ps). The build's libraries now drop the condition, and the port
+  margin covers the rest.
+- repair_timing left long-wire record inputs unrepaired (RSZ-0064) because
+  it took HB4xp67 for every pin once allowed. The routed hold repair now
+  runs on buffers, and every port-fed D pin is padded to a port margin of
+  11.3 ps in both modes, with the cell that its mission setup allows.
+- clk_core's port registers have leaves of their own, held near T0, and
+  check_clocks holds each interface's port registers within a window of
+  the mean arrival at every corner and mode (30 ps for record and control,
+  90 for AXI4-Lite, 60 for ATB; specification, section 8.2).
+- Global placement removes the synthesis buffers first: 317 s against
+  1,258 s, and CI now takes about 10 minutes.
 
-The table gives each target against its measured result in run 024 (flow
-scripts and signoff run of commit 2c5ef7a, RTL of commit 98585c3). Figures
-resting on the typical-only SRAM model are estimates.
+Two clean clones of commit be4ddf6 were run through `make signoff` (runs 027
+and 028). Run 027 passed every check but one: the clock pin of cfg_rst_n's
+synchronizer read 143.96 ps of slew at TT against 60, because the tree
+builder hung that flip-flop, placed at the southwest corner, on a buffer
+about 150 um away. Its own checks (check_clocks with the port windows,
+check_area, scan_shift, latency and xcheck) passed. Runs 027 and 028 gave
+identical databases through the clock tree and then differed, because
+optimize_mirroring mirrored 37,174 and 37,176 cells of the same database.
+Commit b6dc07b gives far clk_cfg and clk_atb flip-flops a leaf buffer (17.4
+ps on the estimate at TT), removes optimize_mirroring, and reads the SPEF
+ahead of the SDC in the extraction reports. Those changes have not been
+through a full run. The miss stands in `signoff/pending`.
+
+The table gives each target against run 027 (flow scripts of commit
+be4ddf6, RTL of commit 98585c3). Figures resting on the typical-only SRAM
+model are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, func, SS, 5% OCV, extracted | met | +19.5 ps (lane 3 port_address into drop_run) | signoff, run 024 |
-| hold, func, SS, TT and FF | met | +23.3, +12.4 and +4.1 ps | signoff, run 024 |
-| hold, shift | met | +13.8, +4.6 and +1.9 ps at SS, TT and FF (atb_afvalid into atb_flush_request_reg) | signoff, run 024 |
-| clk_core insertion | at most 350 ps from its pin | 343.5 ps at SS at an S2 sink; 248.0 at FF, 277.4 at TT | check_clocks, run 024 |
-| skew among unscheduled flops | under 80 ps | 69.9 ps at SS (T0 277.9 ps); 64.3 at FF, 64.4 at TT | check_clocks, run 024 |
-| scheduled offsets | within 30 ps of plan at SS | S1 5.1, S2 12.9, SRAM wclk 18.0 and rclk 17.2 ps off plan at most | check_clocks, run 024 |
-| clock-pin slew | at most 60 ps | 51.1 ps at TT on a clk_cfg register, none of 17,763 pins over | signoff clocks, run 024 |
-| slew, capacitance, fanout | within limits | no pin over; worst slew 296.3 ps against 320 at SS | signoff electrical, run 024 |
-| hold buffers | under 8% of cell area | 2.26% (3,685 cells) | check_area, run 024 |
-| SLVT share | at most 35% of cells | 3.65% of logic cells | check_area, run 024 |
-| outline | width 1.6 times height, start at 54% | 229.392 x 143.370 um (1.600), 54.00%, die area 32,888 um2 | check_area, run 024 |
-| signal layers | M1 to M7 | M2 to M7, no global overflow, no violation left by the router | run 023 (routing), run 024 (ECO routes) |
-| routing rules | no violation | pass | signoff routing, run 024 |
-| DRC | no class beyond a stock block's | pass (258 rules of the deck) | signoff drc, run 024 |
-| LVS | pass | pass | signoff lvs, run 024 |
-| IR drop | under 2.5% per rail | VDD 1.14%, VSS 1.75% (power 94.7 mW, estimates) | signoff ir and power, run 024 |
-| record port to SRAM write | at most 9 cycles without contention | n+8, n+9 for wide pairs and the fourth to sixth message of a cycle, n+10 behind six of its cycle (contention) | latency testbench, 71 of 71, run 024 |
-| throughput, bench_records_per_kcycle | at least 2,850 | 3,000 | signoff bench, run 024 |
-| testbench, coverage, mutants | pass | 18 of 18, coverage (lines 100%, branches 99.2%) and mutants (28 of 30 caught) pass | signoff, run 024 |
-| gate-level simulation | the bench passes on the final netlist | 24 of 24 items | signoff gatesim, run 024 |
-| equivalence, crossings, structure | pass | pass on the routed netlist | signoff, run 024 |
-| scan chains | every chain shifts | 16 of 16 on the final netlist | scan_shift, run 024 |
-| reset checks | every reset case passes | 5 of 5 | xcheck, run 024 |
-| size | about 50,000 placed instances | 119,321 standard cells with taps and 8 SRAMs placed, 106,951 synthesized; the specification's corrected plan (section 1.3) | run 024 |
+| setup, func, SS, 5% OCV, extracted | met | +13.7 ps (lane 3 stored_address_delta into a queue entry) | signoff, run 027 |
+| hold, func, SS, TT and FF | met | +22.7, +11.1 and +4.8 ps | signoff, run 027 |
+| hold, shift | met | +21.7, +11.1 and +4.5 ps at SS, TT and FF | signoff, run 027 |
+| clk_core insertion | at most 350 ps from its pin | 341.3 ps at SS; 254.8 at FF | check_clocks, run 027 |
+| skew among unscheduled flops | under 80 ps | 70.4 ps at SS (T0 278.0 ps); 61.0 at FF | check_clocks, run 027 |
+| scheduled offsets | within 30 ps of plan at SS | S1 14.9, S2 8.7, SRAM wclk and rclk 26.6 ps off plan at most | check_clocks, run 027 |
+| port registers | within the window of each interface | record -11.1 to +21.3 ps, AXI4-Lite -18.5 to +33.5, ATB -50.5 to +18.4 at SS | check_clocks, run 027 |
+| clock-pin slew | at most 60 ps | **143.96 ps at TT on u_cfg_reset_sync.stage1/CLK, 1 of 17,763 pins over (missed)** | signoff clocks, run 027 |
+| slew, capacitance, fanout | within limits | no pin over; worst slew 293.3 ps against 320 at SS | signoff electrical, run 027 |
+| hold buffers | under 8% of cell area | 2.29% (3,743 cells) | check_area, run 027 |
+| SLVT share | at most 35% of cells | 3.37% of logic cells | check_area, run 027 |
+| outline | width 1.6 times height, start at 54%, die area at most 32,888 um2 | 229.392 x 143.370 um (1.600), 54.00%, 32,888 um2 | check_area, run 027 |
+| signal layers, routing, DRC, LVS | M1 to M7, no violation | M2 to M7, no overflow, 0 router violations; routing, DRC and LVS pass | signoff, run 027 |
+| IR drop | under 2.5% per rail | VDD 1.17%, VSS 1.66% (power 94.4 mW, estimates) | signoff ir and power, run 027 |
+| record port to SRAM write | at most 9 cycles without contention | n+8, n+9 for wide pairs and the fourth to sixth message of a cycle, n+10 behind six of its cycle (contention) | latency testbench, 71 of 71, run 027 |
+| throughput, bench_records_per_kcycle | at least 2,850 | 3,000 | signoff bench, run 027 |
+| testbench, coverage, mutants | pass | 18 of 18, coverage and mutants (28 of 30 caught) pass; survivors 11 and 23 proved invisible in func mode (`make mutant_proofs`) | signoff, run 027; run 026 |
+| gate-level simulation, equivalence, crossings | pass | pass on the routed netlist | signoff, run 027 |
+| scan chains, reset checks | every chain shifts, every reset case passes | 16 of 16, 5 of 5 | scan_shift and xcheck, run 027 |
+| size | about 50,000 placed instances | 106,951 synthesized cells, 8 SRAMs; the specification's corrected plan (section 1.3) | run 027 |
 
 Closed:
 
 - Specification, interface specification, review tables and integration
-  notes in doc/, read against the frozen RTL, bench and flow. Two errata of
-  the frozen RTL are stated in the interface specification (design review
-  R-1 and R-2). Reference model (23 tests) and directed vectors.
-- RTL at MERGE_WIDTH 3, frozen and reviewed. Testbench with twelve runs,
-  coverage and mutants in CI.
+  notes in doc/, read against the frozen RTL, bench and flow.
+- RTL at MERGE_WIDTH 3, frozen at commit 98585c3 and reviewed. Testbench
+  with twelve runs, coverage and mutants in CI; the two surviving mutants
+  are proved invisible in func mode.
 - Flow from synthesis to GDS, one script a stage with content-checked
-  checkpoints: chains ordered by clock gate, the own clk_core tree (leaves
-  within 40 um and split above 30 ps of estimated slew, gates cloned over
-  60 um, SRAM taps on a branch of their own) with the skew schedule, repair
-  on the tree with shift paths held to 5 ps, global routing with setup and
-  slew repair and legalization, detailed routing, extraction in a session
-  of its own, one routed ECO round for setup, hold and slew, a shift-mode
-  ECO for SI pins, synchronizer first stages, the ATB beat registers and
-  the registers behind the ATB and AXI4-Lite inputs, fill and GDS. Every
-  timing figure after routing comes from a SPEF read back per corner.
-- Timing, clock tree, slew, DRC, LVS and IR drop: met in run 024.
-- Hand-off views (`make views`): GDS, LEF, Liberty at SS, TT and FF, netlists
-  with and without physical cells, SPEF per corner and both SDCs, each loaded
-  once by `tests/views/load_views.sh` (run 024).
+  checkpoints and pinned threads and libm.
+- The clean rebuild's hold miss (run 025): in run 027 the record port
+  registers lie within 21.3 ps of the mean and the worst shift hold at FF is
+  +4.5 ps, on a beat register.
+- The flow-to-signoff gap on port paths, and repair_timing's refusal on the
+  record inputs: causes found and mended (run 026).
+- Leftovers mended: one delay-cell proc and one set of margins for both
+  ECOs, one preamble for the sessions after the tree, one reader of the
+  synchronizer list.
+- CI: a clean clone passed `.ci/run` 4 of 4 in 595 s (run 026).
 
 Open:
 
-- Repeatability: a clean rebuild of release 1.0 (run 025) failed hold in
-  shift mode at FF by 2.4 ps on lane 3's record port, and its stages
-  differed from run 023's from global_route on.
-- CI: `.ci/run` passed 4 of 4 on a clean clone of the release commit in
-  23.4 minutes, against an aim of 20. Global placement takes about 21 minutes at any thread
-  count, and a change there reruns every stage of the release run.
-- Shift hold on the port paths reads 2 to 7 ps better in the flow's own
-  sessions than in signoff (atb_syncreq at FF: +1.2 against -3.4 ps in run
-  023; atb_afvalid at FF: +3.8 against +1.9 ps in run 024). The input
-  reference register that at_mean_arrival picks differs by about 1.4 ps;
-  the rest of the gap is not explained. The shift ECO's 5 ps margin does
-  not cover it, and atb_afvalid's path is signed off with 1.9 ps.
-- Leftovers in the code: the synchronizer list is parsed in two stage
-  scripts, the post-tree preamble is repeated, the DUT hookup is repeated in
-  four testbenches, cell_models.py repeats its branches, and the shift ECO
-  names the ATB beat registers that func.sdc also names. The delay-cell
-  loop of the ECO's hold edit (flow/eco/01_hold.tcl) repeats the shift
-  ECO's, and that edit gives its 5 ps margin twice; both belong in one proc
-  beside route_added_cells. The hold edit works round repair_timing's
-  refusal to buffer the record-port paths, whose cause was not found. The
-  shift ECO takes a D pin as port-fed only when its worst path starts at an
-  ATB or AXI4-Lite input.
-  Mending these changes the ECO stages' hashes after the release commit,
-  so they wait for the next flow change. The ECO route's
-  retry on DRT-1231 was not needed in runs 023 and 024 and is untested on a
+- Clock-pin slew on cfg_rst_n's synchronizer in run 027 (signoff/pending).
+  The fix is committed (b6dc07b) and has not been through a full run.
+- Repeatability of a whole run: runs 027 and 028 matched through the clock
+  tree and differed from clock_repair on, through optimize_mirroring, which
+  is now removed. That two clean runs of one commit now give the same
+  databases has not been shown, and neither has a rebuild on another
+  machine. Run 028's figures beside run 027's are in its record.
+- Release 1.0.1: two clean `make signoff` runs of one commit with the fix,
+  both passing, then `make views`.
+- Two port-register sets of clk_core (133 and 218 registers) have no tap or
+  group net above them and are left as built; their registers ended within
+  the window in run 027.
+- Leftovers: the DUT hookup is repeated in four testbenches, cell_models.py
+  repeats its branches, and the shift ECO names the ATB beat registers that
+  func.sdc also names. The ECO route's retry on DRT-1231 is untested on a
   real stop.
 
 ## Building and testing
@@ -153,12 +143,19 @@ runs the whole `signoff` run and the own checks: `check_clocks` (clock
 arrivals at every corner and mode), `check_area` (hold buffers, SLVT share,
 outline and starting utilization), `scan_shift`, `latency` and `xcheck`. It
 fails at the end if any of them failed. Other targets are `make placed` (the
-placed timing report) and `make model`.
-Builds go to `build/`, which can be a link to a scratch folder.
+placed timing report), `make model`, `make mutant_proofs` (the proofs that
+mutants 11 and 23 cannot be seen in func mode, about 6 minutes) and `make
+picture`. Builds go to `build/`, which can be a link to a scratch folder.
+Every stage is rerun when the content of its inputs, its command, the
+thread count or the tool versions change. The tools run with
+OMP_NUM_THREADS set to the thread count and with glibc's generic libm code,
+so that a stage gives the same database on any machine of the kind at the
+same THREADS (run 026).
 
 The tools are used as installed: `signoff` (the project's sign-off command),
-Yosys with read_slang, OpenROAD, KLayout, Verilator, Icarus Verilog, Python 3.11, and
-the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+Yosys with read_slang, OpenROAD, KLayout, Verilator, Icarus Verilog, SBY with
+Z3, Python 3.11, ImageMagick 7 (`magick`, for `make picture` only), and the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 ## Hand-off
 
@@ -188,7 +185,7 @@ target given, into `build/dte` unless the folder is named.
 | sim/ | behavioural model of the SRAM macro |
 | tb/ | self-checking top-level testbench |
 | model/ | Python reference encoder and decoder, vector generator |
-| tests/ | vectors, latency testbench, four-state check, scan-shift simulation, view loading |
+| tests/ | vectors, latency testbench, four-state check, scan-shift simulation, view loading, mutant proofs |
 | constraints/ | SDC for the func and shift modes, skew schedule |
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | scripts/ | stage content check, floorplan, clock and area checks |
