@@ -43,6 +43,7 @@ Run   Stage reached        WNS (ps)    TNS (ps)      Hold (ps)  Overflow  DRC   
 025   signoff run, rebuild +17.7       0             -2.4       \-        \-     \-
 026   probes               \-          \-            \-         \-        \-     \-
 027   signoff run          +13.7       0             +4.5       0         0      16,529
+028   signoff run          +24.7       0             +3.9       0         0      \-
 ====  ===================  ==========  ============  =========  ========  =====  ==========
 
 The setup and TNS of runs 015 and 018 are signoff's,
@@ -62,4 +63,5 @@ stages up to the routed ECO and ran the shift ECO and the later stages
 again. Run 025 is a clean rebuild of run 024's commit on a second machine,
 with no stage kept; its cell area was not reported. Run 026 holds probes
 only. Run 027 is a clean run of the changed flow: signoff's setup and TNS
-and its worst hold; its signoff failed on one clock-pin slew.
+and its worst hold; its signoff failed on one clock-pin slew. Run 028 is a second clean run
+of the same commit; its signoff failed on the same pin and one V1.S.2 marker.

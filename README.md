@@ -55,6 +55,9 @@ about 150 um away. Its own checks (check_clocks with the port windows,
 check_area, scan_shift, latency and xcheck) passed. Runs 027 and 028 gave
 identical databases through the clock tree and then differed, because
 optimize_mirroring mirrored 37,174 and 37,176 cells of the same database.
+Run 028 failed on the same clock pin (144.14 ps) and on one V1.S.2 DRC
+marker, with +24.7 ps of setup against run 027's +13.7 ps and hold at FF
+within 0.9 ps of it.
 Commit b6dc07b gives far clk_cfg and clk_atb flip-flops a leaf buffer (17.4
 ps on the estimate at TT), removes optimize_mirroring, and reads the SPEF
 ahead of the SDC in the extraction reports. Those changes have not been
@@ -108,8 +111,11 @@ Closed:
 
 Open:
 
-- Clock-pin slew on cfg_rst_n's synchronizer in run 027 (signoff/pending).
-  The fix is committed (b6dc07b) and has not been through a full run.
+- Clock-pin slew on cfg_rst_n's synchronizer in runs 027 and 028
+  (signoff/pending). The fix is committed (b6dc07b) and has not been through
+  a full run.
+- One V1.S.2 DRC marker in run 028 at (17.23, 24.47) um, not traced
+  (signoff/pending).
 - Repeatability of a whole run: runs 027 and 028 matched through the clock
   tree and differed from clock_repair on, through optimize_mirroring, which
   is now removed. That two clean runs of one commit now give the same
