@@ -24,9 +24,9 @@ report_tns
 # Legalization
 # ----------------------------------------------------------------------------
 
-# Cells are not mirrored for wire length: optimize_mirroring mirrored 37,174
-# and 37,176 cells of the same database in two clean runs of one commit
-# (runs 027 and 028), so every later stage differed, for 1% of HPWL.
+# Cells are not mirrored for wire length, since optimize_mirroring does not
+# repeat: after the tree repair it mirrored 37,174 and 37,176 cells of one
+# database in runs 027 and 028. Here it happened to agree in both runs.
 detailed_placement
 check_placement -verbose
 
