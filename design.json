@@ -86,11 +86,11 @@
       "+test=overload",
       "+test=one_hart",
       "+test=sync",
-      "+test=flush_stop",
+      "+test=flush_stop,stop_again",
       "+test=stall_idle",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=reset_atb",
+      "+test=reset_atb,flush_atb_reset,stop_atb_reset,marked_atb_reset",
       "+test=reset_all",
       "+test=config",
       "+test=pairs"

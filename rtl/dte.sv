@@ -244,6 +244,8 @@ module dte (
   logic           chunk_mark_stop;
   logic           encoder_idle;
   logic           pack_stall;
+  logic           flush_marked;
+  logic           stop_marked;
   logic           flush_sent;
   logic           stop_sent;
   logic           atb_restart;
@@ -282,6 +284,8 @@ module dte (
     .chunk_mark_stop  (chunk_mark_stop),
     .encoder_idle     (encoder_idle),
     .pack_stall       (pack_stall),
+    .flush_marked     (flush_marked),
+    .stop_marked      (stop_marked),
     .flush_sent       (flush_sent),
     .stop_sent        (stop_sent)
   );
@@ -307,6 +311,8 @@ module dte (
     .chunk_mark_stop  (chunk_mark_stop),
     .encoder_idle     (encoder_idle),
     .pack_stall       (pack_stall),
+    .flush_marked     (flush_marked),
+    .stop_marked      (stop_marked),
     .flush_sent       (flush_sent),
     .stop_sent        (stop_sent),
     .atb_restart      (atb_restart),

@@ -45,6 +45,8 @@ module encoder
   output logic                          chunk_mark_stop,
   output logic                          encoder_idle,
   input  logic                          pack_stall,
+  input  logic                          flush_marked,
+  input  logic                          stop_marked,
   input  logic                          flush_sent,
   input  logic                          stop_sent
 );
@@ -182,6 +184,8 @@ module encoder
     .chunk_sync       (chunk_sync),
     .chunk_loss       (chunk_loss),
     .pack_stall       (pack_stall),
+    .flush_marked     (flush_marked),
+    .stop_marked      (stop_marked),
     .flush_sent       (flush_sent),
     .stop_sent        (stop_sent),
     .ctl_stopped      (ctl_stopped),

@@ -40,6 +40,8 @@ module stop_control
   input  logic                                 chunk_sync,
   input  logic                                 chunk_loss,
   input  logic                                 pack_stall,
+  input  logic                                 flush_marked,
+  input  logic                                 stop_marked,
   input  logic                                 flush_sent,
   input  logic                                 stop_sent,
 
@@ -170,24 +172,48 @@ module stop_control
   // the newer mark covers everything the older one does.
   logic [1:0] mark_e1_valid;
   logic [1:0] mark_e2_valid;
-  logic [1:0] mark_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mark_e1_valid <= '0;
       mark_e2_valid <= '0;
       mark_valid    <= '0;
-      mark_open     <= '0;
     end else begin
       mark_e1_valid <= mark_set;
       mark_e2_valid <= mark_e1_valid;
       mark_valid    <= mark_e2_valid | (mark_valid & ~mark_take);
-      mark_open     <= mark_set | (mark_open & ~{stop_sent, flush_sent});
     end
   end
 
   assign mark_arriving = mark_e2_valid;
-  assign marked        = |mark_open;
+
+  // Every mark taken by the merge reaches the packer, which passes it on to
+  // the burst FIFO as flush_marked or stop_marked, and marks are never
+  // merged past the take. A report from the burst FIFO belongs to the newest
+  // mark of its kind only while no later mark is still on its way, so that
+  // the line of an older, replaced or abandoned mark answers no request.
+  logic [1:0][1:0] marks_travelling;
+  logic [1:0]      mark_on_way;
+  logic [1:0]      mark_landed;
+
+  assign mark_landed = {stop_marked, flush_marked};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marks_travelling <= '0;
+    end else begin
+      for (int m = 0; m < 2; m++) begin
+        marks_travelling[m] <= marks_travelling[m] + 2'(mark_take[m]) - 2'(mark_landed[m]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      mark_on_way[m] = mark_set[m] | mark_e1_valid[m] | mark_e2_valid[m] | mark_valid[m]
+                     | (marks_travelling[m] != 2'd0);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Sequence numbers
@@ -232,16 +258,31 @@ module stop_control
   // Status
   // --------------------------------------------------------------------------
 
+  // A request raised in the cycle of a report has its mark on the way, and a
+  // stop counts only while its ctl_stop sample is high, so a report answers
+  // the request whose mark produced it.
+  logic flush_answer;
+  logic stop_answer;
+  logic [1:0] waiting;
+
+  assign flush_answer = flush_sent & ~mark_on_way[0];
+  assign stop_answer  = stop_sent & stop_sample & ~mark_on_way[1];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_done   <= 1'b0;
       ctl_stopped  <= 1'b0;
       ctl_overflow <= 1'b0;
+      waiting      <= '0;
     end else begin
-      flush_done   <= flush_request & (flush_done | flush_sent);
-      ctl_stopped  <= ctl_stop & (ctl_stopped | stop_sent);
+      flush_done   <= flush_request & (flush_done | flush_answer);
+      ctl_stopped  <= ctl_stop & (ctl_stopped | stop_answer);
       ctl_overflow <= overflow_pending;
+      waiting[0]   <= flush_request & ~(flush_done | flush_answer);
+      waiting[1]   <= stop_sample & ~(ctl_stopped | stop_answer);
     end
   end
+
+  assign marked = |waiting;
 
 endmodule

@@ -22,6 +22,8 @@ module trace_buffer
   input  logic                    chunk_mark_stop,
   input  logic                    encoder_idle,
   output logic                    pack_stall,
+  output logic                    flush_marked,
+  output logic                    stop_marked,
   output logic                    flush_sent,
   output logic                    stop_sent,
   output logic                    atb_restart,
@@ -54,8 +56,6 @@ module trace_buffer
   logic [LINE_BITS-1:0]         line_pointer;
   logic [LINE_BITS-1:0]         read_line;
   logic                         line_open;
-  logic                         flush_marked;
-  logic                         stop_marked;
 
   packer packer (
     .clk              (clk_core),

@@ -65,6 +65,7 @@ module atb_sink
   bit     flush_done      = 0;
   bit     flush_abandoned = 0;
   longint flush_limit     = 0;
+  real    flush_seen_at   = 0.0;
   int     flush_syncs     = 0;
   int     low_cycles      = 100;
 
@@ -178,6 +179,7 @@ module atb_sink
       else if (!flush_open) fail("atb_afready without a flush request");
       else begin
         board.check_covered(flush_limit, "flush");
+        flush_seen_at = $realtime;
         flush_syncs = board.sync_messages;
         flush_open  = 0;
         flush_done  = 1;

@@ -224,6 +224,7 @@ module dte_tb;
   bit         core_checking   = 0;
   longint     overflow_cycles = 0;
   int         stopped_syncs   = 0;
+  real        stopped_at      = 0.0;
 
   always @(posedge clk_core) begin
     #(period_ns - 0.040);
@@ -237,6 +238,7 @@ module dte_tb;
         1: if (ctl_stopped) begin
           board.check_covered(stop_first + 1, "stop");
           stopped_syncs = board.sync_messages;
+          stopped_at    = $realtime;
           stop_state    = 2;
         end
         2: if (!ctl_stopped) fail("ctl_stopped fell while ctl_stop was high");
@@ -268,6 +270,10 @@ module dte_tb;
     repeat (cycles) @(posedge clk_atb);
     #(STEP);
   endtask
+
+  function automatic real edge_time(longint number);
+    return real'(number) * (core_low + core_high) - core_high;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Register access
@@ -427,7 +433,7 @@ module dte_tb;
 
   // The loss sync acts at a time that the specification leaves open after the
   // ATB reset ends; records until 24 core cycles after it may be lost.
-  task automatic atb_reset_pulse();
+  task automatic atb_reset_pulse(int cycles = 8);
     longint fall;
     int     window;
     @(posedge clk_atb);
@@ -436,7 +442,7 @@ module dte_tb;
     fall      = core_edge;
     decoder.hunt(0);
     window = board.add_window(fall, NEVER, OPTIONAL);
-    repeat (8) @(posedge clk_atb);
+    repeat (cycles) @(posedge clk_atb);
     #(STEP);
     atb_rst_n = 1;
     board.close_window(window, core_edge + 24);
@@ -611,7 +617,25 @@ module dte_tb;
   string test_name;
   int    seed;
 
-  task automatic start();
+  // A later test of one run starts from the bench's idle state, with every
+  // domain reset together as at power-up. finish() ends just after a clk_cfg
+  // edge, where the resets fall. A wait here would reorder same-time events
+  // in Verilator and shift the random stimulus of every test.
+  task automatic start(bit again);
+    if (again) begin
+      records.idle();
+      records.script.delete();
+      records.regions = 0;
+      records.restart_cursors();
+      records.offered = 0;
+      atb.beats       = 0;
+      atb.ready_mode  = 0;
+      atb.expect_id(ATB_ID_RESET);
+      stop_state      = 0;
+      sync_expected   = 0;
+      overflow_cycles = 0;
+    end
+
     board     = new();
     decoder   = new(board);
     registers = new();
@@ -667,9 +691,6 @@ module dte_tb;
     $display("SUMMARY test=%s seed=%0d offered=%0d decoded=%0d overflow_messages=%0d syncs=%0d loss_lines=%0d beats=%0d errors=%0d",
              test_name, seed, records.offered, board.decoded_records, board.overflow_messages,
              board.sync_messages, board.loss_lines, atb.beats, errors);
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors", errors);
-    $finish;
   endtask
 
   initial begin
@@ -684,27 +705,51 @@ module dte_tb;
 
   `include "dte_tb_runs.svh"
 
+  // +test takes one test or several separated by commas
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    string test_list;
+    string tests [$];
+    int    from;
+
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    void'($urandom(seed));
-    start();
-    case (test_name)
-      "workload":   run_workload();
-      "overload":   run_overload();
-      "one_hart":   run_one_hart();
-      "sync":       run_sync();
-      "flush_stop": run_flush_stop();
-      "stall_idle": run_stall_idle();
-      "reset_core": run_reset_core();
-      "reset_cfg":  run_reset_cfg();
-      "reset_atb":  run_reset_atb();
-      "reset_all":  run_reset_all();
-      "config":     run_config();
-      "pairs":      run_pairs();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish();
+    from = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        tests.push_back(test_list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+
+    foreach (tests[i]) begin
+      void'($urandom(seed));
+      test_name = tests[i];
+      start(i > 0);
+      case (test_name)
+        "workload":         run_workload();
+        "overload":         run_overload();
+        "one_hart":         run_one_hart();
+        "sync":             run_sync();
+        "flush_stop":       run_flush_stop();
+        "stall_idle":       run_stall_idle();
+        "reset_core":       run_reset_core();
+        "reset_cfg":        run_reset_cfg();
+        "reset_atb":        run_reset_atb();
+        "reset_all":        run_reset_all();
+        "config":           run_config();
+        "pairs":            run_pairs();
+        "flush_atb_reset":  run_flush_atb_reset();
+        "stop_again":       run_stop_again();
+        "stop_atb_reset":   run_stop_atb_reset();
+        "marked_atb_reset": run_marked_atb_reset();
+        default:            fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish();
+    end
+
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
   end
 
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// dte_tb_runs.svh: the twelve runs of the top-level testbench
+// dte_tb_runs.svh: tests of the top-level testbench
 // ============================================================================
 
 // ----------------------------------------------------------------------------
@@ -1007,4 +1007,188 @@ task automatic play_vectors(string name);
     end
   end
   $display("NOTE vectors %s: %0d cycles, %0d messages compared", name, cycles, board.collected.size());
+endtask
+
+// ----------------------------------------------------------------------------
+// Flush and stop marks across an ATB reset
+// ----------------------------------------------------------------------------
+
+// Wide records fill the burst FIFO behind a stalled ATB and leave a backlog
+// of tens of cycles in the merge. Flush A waits behind it when an ATB reset
+// abandons it. Flush B follows the reset after a swept delay and must not be
+// answered before the records sampled ahead of it have left. Traffic pauses
+// from flush A until atb_rst_n rises, so that no record is dropped across
+// the reset.
+task automatic run_flush_atb_reset();
+  int     delay [5] = '{8, 12, 16, 24, 40};
+  longint late;
+  longint limit;
+  real    answered;
+
+  setup_full(4'hF);
+
+  foreach (delay[i]) begin
+    traffic_wide(90);
+    atb.ready_mode = 2;
+    core_wait(300);
+    atb.ready_mode = 0;
+    core_wait(50);
+
+    fork
+      flush_and_wait(3000);
+    join_none
+    while (!atb_afvalid) core_wait(1);
+    records.idle();
+    core_wait(17);
+    if (atb.flush_done)
+      fail($sformatf("flush_atb_reset: flush A answered within 17 cycles, so the ATB reset does not meet it (delay %0d)",
+                     delay[i]));
+
+    atb_reset_pulse();
+    traffic_wide(40);
+    atb_wait(delay[i]);
+    late = board.late_records;
+    flush_and_wait(3000);
+    limit    = atb.flush_limit;
+    answered = atb.flush_seen_at;
+    if (board.verbose)
+      $display("TRACE %0.3f ns flush B raised before edge %0d (%0.3f ns), answered at %0.3f ns",
+               $realtime, limit, edge_time(limit), answered);
+
+    records.idle();
+    core_wait(200);
+    if (board.late_records > late)
+      fail($sformatf("flush_atb_reset: flush raised %0d clk_atb cycles after the ATB reset was answered at %0.3f ns, before %0d records sampled ahead of atb_afvalid (before edge %0d, %0.3f ns) had been sent",
+                     delay[i], answered, board.late_records - late, limit, edge_time(limit)));
+    flush_and_wait(3000);
+    core_wait(50);
+  end
+endtask
+
+// Stop A falls before it completes and stop B rises after a short gap, with
+// a record at the edge at which stop B is first sampled high. In the last
+// four cases atb_ready is held low from the rise of stop A and returns in
+// the cycle in which it falls.
+task automatic run_stop_again();
+  int     high [11]       = '{1, 1, 3, 6, 9, 12, 12, 3, 6, 9, 12};
+  int     low [11]        = '{1, 18, 12, 11, 9, 4, 24, 14, 10, 6, 2};
+  bit     ready_back [11] = '{0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1};
+  longint late;
+
+  setup_full(4'hF);
+  traffic_small(10);
+  atb.ready_mode = 0;
+  core_wait(100);
+
+  foreach (high[i]) begin
+    stop_trace();
+    if (ready_back[i]) atb.ready_mode = 2;
+    core_wait(high[i] - 1);
+    if (stop_state == 2)
+      fail($sformatf("stop_again: stop A completed within %0d cycles, so it was not lowered before completing", high[i]));
+    resume_trace();
+    if (ready_back[i]) atb.ready_mode = 0;
+    core_wait(low[i] - 1);
+
+    stop_trace();
+    play_one(3, make_slot(0, 3, 48'h0000_2000_0000 + 48'(64 * i), 64'(i + 1)));
+    late = board.late_records;
+    wait_stopped(3000);
+    if (board.verbose)
+      $display("TRACE %0.3f ns stop B first sampled at edge %0d, ctl_stopped at %0.3f ns",
+               $realtime, stop_first, stopped_at);
+    core_wait(100);
+    if (board.late_records > late)
+      fail($sformatf("stop_again: ctl_stopped high at %0.3f ns, before %0d records sampled up to edge %0d (%0.3f ns), where the second ctl_stop was first sampled high, had been sent (high %0d, low %0d cycles, atb_ready back at the fall %0d)",
+                     stopped_at, board.late_records - late, stop_first, edge_time(stop_first), high[i], low[i],
+                     ready_back[i]));
+    resume_trace();
+    core_wait(50);
+  end
+endtask
+
+// Stop A is raised behind a stalled ATB and lowered, and an ATB reset
+// discards its padded line. Stop B rises zero to three clk_core cycles
+// after the reset ends, with a record at its first edge.
+task automatic run_stop_atb_reset();
+  int     hold [8]   = '{5, 12, 20, 30, 8, 16, 24, 28};
+  int     length [8] = '{8, 11, 14, 17, 17, 14, 11, 8};
+  int     gap [8]    = '{0, 0, 0, 0, 1, 2, 3, 3};
+  longint late;
+
+  setup_full(4'hF);
+  traffic_small(10);
+  atb.ready_mode = 0;
+  core_wait(100);
+
+  foreach (hold[i]) begin
+    atb.ready_mode = 2;
+    core_wait(10);
+    stop_trace();
+    core_wait(hold[i] - 1);
+    resume_trace();
+    core_wait(4);
+
+    atb_reset_pulse(length[i]);
+    atb.ready_mode = 0;
+
+    // The reset ends at the second clk_atb edge after atb_rst_n rises
+    atb_wait(2);
+    core_wait(gap[i]);
+    stop_trace();
+    play_one(3, make_slot(0, 3, 48'h0000_4000_0000 + 48'(64 * i), 64'(i + 1)));
+    late = board.late_records;
+    wait_stopped(3000);
+    core_wait(100);
+    if (board.late_records > late)
+      fail($sformatf("stop_atb_reset: ctl_stopped high at %0.3f ns, before %0d records sampled up to edge %0d (%0.3f ns), where ctl_stop was first sampled high after the ATB reset, had been sent (stop A held %0d cycles, reset %0d clk_atb cycles, gap %0d)",
+                     stopped_at, board.late_records - late, stop_first, edge_time(stop_first), hold[i], length[i],
+                     gap[i]));
+    resume_trace();
+    core_wait(60);
+  end
+endtask
+
+// A flush waits behind a stalled ATB until an ATB reset abandons it. With
+// no other flush or stop left, STATUS.MARKED must then read 0.
+task automatic run_marked_atb_reset();
+  int        stall [4]  = '{40, 90, 150, 200};
+  int        length [4] = '{8, 9, 10, 11};
+  longint    stall_start;
+  bit [31:0] status;
+
+  setup_full(4'hF);
+  atb.ready_mode = 0;
+
+  // Every record of this test is otherwise discarded by the ATB resets. One
+  // record sent first settles the optional loss sync line of the start.
+  play_one(0, make_slot(0, 3, 48'h0000_3000_0000, 64'h5A));
+  core_wait(20);
+  flush_and_wait(3000);
+  core_wait(30);
+
+  foreach (stall[i]) begin
+    atb.ready_mode = 2;
+    stall_start    = core_edge;
+    play_one(2, make_slot(1, 2, 48'h0000_3000_0100 + 48'(16 * i), 64'h5A00 + 64'(i)));
+    core_wait(4);
+    fork
+      flush_and_wait(3000);
+    join_none
+    core_wait(16);
+    reg_read(REG_STATUS, status);
+    if (!status[3])
+      fail($sformatf("marked_atb_reset: STATUS reads %08h while a flush waits behind a stalled ATB", status));
+    while (core_edge < stall_start + stall[i]) core_wait(1);
+
+    atb_reset_pulse(length[i]);
+    atb.ready_mode = 0;
+    core_wait(300);
+    reg_read(REG_STATUS, status);
+    if (status[3])
+      fail($sformatf("marked_atb_reset: STATUS reads %08h at %0.3f ns, 300 cycles after an ATB reset of %0d clk_atb cycles abandoned the only flush (ATB stalled %0d cycles), so MARKED is high with no flush or stop waiting",
+                     status, $realtime, length[i], stall[i]));
+    flush_and_wait(3000);
+    core_wait(50);
+  end
 endtask

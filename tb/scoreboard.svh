@@ -35,6 +35,10 @@ class scoreboard;
 
   longint        covered_limit;
   string         covered_by;
+  real           covered_at;
+  int            covered_claims;
+  int            reported_claim;
+  longint        late_records;
 
   bit            collecting;
   bit            verbose;
@@ -50,6 +54,10 @@ class scoreboard;
     decoded_records    = 0;
     covered_limit      = 0;
     covered_by         = "";
+    covered_at         = 0.0;
+    covered_claims     = 0;
+    reported_claim     = 0;
+    late_records       = 0;
     collecting         = 0;
     verbose            = 0;
     foreach (position[h]) position[h] = 0;
@@ -240,8 +248,15 @@ class scoreboard;
     if (judge(e) == FILTERED)
       fail($sformatf("filtered record admitted: %s", describe(e)));
 
-    if (e.cycle < covered_limit)
-      fail($sformatf("record sent after the %s that covers it had completed: %s", covered_by, describe(e)));
+    // Only the first late record after each completion is reported
+    if (e.cycle < covered_limit) begin
+      late_records++;
+      if (reported_claim != covered_claims) begin
+        reported_claim = covered_claims;
+        fail($sformatf("record sent after the %s that covers it had completed at %0.3f ns (records before edge %0d): %s",
+                       covered_by, covered_at, covered_limit, describe(e)));
+      end
+    end
 
     key = e.cycle * SLOTS + e.slot;
     if (key <= last_key)
@@ -377,6 +392,8 @@ class scoreboard;
     if (limit > covered_limit) begin
       covered_limit = limit;
       covered_by    = what;
+      covered_at    = $realtime;
+      covered_claims++;
     end
   endfunction
 
