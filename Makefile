@@ -281,7 +281,7 @@ own-checks:
 # ----------------------------------------------------------------------------
 
 # CHECK_DB and START_DB may name other databases, to try the check itself.
-CHECK_DB ?= $(BUILD)/global_place.odb
+CHECK_DB ?= $(BUILD)/placed.odb
 START_DB ?= $(BUILD)/scan_swap.odb
 
 check_floorplan:
@@ -309,7 +309,9 @@ ci-place: place
 ci-early: ci-place scan_stitch
 	signoff run signoff/dte.toml --early $(BUILD)/scan_stitch.odb
 
-ci-floorplan: ci-place
+# The floorplan check reads the legal, stitched placement, since the keep-out,
+# tap and chain checks fail on a database that is neither.
+ci-floorplan: detail_place
 	$(MAKE) check_floorplan
 
 # ----------------------------------------------------------------------------

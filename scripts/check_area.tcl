@@ -25,9 +25,11 @@ set target_utilization  54.0
 set utilization_margin  0.5
 set site_width          0.054
 
-# repair_timing -hold names each buffer that it inserts hold followed by a
-# serial number (hold1, hold2 and so on) at the top of a flat design.
-set hold_name {(^|[./])hold[0-9]+$}
+# Every cell that a hold repair inserts counts. repair_timing -hold names
+# its buffers hold followed by a serial number (hold1, hold2 and so on), and
+# the routed and shift ECOs name their delay cells hold_delay_N and
+# shift_hold_N.
+set hold_name {(^|[./])(hold|hold_delay_|shift_hold_)[0-9]+$}
 set slvt_name {_ASAP7_75t_SL$}
 
 # ----------------------------------------------------------------------------

@@ -203,7 +203,7 @@ if {$legal} {
   check keep_out [expr {[llength $intruders] == 0}] \
     "[llength $intruders] cells inside the SRAM array or its halo [lrange $intruders 0 4]"
 } else {
-  puts "check_floorplan: skip  keep_out and taps: cells are not legalized yet"
+  check keep_out 0 "cells are not legalized, so the keep-out cannot be checked"
 }
 
 # ----------------------------------------------------------------------------
@@ -344,6 +344,8 @@ if {$legal} {
     }
   }
   check taps [expr {$far == 0}] "$far cells more than $tap_reach um from a tap in their row"
+} else {
+  check taps 0 "cells are not legalized, so the taps cannot be checked"
 }
 
 # ----------------------------------------------------------------------------
@@ -403,7 +405,7 @@ foreach inst [$block getInsts] {
 }
 
 if {$looped > 0} {
-  puts "check_floorplan: skip  chains: not stitched yet ($looped flops wait for stitching)"
+  check chains 0 "$looped flops are not stitched, so the chains cannot be checked"
 } else {
   set synchronizer_stages [synchronizer_stages]
 
