@@ -21,9 +21,9 @@ A finding is serious when the design as planned gives a wrong or lost output
 or misses a target, and moderate when it uses up a margin or puts a target at
 risk. The findings are listed below with the result of each covering test or
 run on the frozen RTL of commit 98585c3. Bench results are those of the
-twelve runs of the top-level testbench in the signoff run of run 024, the
-release run from a clean checkout, whose RTL, testbench and constraints are
-those of the release. Model results are the 23 tests of the reference model,
+twelve runs of the top-level testbench in the signoff run of run 024, on
+which release 1.0 rests, and whose RTL, testbench and constraints are those
+of the release. Model results are the 23 tests of the reference model,
 and latency results the 71 records of the latency testbench run beside that
 signoff run. Layout figures are those of run 024, which kept the placement,
 clock tree and routing of run 023. A case that still names run 021 or an
@@ -445,11 +445,13 @@ findings are below.
 5 Findings at release
 =====================
 
-The interface specification was read once more against the frozen RTL and
-the testbench. Two behaviours of the RTL differed from its text. Both were
-reproduced in a trial copy of the testbench, which is not part of the
-repository. The RTL stays frozen, so each is stated in the interface
-specification as it is built.
+The interface specification was read once more against the RTL and the
+testbench. The four cases below broke its flush and stop rules, because a
+report of the burst FIFO was credited to whichever request was open and a
+mark was cleared only by a report. The RTL ties each report to the request
+whose mark produced it and clears MARKED when a request is withdrawn (dte
+Design Specification, section 3.8). Each case has a test in the top-level
+testbench.
 
 .. list-table::
    :header-rows: 1
@@ -462,23 +464,47 @@ specification as it is built.
      - Covered by
      - Result
    * - R-1
-     - An atb_rst_n that discards a flush's padded line leaves
-       STATUS.MARKED high (0x0C read for at least 2,300 cycles), since the
-       mark is cleared only when a padded line is sent.
+     - An atb_rst_n discards the padded line of a flush that waits while
+       atb_ready is low. STATUS.MARKED stays high until a later flush or
+       stop completes (STATUS read 0x0C for at least 2,300 cycles).
      - minor
-     - None in the RTL. Interface specification section 3 states that
-       MARKED stays high until a later flush or stop completes.
-     - trial testbench only
-     - open, erratum
+     - MARKED falls when the request is answered or withdrawn. The ATB reset
+       withdraws the flush, because it clears the flush request.
+     - ``test=marked_atb_reset``, with ``test=flush_atb_reset`` and
+       ``test=stop_atb_reset``
+     - passed in run 030 (testbench); failed on the RTL of commit
+       98585c3
    * - R-2
-     - ctl_stop falls before its stop completes and is raised again before
-       the abandoned stop's padded line has left. ctl_stopped then rises when
-       that line leaves, before the records covered by the new stop are
-       sent (seen with ATB ready returning in the same cycle, not at 3, 6
-       or 9 cycles).
+     - ctl_stop falls before its stop completes and rises again before the
+       abandoned stop's padded line has left. ctl_stopped rises when that
+       line leaves, before the records covered by the new stop are sent.
      - moderate
-     - None in the RTL. Interface specification section 6.4 requires
-       ctl_stop to be held high until ctl_stopped rises, which excludes the
-       case.
-     - trial testbench only
-     - open, erratum with a usage rule
+     - A report answers the open request only when no mark of its kind is
+       on its way to the burst FIFO and the request was not raised in the
+       same cycle.
+     - ``test=stop_again``
+     - passed in run 030 (testbench); failed on the RTL of commit
+       98585c3
+   * - R-3
+     - Under a backlog of some tens of cycles in the merge, atb_rst_n falls
+       while a flush's mark still waits there. After the reset the
+       abandoned mark pads a line, and a new flush raised 8 to 40 clk_atb
+       cycles after the reset gets atb_afready when that line leaves, with
+       37 to 79 of its covered records still in the block.
+     - serious
+     - As R-2. The abandoned mark still pads a line, and its report answers
+       no request.
+     - ``test=flush_atb_reset``
+     - passed in run 030 (testbench); failed on the RTL of commit
+       98585c3
+   * - R-4
+     - ctl_stop rises while atb_ready is low and falls before the stop
+       completes. atb_rst_n then discards the padded line, and the restart
+       counts it as sent. A stop raised 0 to 3 clk_core cycles after the
+       reset ends sees ctl_stopped at once, before its covered records have
+       left.
+     - moderate
+     - As R-2.
+     - ``test=stop_atb_reset``
+     - passed in run 030 (testbench); failed on the RTL of commit
+       98585c3

@@ -17,15 +17,16 @@ Interface Specification. A record sampled at the record port reaches the
 burst FIFO within the bound of section 4.3 of that document, which the
 trace-stop logic of the cluster may rely on.
 
-The block is signed off. Run 024, the release run from a clean checkout at
-commit 2c5ef7a, gave SIGNOFF PASS, and the project's scripts run beside it
-passed. Each figure in these notes that depends on the layout names the run
-that measured it. Run 024 kept every stage of run 023 up to the routed ECO,
-so the placement, clock tree and routing are run 023's, and it ran the
-shift ECO and the final stages again. Run 023 had missed shift hold by 1.4
-to 3.4 ps on the input path from atb_syncreq to
-u_trace_buffer.atb_master.syncreq_sample/D, which its shift ECO left to the
-functional repair. The shift ECO now also delays the D pins reached from
+Release 1.0 (commit 2c5ef7a) was signed off by run 024 alone, which kept the
+stages of run 023 up to the routed ECO, while a clean rebuild of that commit
+(run 025) failed, and the current flow is not signed off.
+
+Each figure in these notes that depends on the layout names the run that
+measured it. The placement, clock tree and routing of run 024 are those of
+run 023, and run 024 ran the shift ECO and the final stages again. Run 023
+had missed shift hold by 1.4 to 3.4 ps on the input path from atb_syncreq
+to u_trace_buffer.atb_master.syncreq_sample/D, which its shift ECO left to
+the functional repair. The shift ECO now also delays the D pins reached from
 the ATB and AXI4-Lite inputs.
 
 The outline was frozen at RTL freeze from the netlist at MERGE_WIDTH = 3
@@ -66,14 +67,18 @@ scan_clk    100 MHz       from the tester, used in shift mode only
 ==========  ============  ==========================================================
 
 The paths between clk_core and clk_cfg are timed as synchronous paths with
-the two clocks edge-aligned at the pins. The block does not balance the two
-trees against each other, and the timing counts their arrivals as built. Any
-skew between the two clocks at the pins is therefore outside the block's
-timing and must be held by the cluster within its own clock budget.
-
-Port budgets count from the mean clock arrival at the port registers of
-each clock, so the cluster balances each clock to that arrival. The mean
-arrivals measured by the signoff clocks check in run 024 are listed below.
+the two clocks edge-aligned at the pins. Inside the block both clocks reach
+their registers at one mean arrival, T0: the clk_cfg tree is delayed ahead
+of its root mux toward the mean arrival of clk_core, and the two means lie
+within 20 ps of each other at every corner. The cluster keeps clk_core and clk_cfg
+aligned at the pins and balances its spine to T0, and every port budget of
+either clock counts from T0. The constraints count each budget from the mean
+arrival of its own clock. For clk_cfg that lies up to 20 ps from T0, and
+every AXI4-Lite port path also meets its budget counted from T0 at each
+corner (check_clocks). clk_atb is asynchronous to both, and its budgets
+count from its own mean arrival, to which the cluster balances the trace
+fabric's clock. The mean arrivals measured by the signoff clocks check in
+run 030 are listed below.
 
 ==========  =====  ============  ============  ============
 Clock       Mode   SS (ps)       TT (ps)       FF (ps)
@@ -329,8 +334,8 @@ kept, because a byte with strobe 0 is not written. When SYNC is set in the
 same write, the commit comes first and the sync follows it.
 
 To end a trace, raise ctl_stop, or request a flush on atb_afvalid, and wait
-for ctl_stopped or atb_afready. ctl_stop must stay high until ctl_stopped
-has risen, since a stop whose ctl_stop falls first is not reported.
-STATUS.EMPTY shows when the burst FIFO has no unsent line, and DROPS0 to
-DROPS3 give the records dropped for each hart. The registers keep their
-values through a core reset and an ATB reset.
+for ctl_stopped or atb_afready. A stop whose ctl_stop falls before
+ctl_stopped rises is abandoned and is not reported (dte Interface
+Specification, section 6.4). STATUS.EMPTY shows when the burst FIFO has no
+unsent line, and DROPS0 to DROPS3 give the records dropped for each hart.
+The registers keep their values through a core reset and an ATB reset.

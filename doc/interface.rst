@@ -166,7 +166,8 @@ port before atb_afvalid rose has been sent on ATB, in a line padded after the
 last such record. Records sampled later may be sent before atb_afready too.
 atb_afvalid must stay high until atb_afready is seen, and fall at the next
 edge. A new flush may start once atb_afvalid has been low for eight clk_atb
-cycles.
+cycles. The sink is reset with the master, so atb_afvalid is low while
+atb_rst_n is low.
 
 2.3 AXI4-Lite slave
 -------------------
@@ -252,7 +253,9 @@ Offset   Name          Access  Reset   Fields
                                        [9] COMMIT (W1, reads 0)
 0x04     STATUS        RO      0x4     [0] STOPPED, [1] OVERFLOW, [2] EMPTY,
                                        [3] MARKED
-0x08     ATB_ID        RW      0x10    [6:0] ATB trace ID
+0x08     ATB_ID        RW      0x10    [6:0] ATB trace ID, sent as written
+                                       (IDs that AMBA ATB reserves must not
+                                       be written)
 0x0C     IDLE_FLUSH    RW      0x100   [15:0] idle cycles before a pad, 0 = never
 0x10     DROPS0        RO      0       records of hart 0 dropped, saturating
 0x14     DROPS1        RO      0       hart 1
@@ -286,12 +289,14 @@ STATUS.STOPPED equals ctl_stopped and STATUS.OVERFLOW equals ctl_overflow.
 STATUS.EMPTY is high when every line written into the burst FIFO has been
 accepted on ATB and the packer holds no partly filled line. Messages that are
 still in the encoder are not counted, so EMPTY can be high while records wait
-there. STATUS.MARKED is high while a flush or a stop waits for its padded
-line to leave. In the frozen RTL, an atb_rst_n that discards a flush's padded
-line leaves MARKED high, because the mark is cleared only when a padded line
-is sent. It then stays high until a later flush or stop completes. This is a
-known erratum, found by reading the RTL and seen in a trial bench run; the
-bench does not check it.
+there.
+
+STATUS.MARKED is high while a flush or a stop waits, from the clk_core edge
+after its mark is set (section 6.4) until the request is answered or
+withdrawn. A flush counts as answered once its padded line has been accepted
+on ATB, before atb_afready rises, and a stop when ctl_stopped rises. A flush
+is withdrawn when atb_afvalid falls, as it does in an ATB reset, and a stop
+when ctl_stop is sampled low.
 
 DROPS counts every record of its hart that was dropped (section 4.4),
 saturating at 2^32 - 1. It is cleared by core_rst_n.
@@ -304,6 +309,10 @@ coincides with the clk_cfg edge at which the write is accepted. A record
 sampled at the record port two or more clk_core cycles before that edge is
 judged by the old setting. One sampled after axi_bvalid has risen is judged by
 the new setting. A record in between may be judged by either.
+
+A read of STATUS or DROPS returns the core-domain state as it was before the
+clk_core edge that coincides with the clk_cfg edge at which its address is
+accepted.
 
 4 Record admission and encoding
 ===============================
@@ -423,6 +432,12 @@ later are encoded against zero, as if every last register of every hart were
 zero. In the stream, the sync message follows every record admitted before
 cycle c and precedes every record admitted in c or later.
 
+A rising edge of atb_syncreq acts no later than for the records sampled at
+the fourth clk_core edge after the clk_atb edge that follows the one at which
+atb_syncreq is first sampled high. A write of CTRL.SYNC acts no later than
+for the records sampled after axi_bvalid has risen. Both bounds hold unless
+an earlier sync message still waits for the packer.
+
 While a sync message has been requested but not yet taken by the packer, a
 further request waits and acts in a later cycle. Two requests never share one
 sync message unless both arrive before the first has acted. A loss sync
@@ -514,15 +529,16 @@ which ctl_stop is first sampled high. No record sampled after that edge is
 admitted while ctl_stop stays high. ctl_stopped rises once the padded line has
 been accepted on ATB, and stays high until ctl_stop is sampled low. Tracing
 resumes with the records sampled at the edge at which ctl_stop is first
-sampled low. When ctl_stop falls before the stop has completed, the line is
-still padded but ctl_stopped does not rise for it.
+sampled low.
 
-ctl_stop must be held high until ctl_stopped rises. In the frozen RTL, a stop
-raised again before the padded line of an earlier, abandoned stop has left
-can see ctl_stopped rise when that earlier line leaves, before the records
-covered by the new stop have been sent. This is a known erratum, seen in a
-trial bench run with ATB ready returning in the same cycle; held as above,
-ctl_stop cannot reach that case.
+ctl_stop may fall and rise again at any edge. A stop whose ctl_stop is
+sampled low before ctl_stopped has risen is abandoned, and so is a flush
+whose atb_afvalid falls in an ATB reset (section 7). Neither is answered. The
+mark of an abandoned flush or stop may still pad a line, also after the ATB
+reset or after ctl_stop falls, and that line answers no request. A flush or
+stop raised again is answered only once its own padded line has been
+accepted on ATB. A stop that a new stop replaces before its line is padded
+may be left unpadded.
 
 6.5 Meetings on one resource
 ----------------------------
@@ -555,7 +571,12 @@ drop and overflow message in one cycle      the count in the message covers the 
 flush and stop marks pending together       one padded line may serve both
 ATB stalled while a flush or a stop         atb_afready or ctl_stopped waits until both
 waits                                       beats of the padded line have been accepted
-ctl_stop falls before the stop completes    the line is padded, ctl_stopped does not rise
+ctl_stop falls before the stop completes    the stop is abandoned and ctl_stopped does not
+                                            rise for it (section 6.4)
+ctl_stop rises again while the line of an   ctl_stopped rises only once the line padded for
+abandoned stop waits                        the new stop has been accepted
+flush after an ATB reset that abandoned a   atb_afready rises only once the line padded for
+flush                                       the new flush has been accepted
 two AXI writes to one register              cannot meet; writes are accepted one at a time
                                             and take effect in that order
 AXI read and write of one register, same    the read returns the old value
@@ -591,25 +612,30 @@ core_rst_n alone       Every record, message and line in the core domain is lost
                        stale beats while its side empties. The first line written
                        after the reset is a loss sync line. Registers keep their
                        values, while STATUS and DROPS show the cleared core
-                       state. A flush left open is answered after the reset, once
-                       the loss sync line has been accepted. A stop whose
-                       ctl_stop is still high when the reset ends is taken again
-                       and covers the loss sync line, so ctl_stopped rises once
-                       that line has been accepted.
-cfg_rst_n alone        Every register returns to its reset value, so tracing stops
-                       admitting records. Messages already admitted are still
-                       sent, each beat with the ATB_ID of the time it left the
-                       burst FIFO. An AXI4-Lite transfer that has not completed
-                       when the reset starts gets no response. No loss sync
-                       follows.
+                       state. A flush whose padded line was accepted before the
+                       reset began may be answered during the reset. Any other
+                       flush left open is answered after the reset, once the
+                       loss sync line has been accepted. A stop whose ctl_stop
+                       is still high when the reset ends is taken again. It
+                       admits no record sampled after the reset, covers the
+                       loss sync line, and ctl_stopped rises once that line has
+                       been accepted.
+cfg_rst_n alone        Every register and the live copy of the ranges return to
+                       their reset values, so no record is admitted until the
+                       ranges are committed again. Messages already admitted
+                       are still sent, each beat with the ATB_ID of the time it
+                       left the burst FIFO. An AXI4-Lite transfer that has not
+                       completed when the reset starts gets no response. No
+                       loss sync follows.
 atb_rst_n alone        atb_valid falls, and the beat that it held is lost. The
                        asynchronous FIFO is emptied on both sides, the burst FIFO
                        issues no reads while the reset lasts, and when it ends
                        every line not yet sent is discarded. A loss sync follows.
                        Lines sent before the loss sync line hold only records
-                       admitted before it. A flush in progress is abandoned. A
-                       stop whose padded line was discarded completes when the
-                       reset ends. When an odd number of atb_syncreq requests
+                       admitted before it. A flush in progress is abandoned
+                       (section 6.4). A stop whose ctl_stop is high and whose
+                       padded line was discarded completes when the reset
+                       ends. When an odd number of atb_syncreq requests
                        had been made since the ATB domain was last reset, the
                        reset also requests one ordinary sync, whose message is
                        sent ahead of the loss sync line or discarded with the

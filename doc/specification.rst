@@ -117,12 +117,15 @@ requirement, which lets the sustained throughput follow the width.
 1.4 Status of figures
 ---------------------
 
+Release 1.0 (commit 2c5ef7a) was signed off by run 024 alone, which kept the
+stages of run 023 up to the routed ECO, while a clean rebuild of that commit
+(run 025) failed, and the current flow is not signed off.
+
 Figures of the floorplan and the clock tree as built (sections 6 and 7) are
-those of run 024, the release run from a clean checkout, on the frozen RTL of
-commit 98585c3, and each names its run. Run 024 kept every stage of run 023
-up to the routed ECO, and ran the shift ECO and the final stages again. The
-tree, routing and ECO stages were built in run 023 on the placement of run
-021, so figures of those stages name run 023. Where a figure of run 018
+those of run 024, on the frozen RTL of commit 98585c3, and each names its
+run. Run 024 ran the shift ECO and the final stages again. The tree, routing
+and ECO stages were built in run 023 on the placement of run 021, so figures
+of those stages name run 023. Where a figure of run 018
 stays, it is named as such. The latency figures of section 2.2 come from the
 latency testbench on the same RTL. The worst slack of -52 ps for a lane and
 +7 ps for the merge arbiter with its crossbar come from a quick placement of
@@ -269,11 +272,12 @@ that cycle. At the E3 edge it takes its stream number ahead of the records of
 its hart, and it is then held in a one-entry overflow register until the
 merge takes it.
 
-No count can be moved while an earlier overflow message of the lane is on its
-way or held. In that time the lane drops all further records of its hart
-that pass the filters and counts them (dte Interface Specification, section
-4.4). A record admitted then would be younger than all drops in the count,
-yet would leave ahead of the overflow message that carries it.
+While an earlier overflow message of the lane is on its way or held, no
+count can be moved. Once the lane has dropped a record in that time, it
+drops and counts all further records of its hart that pass the filters until
+the count is moved (dte Interface Specification, section 4.4). A record
+admitted after such a drop would be younger than it, yet would leave ahead
+of the overflow message that carries the count.
 
 A lane presents its two oldest messages as its heads, taken from the overflow
 register and the queue together. The overflow register keeps the number of
@@ -409,14 +413,40 @@ in which the mark is set. A lane whose earlier overflow message still waits
 cannot move its count then (section 3.4). That count is moved later under
 the normal rule and is not covered by the mark. The merge flags the chunk
 that holds the last covered message, or sends a mark chunk of length 0, and
-the packer pads the line after it. The stop_control unit raises flush_done,
-and so atb_afready, or ctl_stopped, when that padded line and all lines
-before it have been accepted on ATB.
+the packer pads the line after it. The burst FIFO pulses flush_sent or
+stop_sent once that padded line and all lines before it have been accepted
+on ATB (section 9.4).
 
 A mark that arrives while one of its kind still waits replaces it, because
 the newer mark covers everything that the older one does. The replaced mark
 no longer bounds the selection from the cycle of the arrival on. Until the
 new mark does, each snapshot holds only messages that the new mark covers.
+
+A report answers only the request whose mark produced it. For each kind of
+mark, stop_control counts the marks on their way to the burst FIFO, which
+are those set and not yet taken by it: in E1 to E3, waiting in the merge, in
+the chunk registers or in the packer's marked register. A report answers the
+open request only when no mark of its kind is on its way and the request was
+not raised in the same cycle. Any other report belongs to an older mark,
+replaced or abandoned, and is ignored. The mark of an abandoned flush or
+stop still passes down the pipeline and may pad a line after an ATB reset or
+after ctl_stop falls, but it answers no request.
+
+The table gives the output that answers each kind of request and the event
+that withdraws it.
+
+=======  ===================================  ==================================
+Request  Answered by                          Withdrawn when
+=======  ===================================  ==================================
+flush    flush_done, then atb_afready in      the synchronized flush request
+         clk_atb (section 9.6)                falls
+stop     ctl_stopped                          ctl_stop is sampled low
+=======  ===================================  ==================================
+
+The output marked (STATUS.MARKED) is high from the clk_core edge after a mark
+is set until its request is answered or withdrawn. An ATB reset clears
+atb_flush_request, and the sink, which is reset with the master, lowers
+atb_afvalid. A flush that the reset abandons therefore clears MARKED.
 
 stop_control also drives the idle pad. When the lanes, the pipeline and the
 merge have held no message for IDLE_FLUSH consecutive clk_core cycles, and
@@ -558,11 +588,11 @@ scan_clk    10.0         30, 10       tester, shift mode only, south edge
 5.2 Crossings
 -------------
 
-clk_core and clk_cfg are related clocks, and all paths between them are timed
-as synchronous paths. The clk_cfg tree is built by the tree builder from its
-own mux and is not balanced to clk_core (section 7.1). At SS the port
-registers see clk_cfg at a mean of 198.4 ps and clk_core at 294.2 ps (run
-018), and signoff times the paths between the two with these arrivals.
+clk_core and clk_cfg are related clocks, aligned at the pins, and all paths
+between them are timed as synchronous paths. The clk_cfg tree is built by the
+tree builder from its own mux and then delayed toward the mean arrival of
+clk_core, within 20 ps at every corner (section 8.2). Signoff times the paths
+between the two with the arrivals as built.
 
 Everything between clk_atb and the other clocks crosses through one of the
 structures below. Each crossing, and each reset input into its synchronizers,
@@ -836,7 +866,8 @@ off the tree before it is built. A BUFx16f source at the array's west edge,
 fed from the root net, drives one BUFx12f tap for each macro. The taps of one
 row stand 4 um apart down the edge, and each has a delay chain ahead of it
 that sets its arrival. The clk_cfg and clk_atb trees are built by the tree
-builder from their muxes. scan_clk reaches the three muxes through repeaters
+builder from their muxes, and the clk_cfg tree is then delayed ahead of its
+mux (section 7.4). scan_clk reaches the three muxes through repeaters
 at most 60 um apart, and in shift mode the scan_clk branch of each mux is
 delayed until the mean arrivals of the three trees agree within 8 ps.
 
@@ -947,18 +978,23 @@ until none moves, and the targets follow T0 as the edits move it. A set is
 moved when it is more than 12 ps early or late, but a late group (S2) is held
 within 4 ps above its offset, because its latest sinks set the insertion
 delay. A set that swings between two options keeps the one that misses less,
-counting a late group's lateness three times. The flip-flop sets settle
-first, and the SRAM taps, on their own branch, then follow the final T0. In
-run 018 the taps hung on the quadrant nets, where the flip-flop sets' later
-edits moved them by up to 46 ps. The port registers of clk_core are sets of
-the same kind, one for each of their leaves, with T0 as target and a
-tolerance of 5 ps. They tap only the tap and group nets above them, since
-tapped from the root they hung their wires on it and moved T0 by 16 ps in a
-trial (run 026). After routing, each offset must lie
-within 30 ps of the schedule. Hold that the offsets take from neighbouring
-paths is repaired at FF. Paths from S1 into S2 lose 90 ps of hold margin,
-and paths from S1 into unscheduled flip-flops lose 60 ps. Hold buffers must
-stay under 8% of standard-cell area. Scan chains do not pass between skew groups, so
+counting a late group's lateness three times. The flip-flop sets settle first,
+and the SRAM taps, on their own branch, then follow the final T0. In run 018
+the taps hung on the quadrant nets, where the flip-flop sets' later edits
+moved them by up to 46 ps. The port registers of clk_core are sets of the same
+kind, one for each of their leaves, with T0 as target and a tolerance of 5 ps.
+They tap only the tap and group nets above them, since tapped from the root
+they hung their wires on it and moved T0 by 16 ps in a trial (run 026). The
+clk_cfg tree is delayed as a whole toward the mean arrival of clk_core
+(section 8.2) in the clock repair stage, where both corners are loaded, by a
+chain of buffers ahead of the mission input of its root mux, so that shift
+mode is left as it was. The chain grows one BUFx2 at a time while that lowers
+the larger of the two misses at SS and FF, and its last buffer then takes the
+drive strength that misses least. After routing, each offset must lie within
+30 ps of the schedule. Hold that the offsets take from neighbouring paths is
+repaired at FF. Paths from S1 into S2 lose 90 ps of hold margin, and paths
+from S1 into unscheduled flip-flops lose 60 ps. Hold buffers must stay under
+8% of standard-cell area. Scan chains do not pass between skew groups, so
 shift hold stays small.
 
 8 Sizes, margins and targets
@@ -1031,18 +1067,18 @@ R + Δ - k (Δ + H - d) >= 150, with k = 3.7. It is listed below, with the
 signoff limit on port registers of 5% of the period, less an allowance for
 the difference between the tree's estimates and the routed arrivals.
 
-==========  ===================  ========  ==========  ============  ======
-Interface   R at SS (ps)         d (ps)    Bound (ps)  5% of period  Window
-==========  ===================  ========  ==========  ============  ======
-record      941 - 470 - 30 -     39.2      47          47            30
+==========  ======================  ========  ==========  ============  ======
+Interface   R at SS (ps)            d (ps)    Bound (ps)  5% of period  Window
+==========  ======================  ========  ==========  ============  ======
+record      941 - 470 - 30 -        39.2      47          47            30
             39.7 - 88 - 16 = 297
-control     941 - 380 - 30 -     20        64          47            30
+control     941 - 380 - 30 -        20        64          47            30
             40 - 60 - 16 = 415
-AXI4-Lite   1,882 - 750 - 60 -   20        250         94            90
+AXI4-Lite   1,882 - 750 - 60 -      20        250         94            90
             40 - 100 - 10 = 922
-ATB         1,250 - 560 - 40 -   20        115         62            60
+ATB         1,250 - 560 - 40 -      20        115         62            60
             40 - 50 - 8 = 552
-==========  ===================  ========  ==========  ============  ======
+==========  ======================  ========  ==========  ============  ======
 
 The record figures are the worst of lane 3 in runs 023 and 025 (setup time
 39.7 ps, 88 ps from rec_addr[303] to its register at SS, 39.2 ps from
@@ -1052,6 +1088,23 @@ atb_flush_request_reg: 22.0 ps at FF in run 024). The tree places the port
 registers of clk_core on leaves of their own and holds each leaf within 5 ps
 of T0 on estimates (section 7.4). The clk_cfg and clk_atb trees are the tree
 builder's. check_clocks measures every interface against its window.
+
+clk_core and clk_cfg are aligned at the pins, and every path between them is
+timed so. Because each budget counts from the mean arrival of its own clock,
+both trees must reach their registers at one mean arrival, T0, for the cluster
+to balance its spine to the block. The clk_cfg tree is about 64 ps shorter
+than clk_core's at both SS and FF, and the clock repair stage puts a chain of
+buffers ahead of the mission input of its root mux (section 7.4). The chain is
+made of cells, which speed up from SS to FF much more than the difference
+between the trees, which is mostly wire: a BUFx2 of the chain adds 14.5 to
+19.8 ps at SS and 8.8 to 11.5 ps at FF (a trial on run 029's placement, on
+estimates). Five of them leave clk_cfg 14.3 ps late at SS and 14.7 ps early at
+FF, the least that such a chain reaches at both corners. The limit on the
+difference of the two means is 20 ps at every corner, which adds 5 ps for the
+routed wires. Because the AXI4-Lite budgets are timed from clk_cfg's own mean,
+a cluster that balances to T0 moves the outside ends of those paths by that
+difference, so every AXI4-Lite port path must also meet its budget counted
+from T0, for setup and hold. check_clocks judges both at every corner.
 
 8.3 Timing margins
 ------------------
@@ -1217,9 +1270,8 @@ and a tap drives up to 8 gates within 60 um.
 8.4 Targets
 -----------
 
-The targets are listed below with the check that measures each. The results
-of run 024, the release run, against each target are given in the
-README.
+The targets are listed below with the check that measures each. The README
+gives the measured result against each target and the run that measured it.
 
 .. list-table::
    :header-rows: 1
@@ -1445,8 +1497,8 @@ The atb_master turns each rising edge of atb_syncreq into a change of the
 level atb_sync_toggle, in clk_atb. atb_master also registers atb_afvalid as
 atb_flush_request, so that the crossing starts at a flip-flop. The top
 synchronizes atb_sync_toggle and atb_flush_request into clk_core with
-``sync_2ff``. stop_control raises flush_done,
-a clk_core level, when flush_sent arrives for an open flush request, and
+``sync_2ff``. stop_control raises flush_done, a clk_core level, when a
+flush_sent that answers the open flush request arrives (section 3.8), and
 lowers it when the synchronized request falls. atb_master synchronizes
 flush_done into clk_atb and raises atb_afready for one cycle on its rising
 edge while atb_afvalid is high.

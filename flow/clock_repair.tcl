@@ -12,6 +12,84 @@ check_constrained_endpoints
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# clk_cfg to the mean arrival of clk_core
+# ----------------------------------------------------------------------------
+
+# The cluster aligns clk_core and clk_cfg at the pins, and each port budget
+# counts from the mean arrival of its own clock's registers, so both clocks
+# should reach their registers at one mean arrival. The clk_cfg tree is about
+# 64 ps shorter at SS and at FF. A chain of buffers ahead of the mission input of its root
+# mux makes up the difference and leaves shift mode alone. Its cells speed up
+# more from SS to FF than the wire-heavy clk_core tree, so it cannot meet
+# clk_core at both corners. It grows one buffer at a time while that lowers
+# the larger miss of the two corners, and its last buffer then takes the
+# drive strength that misses least.
+set core_means {}
+foreach corner {slow fast} {
+  dict set core_means $corner [mean_clock_arrival clk_core $corner]
+}
+
+proc cfg_miss {} {
+  estimate_parasitics -placement
+  set misses {}
+  foreach corner {slow fast} {
+    lappend misses [expr {[mean_clock_arrival clk_cfg $corner] - [dict get $::core_means $corner]}]
+  }
+  puts [format "clock_repair: clk_cfg against clk_core %+.1f ps at SS, %+.1f ps at FF" {*}$misses]
+  return [tcl::mathfunc::max {*}[lmap miss $misses {expr {abs($miss)}}]]
+}
+
+set cfg_mux   [[ord::get_db_block] findInst u_cfg_clock_mux]
+set cfg_input [$cfg_mux findITerm A1]
+set cfg_box   [$cfg_input getBBox]
+set cfg_cell  [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+
+# The buffer that drives the mux input
+proc cfg_driver {} {
+  foreach iterm [[$::cfg_input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "clock_repair: the clk_cfg mux input has no driver"
+}
+
+set best  [cfg_miss]
+set count 0
+while {$count < 12} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins u_cfg_clock_mux/A1] \
+    -location [list [ord::dbu_to_microns [$cfg_box xMin]] [ord::dbu_to_microns [$cfg_box yMin]]] \
+    -buffer_name cfg_align_$count -net_name cfg_align_net_$count
+  set miss [cfg_miss]
+  if {$miss >= $best} {
+    set last   [cfg_driver]
+    set output [$cfg_input getNet]
+    $cfg_input disconnect
+    $cfg_input connect [[$last findITerm A] getNet]
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+    break
+  }
+  set best $miss
+  incr count
+}
+
+if {$count > 0} {
+  set last [cfg_driver]
+  foreach cell {BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} {
+    $last swapMaster [[ord::get_db] findMaster $cell]
+    set miss [cfg_miss]
+    if {$miss < $best} {
+      set best $miss
+      set cfg_cell [$last getMaster]
+    }
+  }
+  $last swapMaster $cfg_cell
+}
+puts [format "clock_repair: clk_cfg delayed by %d buffers, the last %s, larger miss %.1f ps" \
+  $count [expr {$count > 0 ? [$cfg_cell getName] : "none"}] [cfg_miss]]
+
+# ----------------------------------------------------------------------------
 # Slew and load
 # ----------------------------------------------------------------------------
 

@@ -46,6 +46,11 @@ set plan_corner       slow
 # modes (specification, section 8.2).
 set port_windows [setting PORT_WINDOWS {record 30 control 30 axi 90 atb 60}]
 
+# clk_core and clk_cfg are aligned at the pins, so in func mode the mean
+# arrival of clk_cfg's registers must lie within this of clk_core's at every
+# corner (specification, section 8.2).
+set alignment_limit [setting ALIGNMENT_LIMIT 20]
+
 # The insertion limit holds clk_core from its pin, so it is judged in func
 # mode. In shift mode the arrival from scan_clk is reported, and skew and
 # offsets of the same tree are judged as in func mode.
@@ -166,6 +171,7 @@ if {[info exists ::env(CHECK_SESSION)]} {
   source $::env(FLOW_DIR)/setup.tcl
   read_db $check_db
   source $::env(FLOW_DIR)/slvt.tcl
+  set ::clock_tree_built 1
   read_constraints $constraint_dir/$mode.sdc
 
   # In shift mode scan_enable holds every ICG open, and OpenSTA then passes
@@ -492,6 +498,45 @@ if {[info exists ::env(CHECK_SESSION)]} {
   }
 
   # --------------------------------------------------------------------------
+  # clk_cfg against clk_core
+  # --------------------------------------------------------------------------
+
+  # The AXI4-Lite budgets are timed from clk_cfg's mean, and a cluster that
+  # balances to clk_core's moves the outside ends of those paths by the
+  # difference. Each AXI4-Lite port path must also meet its budget counted
+  # from clk_core's mean: an input arrives later by the shift, and an output
+  # is captured later by it.
+  set alignment_line "clk_cfg against clk_core: not judged in $mode mode, where scan_clk drives both trees."
+  if {$mode eq "func"} {
+    set core_mean [mean_clock_arrival clk_core]
+    set cfg_mean  [mean_clock_arrival clk_cfg]
+    set alignment [expr {$cfg_mean - $core_mean}]
+    set shift     [expr {-$alignment}]
+    set axi_spec  [dict get $interfaces axi]
+    set axi_slack {}
+    foreach {direction side sign} {from max -1 from min 1 to max 1 to min -1} {
+      set ports [get_ports [dict get $axi_spec [expr {$direction eq "from" ? "inputs" : "outputs"}]] \
+        -filter "direction == [expr {$direction eq "from" ? "input" : "output"}]"]
+      set paths [find_timing_paths -$direction $ports -path_delay $side -group_path_count 1]
+      if {[llength $paths] == 0} {
+        lappend failures "$mode $corner: no AXI4-Lite $side path $direction the ports"
+        continue
+      }
+      lappend axi_slack [expr {[get_property [lindex $paths 0] slack] + $sign * $shift}]
+    }
+    set axi_worst [expr {[llength $axi_slack] ? [tcl::mathfunc::min {*}$axi_slack] : -1.0e9}]
+    set verdict [expr {abs($alignment) <= $alignment_limit && $axi_worst >= 0.0 ? "pass" : "fail"}]
+    if {abs($alignment) > $alignment_limit} {
+      lappend failures "$mode $corner: clk_cfg mean arrival [ps $alignment] ps from clk_core's, limit $alignment_limit ps"
+    }
+    if {$axi_worst < 0.0} {
+      lappend failures "$mode $corner: an AXI4-Lite port path misses its budget by [ps [expr {-$axi_worst}]] ps counted from clk_core's mean"
+    }
+    set alignment_line [format "clk_cfg against clk_core: mean arrivals %s and %s ps, difference %s ps, limit %s ps; worst AXI4-Lite port slack from clk_core's mean %s ps; %s." \
+      [ps $cfg_mean] [ps $core_mean] [ps $alignment] $alignment_limit [ps $axi_worst] $verdict]
+  }
+
+  # --------------------------------------------------------------------------
   # Clock-path slew
   # --------------------------------------------------------------------------
 
@@ -583,6 +628,8 @@ if {[info exists ::env(CHECK_SESSION)]} {
   lappend lines "Port registers against the mean arrival of their clock, mean of early and late (ps)."
   lappend lines ""
   lappend lines [table {Interface Clock Registers Mean "Offset min" "Offset max" Window Result "Farthest pin"} $port_rows]
+  lappend lines ""
+  lappend lines $alignment_line
   lappend lines ""
   if {[llength $slew_rows] > 0} {
     lappend lines "Clock-path slew at every pin of each limited tree, late and worst of rise and fall."
