@@ -24,6 +24,8 @@ class scoreboard;
   longint        last_key;
 
   int            loss_slack [HARTS];
+  bit            loss_open [HARTS];
+  longint        newest_missing [HARTS];
   int            optional_missing [HARTS];
   longint        overflow_total [HARTS];
   longint        saturated_extra [HARTS];
@@ -62,6 +64,8 @@ class scoreboard;
     verbose            = 0;
     foreach (position[h]) position[h] = 0;
     foreach (loss_slack[h]) loss_slack[h] = 0;
+    foreach (loss_open[h]) loss_open[h] = 0;
+    foreach (newest_missing[h]) newest_missing[h] = -1;
     foreach (optional_missing[h]) optional_missing[h] = 0;
     foreach (overflow_total[h]) overflow_total[h] = 0;
     foreach (saturated_extra[h]) saturated_extra[h] = 0;
@@ -188,6 +192,14 @@ class scoreboard;
     for (int i = position[h]; i < stop; i++) begin
       int outcome;
       outcome = judge(entries[h][i]);
+      if (outcome != FILTERED) newest_missing[h] = entries[h][i].cycle;
+
+      // Until the counts after a loss sync line are settled, an optional
+      // record may also have been lost with the discarded lines.
+      if (outcome == OPTIONAL && loss_open[h]) begin
+        loss_slack[h]++;
+        continue;
+      end
       if (outcome == OPTIONAL && group_remaining[h].size() == 0) optional_missing[h]++;
       if (outcome == MANDATORY || (outcome == OPTIONAL && group_remaining[h].size() > 0)) begin
         if (group_remaining[h].size() > 0) begin
@@ -206,6 +218,25 @@ class scoreboard;
     if (stop > position[h]) position[h] = stop;
   endfunction
 
+  // A record decoded in a cycle in which its hart dropped nothing shows that
+  // every earlier count of that hart has been moved, and so has arrived.
+  function bit drop_free(int h, int found);
+    record_t e;
+    e = entries[h][found];
+    if (e.cycle <= newest_missing[h]) return 0;
+    if (e.slot % 2 == 1) return 1;
+    if (found + 1 < entries[h].size() && entries[h][found + 1].cycle == e.cycle
+        && judge(entries[h][found + 1]) != FILTERED) return 0;
+    return 1;
+  endfunction
+
+  function int open_drops(int h);
+    int open;
+    open = 0;
+    foreach (group_remaining[h][i]) open += group_remaining[h][i];
+    return open;
+  endfunction
+
   function void pop_optional_losses();
     while (loss_optional.size() > 0 && loss_optional[0]) begin
       void'(loss_cut.pop_front());
@@ -222,7 +253,7 @@ class scoreboard;
     int      found;
     record_t e;
     longint  key;
-    int      optional_before;
+    bit      clean;
 
     if (collecting) collected.push_back(m);
     if (verbose) $display("TRACE %0.3f ns record hart %0d index %04h", $realtime, m.hart, m.index);
@@ -264,15 +295,25 @@ class scoreboard;
     last_key = key;
 
     // Optional records passed over earlier may only be drops counted by an
-    // overflow message that arrives before the next record beyond them.
-    optional_before = optional_missing[h];
+    // overflow message that arrives before the first record of a cycle
+    // without a drop. Records admitted beside drops of the same run come
+    // ahead of the count.
     pass_over(h, found);
-    if (optional_missing[h] == optional_before) optional_missing[h] = 0;
+    clean = drop_free(h, found);
+    if (clean) optional_missing[h] = 0;
+
+    // What the counts after a loss sync line leave uncovered at the next
+    // record may be drops of records that the loss allows to be missing.
+    if (loss_open[h] && (clean || group_remaining[h].size() > 0)) begin
+      if (open_drops(h) <= loss_slack[h])
+        while (group_remaining[h].size() > 0) close_group(h);
+      loss_open[h]  = 0;
+      loss_slack[h] = 0;
+    end
     if (group_remaining[h].size() > 1 || (group_remaining[h].size() == 1 && group_consumed[h][0] == 0))
       fail($sformatf("overflow message of hart %0d sent ahead of a record older than its drops: %s", h, describe(e)));
     if (group_remaining[h].size() == 1 && group_remaining[h][0] == 0) close_group(h);
     position[h] = found + 1;
-    loss_slack[h] = 0;
     entries[h][found].decoded = 1;
     decoded_records++;
   endfunction
@@ -296,17 +337,9 @@ class scoreboard;
     if (count == 65535) saturated_messages++;
 
     // A count that kept growing while an older overflow message waited can
-    // be moved after a loss sync, so it may include drops from before it.
-    if (loss_slack[h] > 0) begin
-      known = missing[h].size();
-      if (count > known && count - known <= loss_slack[h]) begin
-        missing[h].delete();
-        loss_slack[h] = 0;
-        return;
-      end
-      loss_slack[h] = 0;
-    end
-
+    // be moved after a loss sync, so it may include drops from before the
+    // loss cut as well as drops after it that are passed over only at the
+    // next record. Its group is settled there against loss_slack.
     if (group_remaining[h].size() > 0) begin
       open_group(h, count, 0, count == 65535);
       return;
@@ -372,6 +405,8 @@ class scoreboard;
       end
       position[h]         = p;
       optional_missing[h] = 0;
+      newest_missing[h]   = cut - 1;
+      loss_open[h]        = 1;
       missing[h].delete();
       group_remaining[h].delete();
       group_consumed[h].delete();
@@ -420,8 +455,8 @@ class scoreboard;
     if (loss_cut.size() > 0) fail($sformatf("%0d resets without a loss sync line", loss_cut.size()));
     for (int h = 0; h < HARTS; h++) begin
       int open;
-      open = 0;
-      foreach (group_remaining[h][i]) open += group_remaining[h][i];
+      open = open_drops(h);
+      if (loss_open[h] && open <= loss_slack[h]) open = 0;
       if (open > 0) fail($sformatf("hart %0d: overflow counts exceed the missing records by %0d", h, open));
     end
   endfunction
