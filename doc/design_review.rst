@@ -472,8 +472,8 @@ testbench.
        withdraws the flush, because it clears the flush request.
      - ``test=marked_atb_reset``, with ``test=flush_atb_reset`` and
        ``test=stop_atb_reset``
-     - passed in run 030 (testbench); failed on the RTL of commit
-       98585c3
+     - passed in the signoff bench at commit ac44328 (CI); failed on
+       the RTL of commit 98585c3
    * - R-2
      - ctl_stop falls before its stop completes and rises again before the
        abandoned stop's padded line has left. ctl_stopped rises when that
@@ -483,8 +483,8 @@ testbench.
        on its way to the burst FIFO and the request was not raised in the
        same cycle.
      - ``test=stop_again``
-     - passed in run 030 (testbench); failed on the RTL of commit
-       98585c3
+     - passed in the signoff bench at commit ac44328 (CI); failed on
+       the RTL of commit 98585c3
    * - R-3
      - Under a backlog of some tens of cycles in the merge, atb_rst_n falls
        while a flush's mark still waits there. After the reset the
@@ -495,8 +495,8 @@ testbench.
      - As R-2. The abandoned mark still pads a line, and its report answers
        no request.
      - ``test=flush_atb_reset``
-     - passed in run 030 (testbench); failed on the RTL of commit
-       98585c3
+     - passed in the signoff bench at commit ac44328 (CI); failed on
+       the RTL of commit 98585c3
    * - R-4
      - ctl_stop rises while atb_ready is low and falls before the stop
        completes. atb_rst_n then discards the padded line, and the restart
@@ -506,5 +506,5 @@ testbench.
      - moderate
      - As R-2.
      - ``test=stop_atb_reset``
-     - passed in run 030 (testbench); failed on the RTL of commit
-       98585c3
+     - passed in the signoff bench at commit ac44328 (CI); failed on
+       the RTL of commit 98585c3

@@ -19,7 +19,9 @@ trace-stop logic of the cluster may rely on.
 
 Release 1.0 (commit 2c5ef7a) was signed off by run 024 alone, which kept the
 stages of run 023 up to the routed ECO, while a clean rebuild of that commit
-(run 025) failed, and the current flow is not signed off.
+(run 025) failed. The current design, commit ac44328, is not signed off,
+because its layout run from a clean clone (run 030) has not completed its
+signoff run.
 
 Each figure in these notes that depends on the layout names the run that
 measured it. The placement, clock tree and routing of run 024 are those of
@@ -77,22 +79,23 @@ arrival of its own clock. For clk_cfg that lies up to 20 ps from T0, and
 every AXI4-Lite port path also meets its budget counted from T0 at each
 corner (check_clocks). clk_atb is asynchronous to both, and its budgets
 count from its own mean arrival, to which the cluster balances the trace
-fabric's clock. The mean arrivals measured by the signoff clocks check in
-run 030 are listed below.
+fabric's clock. The mean arrivals that check_clocks measured on the routed
+ECO database of run 030 (eco.odb, ahead of the shift ECO) are listed below.
 
 ==========  =====  ============  ============  ============
 Clock       Mode   SS (ps)       TT (ps)       FF (ps)
 ==========  =====  ============  ============  ============
-clk_core    func   278.8         225.1         198.0
-clk_cfg     func   201.9         151.8         125.5
-clk_atb     func   151.8         116.0         96.0
-scan_clk    shift  318.2         253.7         220.7
+clk_core    func   276.3         222.2         194.8
+clk_cfg     func   294.0         221.6         182.6
+clk_atb     func   162.0         122.9         100.9
+scan_clk    shift  316.7         251.7         218.4
 ==========  =====  ============  ============  ============
 
 The clk_core insertion inside the block is at most 350 ps from its pin
-(target). Run 024 measured 343.5 ps at SS on the latest sink (an S2
-flip-flop), 277.9 ps for the mean of the unscheduled flip-flops, and 248.0
-ps and 277.4 ps for the latest sink at FF and TT. The Liberty views carry
+(target). check_clocks measured 334.8 ps at SS on the latest sink (a
+packer flip-flop) of run 030's eco.odb, 275.4 ps for the mean of the
+unscheduled flip-flops, and 257.7 ps and 282.0 ps for the latest sink at FF
+and TT. The Liberty views carry
 the arrivals of the database that they were written from.
 
 3 Pins and port budgets

@@ -40,10 +40,12 @@ Run   Stage reached        WNS (ps)    TNS (ps)      Hold (ps)  Overflow  DRC   
 022   shift ECO trial      +25.9       0             +1.5       0         0      \-
 023   signoff run          +19.5       0             -3.4       0         0      16,596
 024   signoff run, PASS    +19.5       0             +1.9       0         0      16,596
-025   signoff run, rebuild +17.7       0             -2.4       \-        \-     \-
+025   signoff, rebuild     +17.7       0             -2.4       \-        \-     \-
 026   probes               \-          \-            \-         \-        \-     \-
 027   signoff run          +13.7       0             +4.5       0         0      16,529
 028   signoff run          +24.7       0             +3.9       0         0      \-
+029   shift ECO (stop)     +21.6       0             +3.3       0         0      \-
+030   GDS (no signoff)     +13.1       0             -12.3      0         0      16,620
 ====  ===================  ==========  ============  =========  ========  =====  ==========
 
 The setup and TNS of runs 015 and 018 are signoff's,
@@ -65,3 +67,8 @@ with no stage kept; its cell area was not reported. Run 026 holds probes
 only. Run 027 is a clean run of the changed flow: signoff's setup and TNS
 and its worst hold; its signoff failed on one clock-pin slew. Run 028 is a second clean run
 of the same commit; its signoff failed on the same pin and one V1.S.2 marker.
+Run 029 is a clean run of the flow after run 028, stopped after the shift
+ECO, with the flow's own figures after the routed ECO; it also holds the
+trials of the clk_cfg balance. Run 030 is the clean run of commit ac44328,
+whose signoff run has not completed; its
+figures are the flow's own.

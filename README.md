@@ -17,115 +17,104 @@ and the M8 supply straps.
 
 ## Status
 
-**Release 1.0** is commit 2c5ef7a. It was signed off by run 024 alone,
-whose stages up to the routed ECO were kept from run 023. A clean rebuild of
-the same commit with no stage kept (run 025) failed hold in shift mode at FF
-by 2.4 ps, from rec_addr[300] into lane 3's port_address[12], and its stages
-differed from run 023's from global_route on. Release 1.0 is therefore not a
-repeatable sign-off.
+**Release 1.0** is commit 2c5ef7a. It was signed off by run 024 alone, whose
+stages up to the routed ECO were kept from run 023, and a clean rebuild of
+that commit with no stage kept (run 025) failed. It is not a repeatable
+sign-off.
 
-**Release 1.0.1 is not made, and the current flow is not signed off.** The
-flow was changed at the causes that run 025 showed (run 026):
+**The current design is commit ac44328, and it is not signed off.** Later
+commits change only the testbench's scoreboard, the documents and the run
+records. The layout run of commit ac44328 from a clean clone (run 030) has
+run through the GDS, and its signoff run and own checks have not
+completed. The figures below
+are the flow's own and those of check_clocks on run 030's routed ECO
+database (eco.odb).
 
-- Repeatability: part of global routing ran as many OpenMP threads as the
-  machine has CPUs, and the tree repair changed with the CPU's libm code.
-  Every tool now runs with both pinned, and the stage hashes cover the slow
-  views, the kit's set-up files, the SDC helper and the tool versions.
-- The flow read port paths 2 to 7 ps better than signoff. The kit's clock
-  gates carry a conditional fall arc that signoff's libraries drop (2.0 ps
-  at FF), and sessions with two corners pick one reference register for
-  both (2.0 ps). The build's libraries now drop the condition, and the port
-  margin covers the rest.
-- repair_timing left long-wire record inputs unrepaired (RSZ-0064) because
-  it took HB4xp67 for every pin once allowed. The routed hold repair now
-  runs on buffers, and every port-fed D pin is padded to a port margin of
-  11.3 ps in both modes, with the cell that its mission setup allows.
-- clk_core's port registers have leaves of their own, held near T0, and
-  check_clocks holds each interface's port registers within a window of
-  the mean arrival at every corner and mode (30 ps for record and control,
-  90 for AXI4-Lite, 60 for ATB; specification, section 8.2).
-- Global placement removes the synthesis buffers first: 317 s against
-  1,258 s, and CI now takes about 10 minutes.
+Since release 1.0 the RTL ties each flush and stop report to the request
+whose mark produced it, and STATUS.MARKED falls once no flush or stop waits
+(design review R-1 to R-4, with four new tests in the testbench). The clk_cfg
+tree is delayed toward clk_core's mean arrival, so that the two clocks are
+aligned at the pins and every budget counts from one arrival (integration
+notes, section 2). CI runs the floorplan check on the legal, stitched
+placement, where a check that cannot run fails, and check_area counts the
+ECOs' delay cells as hold cells. The ECO scripts in flow/eco/ all still act
+in run 030, so none is retired.
 
-Two clean clones of commit be4ddf6 were run through `make signoff` (runs 027
-and 028). Run 027 passed every check but one: the clock pin of cfg_rst_n's
-synchronizer read 143.96 ps of slew at TT against 60, because the tree
-builder hung that flip-flop, placed at the southwest corner, on a buffer
-about 150 um away. Its own checks (check_clocks with the port windows,
-check_area, scan_shift, latency and xcheck) passed. Runs 027 and 028 gave
-identical databases through the clock tree and then differed, because
-optimize_mirroring mirrored 37,174 and 37,176 cells of the same database.
-Run 028 failed on the same clock pin (144.14 ps) and on one V1.S.2 DRC
-marker, with +24.7 ps of setup against run 027's +13.7 ps and hold at FF
-within 0.9 ps of it.
-Commit b6dc07b gives far clk_cfg and clk_atb flip-flops a leaf buffer (17.4
-ps on the estimate at TT), removes optimize_mirroring, and reads the SPEF
-ahead of the SDC in the extraction reports. Those changes have not been
-through a full run. The miss stands in `signoff/pending`.
+The table gives each target against run 030 (commit ac44328) as far as
+it went. Figures resting on the typical-only SRAM model are estimates.
 
-The table gives each target against run 027 (flow scripts of commit
-be4ddf6, RTL of commit 98585c3). Figures resting on the typical-only SRAM
-model are estimates.
-
-| target | specification | measured | run |
+| target | specification | measured | source, run 030 |
 |---|---|---|---|
-| setup, func, SS, 5% OCV, extracted | met | +13.7 ps (lane 3 stored_address_delta into a queue entry) | signoff, run 027 |
-| hold, func, SS, TT and FF | met | +22.7, +11.1 and +4.8 ps | signoff, run 027 |
-| hold, shift | met | +21.7, +11.1 and +4.5 ps at SS, TT and FF | signoff, run 027 |
-| clk_core insertion | at most 350 ps from its pin | 341.3 ps at SS; 254.8 at FF | check_clocks, run 027 |
-| skew among unscheduled flops | under 80 ps | 70.4 ps at SS (T0 278.0 ps); 61.0 at FF | check_clocks, run 027 |
-| scheduled offsets | within 30 ps of plan at SS | S1 14.9, S2 8.7, SRAM wclk and rclk 26.6 ps off plan at most | check_clocks, run 027 |
-| port registers | within the window of each interface | record -11.1 to +21.3 ps, AXI4-Lite -18.5 to +33.5, ATB -50.5 to +18.4 at SS | check_clocks, run 027 |
-| clock-pin slew | at most 60 ps | **143.96 ps at TT on u_cfg_reset_sync.stage1/CLK, 1 of 17,763 pins over (missed)** | signoff clocks, run 027 |
-| slew, capacitance, fanout | within limits | no pin over; worst slew 293.3 ps against 320 at SS | signoff electrical, run 027 |
-| hold buffers | under 8% of cell area | 2.29% (3,743 cells) | check_area, run 027 |
-| SLVT share | at most 35% of cells | 3.37% of logic cells | check_area, run 027 |
-| outline | width 1.6 times height, start at 54%, die area at most 32,888 um2 | 229.392 x 143.370 um (1.600), 54.00%, 32,888 um2 | check_area, run 027 |
-| signal layers, routing, DRC, LVS | M1 to M7, no violation | M2 to M7, no overflow, 0 router violations; routing, DRC and LVS pass | signoff, run 027 |
-| IR drop | under 2.5% per rail | VDD 1.17%, VSS 1.66% (power 94.4 mW, estimates) | signoff ir and power, run 027 |
-| record port to SRAM write | at most 9 cycles without contention | n+8, n+9 for wide pairs and the fourth to sixth message of a cycle, n+10 behind six of its cycle (contention) | latency testbench, 71 of 71, run 027 |
-| throughput, bench_records_per_kcycle | at least 2,850 | 3,000 | signoff bench, run 027 |
-| testbench, coverage, mutants | pass | 18 of 18, coverage and mutants (28 of 30 caught) pass; survivors 11 and 23 proved invisible in func mode (`make mutant_proofs`) | signoff, run 027; run 026 |
-| gate-level simulation, equivalence, crossings | pass | pass on the routed netlist | signoff, run 027 |
-| scan chains, reset checks | every chain shifts, every reset case passes | 16 of 16, 5 of 5 | scan_shift and xcheck, run 027 |
-| size | about 50,000 placed instances | 106,951 synthesized cells, 8 SRAMs; the specification's corrected plan (section 1.3) | run 027 |
+| setup and hold, func, extracted | met at SS and FF | setup +13.06 ps at SS; **hold -12.34 ps at FF into the southeast SRAM's wdata_in[4] (missed)**, every other path met | the flow's own extraction of final.odb |
+| hold, shift | met | -12.33 ps at FF after the shift ECO (the flow's session; endpoint not reported) | shift ECO stage |
+| clk_core insertion | at most 350 ps from its pin | 334.8 ps at SS, 257.7 at FF | check_clocks on eco.odb |
+| skew among unscheduled flops | under 80 ps | 56.9 ps at SS (T0 275.4 ps), 43.8 at FF | check_clocks on eco.odb |
+| scheduled offsets | within 30 ps of plan at SS | **SRAM group 1 bank 3: wclk 32.0 and rclk 31.5 ps off plan (missed)**; every other sink within 30 | check_clocks on eco.odb |
+| port registers | within the window of each interface | record -11.7 to +14.7 ps, AXI4-Lite -9.5 to +22.3, ATB -46.1 to +16.8 at SS | check_clocks on eco.odb |
+| clk_cfg against clk_core | means within 20 ps; AXI4-Lite budgets met from clk_core's mean | +17.7 ps at SS, -12.2 at FF; AXI4-Lite +54.4 and +28.6 ps | check_clocks on eco.odb |
+| clock-pin slew | at most 60 ps | u_cfg_reset_sync.stage1/CLK 14.7 ps at TT (143.96 in run 027); SRAM rclk of group 1 bank 3 223.4 ps at TT | a probe session on eco.odb; signoff's check not run |
+| hold cells | under 8% of cell area | 2.25% (3,719 cells, the ECOs' delay cells included) | check_area on final.odb |
+| SLVT share | at most 35% of cells | 5.66% of logic cells | check_area on final.odb |
+| routing | no overflow, no router violation | no overflow; 0 violations after detailed routing | global and detailed route stages |
+| testbench, coverage, mutants | pass | 18 of 18; coverage passes; mutants 28 of 30 caught, survivors 11 and 23 proved invisible in func mode (`make mutant_proofs` on this RTL) | signoff at commit ac44328 and at the scoreboard fix (CI) |
+| throughput, bench_records_per_kcycle | at least 2,850 | 3,000 | signoff bench |
+| outline | width 1.6 times height, start at 54%, die area at most 32,888 um2 | 229.392 x 143.370 um, 54.00%, 32,888 um2 (unchanged since RTL freeze) | floorplan check |
+
+The signoff run's checks (timing, clocks, electrical, DRC, LVS, IR drop,
+power, equivalence, gate-level simulation) have not judged run 030. Run 027's
+results, on the RTL of commit 98585c3, are in its record.
 
 Closed:
 
-- Specification, interface specification, review tables and integration
-  notes in doc/, read against the frozen RTL, bench and flow.
-- RTL at MERGE_WIDTH 3, frozen at commit 98585c3 and reviewed. Testbench
-  with twelve runs, coverage and mutants in CI; the two surviving mutants
-  are proved invisible in func mode.
-- Flow from synthesis to GDS, one script a stage with content-checked
-  checkpoints and pinned threads and libm.
-- The clean rebuild's hold miss (run 025): in run 027 the record port
-  registers lie within 21.3 ps of the mean and the worst shift hold at FF is
-  +4.5 ps, on a beat register.
-- The flow-to-signoff gap on port paths, and repair_timing's refusal on the
-  record inputs: causes found and mended (run 026).
-- Leftovers mended: one delay-cell proc and one set of margins for both
-  ECOs, one preamble for the sessions after the tree, one reader of the
-  synchronizer list.
-- CI: a clean clone passed `.ci/run` 4 of 4 in 595 s (run 026).
+- Flush and stop reports answer only their own request (issue 22, section
+  1). The four tests fail on the RTL of commit 98585c3 and pass on commit
+  ac44328, where the testbench passes 18 of 18 and coverage and mutants pass
+  (28 of 30 caught, survivors 11 and 23 as before, proved invisible in func
+  mode by `make mutant_proofs`).
+- The clk_core and clk_cfg alignment rule (issue 22, section 2): one rule in
+  the integration notes, built by the clock repair stage and judged by
+  check_clocks, which fails on a bad input (run 029).
+- The floorplan check in CI and the hold-cell count (issue 22, sections 3
+  and 4; run 029).
+- The documents' gaps and the drop rule (issue 23).
+- False errors of the scoreboard on drop counts across an ATB reset under
+  heavy traffic: two checker faults, mended; the RTL keeps the rules.
+- The flow repeats byte for byte through global routing across sessions:
+  run 029's global_route.odb equals the one that the previous session wrote
+  from the same flow (run 029).
+- CI: a clean clone of commit ac44328 passed `.ci/run` 4 of 4 in 1,042 s,
+  beside run 030's detailed route.
 
 Open:
 
-- Clock-pin slew on cfg_rst_n's synchronizer in runs 027 and 028
-  (signoff/pending). The fix is committed (b6dc07b) and has not been through
-  a full run.
-- One V1.S.2 DRC marker in run 028 at (17.23, 24.47) um, not traced
-  (signoff/pending).
-- Repeatability of a whole run: runs 027 and 028 matched through the clock
-  tree and differed from clock_repair on, through optimize_mirroring, which
-  is now removed. That two clean runs of one commit now give the same
-  databases has not been shown, and neither has a rebuild on another
-  machine. Run 028's figures beside run 027's are in its record.
-- Release 1.0.1: two clean `make signoff` runs of one commit with the fix,
-  both passing, then `make views`.
-- Two port-register sets of clk_core (133 and 218 registers) have no tap or
-  group net above them and are left as built; their registers ended within
-  the window in run 027.
+- Run 030's signoff run, its own checks on the final database, `make
+  views` and the picture from its layout. `make signoff THREADS=7` in a
+  clean clone of commit ac44328 rebuilds it from synthesis.
+  Until then issue 22 is open and the current design is not signed off.
+- The SRAM clock of group 1 bank 3, the southeast macro, in run 030: its
+  tap stands on the array's west edge about 67 um from the pins, and on
+  eco.odb the wclk and rclk lie 32.0 and 31.5 ps from plan at SS (limit 30),
+  the rclk reads 223.4 ps of slew at TT in a probe session (126.7 ps on run
+  029's eco.odb), and its wdata_in[4] misses hold at FF by 12.33 ps after the
+  routed ECO on the flow's extraction. Why this run's net is slower is not
+  traced (signoff/pending).
+- The clk_cfg balance holds with little room: +17.7 ps at SS against the
+  limit of 20 on run 030's eco.odb. A chain of cells cannot meet SS and FF
+  together, because the two trees differ mostly by wire.
+- The V1.S.2 marker of run 028 is not traced and has not been judged on a
+  later layout (signoff/pending).
+- The integration notes' figures of power, IR drop and view loading are
+  still those of run 024.
+- The scoreboard still lets a count that is one short be absorbed by a
+  later, larger count of the same hart, and a count that is too large can
+  stay open until the next loss sync line. Both were found with injected
+  count faults in heavy traffic through an ATB reset. In the overload and
+  flush_stop runs every injected count fault was caught.
+- Repeatability of a whole run on one commit (two clean runs matching
+  after global routing) has not been shown since optimize_mirroring was
+  removed.
+- Two port-register sets of clk_core have no tap or group net above them
+  and are left as built.
 - Leftovers: the DUT hookup is repeated in four testbenches, cell_models.py
   repeats its branches, and the shift ECO names the ATB beat registers that
   func.sdc also names. The ECO route's retry on DRT-1231 is untested on a
@@ -138,15 +127,15 @@ The test command is:
     make -j 2 ci THREADS=6
 
 It runs `signoff run signoff/dte.toml --only lock,design,bench,mutants,coverage`,
-the flow through global placement, `signoff run --early` on the stitched
-database, and the floorplan check, with the checks and the placement side
-by side. `.ci/run` runs it for continuous integration.
+the flow through detailed placement, `signoff run --early` on the stitched
+database, and the floorplan check on the legal, stitched placement, with the
+checks and the placement side by side. `.ci/run` runs it for continuous integration.
 
 `make gds` builds the layout from synthesis to GDS, one stage at a time, and
 `make views` writes the hand-off views into `build/dte/views` and loads each
 once. `make signoff` builds the GDS and then
 runs the whole `signoff` run and the own checks: `check_clocks` (clock
-arrivals at every corner and mode), `check_area` (hold buffers, SLVT share,
+arrivals at every corner and mode, and clk_cfg against clk_core), `check_area` (hold buffers, SLVT share,
 outline and starting utilization), `scan_shift`, `latency` and `xcheck`. It
 fails at the end if any of them failed. Other targets are `make placed` (the
 placed timing report), `make model`, `make mutant_proofs` (the proofs that
