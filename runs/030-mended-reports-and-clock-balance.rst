@@ -86,9 +86,13 @@ traced.
 Result
 ======
 
-The signoff run and the own checks started at 18:10 on final.odb. They had
-not completed when this record was written, so the run has no signoff
-verdict and runs/signoff.csv is not taken from it. check_area on final.odb
+The signoff run and the own checks started at 18:10 on final.odb and were
+stopped unfinished at 18:20, when the session's work landed, so the run has
+no signoff verdict and runs/signoff.csv is not taken from it. check_clocks
+on final.odb had written its SS and FF func sessions by then. They repeat
+the miss of eco.odb (group 1 bank 3 wclk 32.0 and rclk 31.5 ps off plan at
+SS), with clk_cfg +17.7 and -12.1 ps from clk_core at SS and FF and the
+AXI4-Lite budgets met from clk_core's mean by +64.3 and +32.1 ps. check_area on final.odb
 passed: hold cells 2.25% of cell area (3,719 cells, the ECOs' delay cells
 included), SLVT 5.66% of logic cells, 16,620.3 um2 of cells with taps.
 

@@ -25,8 +25,9 @@ sign-off.
 **The current design is commit ac44328, and it is not signed off.** Later
 commits change only the testbench's scoreboard, the documents and the run
 records. The layout run of commit ac44328 from a clean clone (run 030) has
-run through the GDS, and its signoff run and own checks have not
-completed. The figures below
+run through the GDS. Its signoff run and own checks were stopped
+unfinished; the first check_clocks sessions on final.odb repeat the SRAM
+clock miss below. The figures below
 are the flow's own and those of check_clocks on run 030's routed ECO
 database (eco.odb).
 
