@@ -87,7 +87,7 @@ Result
 ======
 
 The signoff run and the own checks started at 18:10 on final.odb and were
-stopped unfinished at 18:20, when the session's work landed, so the run has
+stopped unfinished at 18:15, when the session's work landed, so the run has
 no signoff verdict and runs/signoff.csv is not taken from it. check_clocks
 on final.odb had written its SS and FF func sessions by then. They repeat
 the miss of eco.odb (group 1 bank 3 wclk 32.0 and rclk 31.5 ps off plan at
