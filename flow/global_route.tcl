@@ -90,4 +90,102 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
+# ----------------------------------------------------------------------------
+# SRAM clock tap guides
+# ----------------------------------------------------------------------------
+
+# The global router keeps clocks on M4 to M7 only for nets that drive no
+# register clock pin, and an SRAM tap net drives the macro's rclk, so it may
+# take any signal layer. In run 030 it routed the two far taps of the south
+# row, 48 and 68 um from the array's west edge to the pins, on M2 along the
+# channel between the rows: 223.4 ps of slew at TT on group 1 bank 3's rclk
+# (50 fF of clock pins), its clock 36 ps later than the tuned estimate, and
+# a hold miss into the same macro. The north row's taps took M6 over the
+# macros and read 33 to 98 ps. Each tap net's guides are therefore drawn
+# again on that path, after the router and before the detailed router reads
+# them: a via stack at the tap up to M5, M5 along the array's west edge to
+# the pins' row, M6 over the macros to the pins' column, and M5 and M4 down
+# to the pins. The M5 and M6 guides are three gcells wide, since an M6
+# supply strap pair blocks 0.67 um of every 5.4 um.
+proc gcell_box {x0 y0 x1 y1} {
+  set size $::gcell_size
+  odb::new_Rect [expr {min($x0, $x1) * $size}] [expr {min($y0, $y1) * $size}] \
+    [expr {min((max($x0, $x1) + 1) * $size, $::die_x)}] \
+    [expr {min((max($y0, $y1) + 1) * $size, $::die_y)}]
+}
+
+proc gcell_of {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2 / $::gcell_size}] \
+    [expr {([$box yMin] + [$box yMax]) / 2 / $::gcell_size}]
+}
+
+proc add_guide {net layer via x0 y0 x1 y1 {term 0}} {
+  set tech [[ord::get_db] getTech]
+  set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
+    [gcell_box $x0 $y0 $x1 $y1] 0]
+  $guide setIsConnectedToTerm $term
+}
+
+set block [ord::get_db_block]
+set grid [$block getGCellGrid]
+set gcell_size [lindex [$grid getGridX] 1]
+if {$gcell_size != [lindex [$grid getGridY] 1]} {
+  error "global_route: gcells are not square; the SRAM tap guides assume they are"
+}
+set die_x [[$block getDieArea] xMax]
+set die_y [[$block getDieArea] yMax]
+set tap_nets 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sram_[0-9]+_clock_tap_} [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "global_route: [$inst getName] drives no SRAM pin"
+  }
+  set low {}
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    if {$layer in {M2 M3}} {
+      set box [$guide getBox]
+      dict incr low $layer [expr {([$box dx] + [$box dy]) / $gcell_size - 1}]
+    }
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  lassign [gcell_of [$inst findITerm Y]] dx dy
+  set rows {}
+  foreach pin $pins {
+    lassign [gcell_of $pin] px py
+    lappend rows $py
+  }
+  set low_row  [tcl::mathfunc::min {*}$rows]
+  set high_row [tcl::mathfunc::max {*}$rows]
+  add_guide $net M1 M2 $dx $dy $dx $dy 1
+  add_guide $net M2 M3 $dx $dy $dx $dy
+  add_guide $net M3 M4 $dx $dy $dx $dy
+  add_guide $net M4 M5 $dx $dy $dx $dy
+  add_guide $net M5 M6 [expr {$dx - 1}] $dy [expr {$dx + 1}] [expr {$low_row + 1}]
+  add_guide $net M6 M5 [expr {$dx - 1}] [expr {$low_row - 1}] $px [expr {$low_row + 1}]
+  add_guide $net M5 M4 [expr {$px - 1}] [expr {$low_row - 1}] $px [expr {$high_row + 1}]
+  foreach py [lsort -unique $rows] {
+    add_guide $net M4 M5 [expr {$px - 1}] $py $px $py 1
+  }
+  incr tap_nets
+  puts [format "global_route: %s guides redrawn over M5 and M6 (the router's took %d gcells of M2, %d of M3)" \
+    [$net getName] [expr {[dict exists $low M2] ? [dict get $low M2] : 0}] \
+    [expr {[dict exists $low M3] ? [dict get $low M3] : 0}]]
+}
+if {$tap_nets != 8} {
+  error "global_route: $tap_nets SRAM tap nets found, 8 expected"
+}
+
 write_db $build_dir/global_route.odb
