@@ -454,10 +454,14 @@ if {[info exists ::env(CHECK_SESSION)]} {
   # The mean is the one that at_mean_arrival counts the port budgets from:
   # the mean of early and late arrivals over every register of the clock.
   set port_rows {}
+  set means {}
   dict for {interface spec} $interfaces {
     set port_clock [expr {$mode eq "shift" ? "scan_clk" : [dict get $spec clock]}]
     set window [dict get $port_windows $interface]
-    set reference [mean_clock_arrival $port_clock]
+    if {![dict exists $means $port_clock]} {
+      dict set means $port_clock [mean_clock_arrival $port_clock]
+    }
+    set reference [dict get $means $port_clock]
     set offsets {}
     set outside {}
     set worst_pin ""
@@ -508,8 +512,13 @@ if {[info exists ::env(CHECK_SESSION)]} {
   # is captured later by it.
   set alignment_line "clk_cfg against clk_core: not judged in $mode mode, where scan_clk drives both trees."
   if {$mode eq "func"} {
-    set core_mean [mean_clock_arrival clk_core]
-    set cfg_mean  [mean_clock_arrival clk_cfg]
+    foreach clock {clk_core clk_cfg} {
+      if {![dict exists $means $clock]} {
+        dict set means $clock [mean_clock_arrival $clock]
+      }
+    }
+    set core_mean [dict get $means clk_core]
+    set cfg_mean  [dict get $means clk_cfg]
     set alignment [expr {$cfg_mean - $core_mean}]
     set shift     [expr {-$alignment}]
     set axi_spec  [dict get $interfaces axi]
