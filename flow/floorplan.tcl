@@ -24,7 +24,6 @@ proc um {value} {
 # Die size
 # ----------------------------------------------------------------------------
 
-set utilization     0.54
 set aspect          1.6
 set row_height      0.270
 set site_width      0.054
@@ -33,7 +32,7 @@ set margin_y        1.080
 set margin_x        [expr {$margin_y * $aspect}]
 
 # Flip-flops are counted as the scan flops that replace them after the
-# floorplan, so the core is sized for the design that is placed.
+# floorplan.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -50,25 +49,24 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Taps depend on the core they fill, so the size is iterated to a fixed point.
+# The outline was fixed at RTL freeze from the cell area of that synthesis,
+# with the core 1.6 times as wide as it is tall at 54% starting utilization.
+# Later RTL changes are placed in it as it stands, and the estimate below
+# only reports the utilization that they reach.
+set die_width   229.392
+set die_height  143.370
+set core_width  [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set rows        [expr {int(round($core_height / $row_height))}]
+
 set tap [$db findMaster $tap_master]
 set tap_area [expr {[um [$tap getWidth]] * [um [$tap getHeight]]}]
-set tap_area_total 0.0
-for {set pass 0} {$pass < 4} {incr pass} {
-  set core_area   [expr {($cell_area + $macro_area + $tap_area_total) / $utilization}]
-  set core_height [expr {sqrt($core_area / $aspect)}]
-  set rows        [expr {int(round($core_height / $row_height))}]
-  set core_height [expr {$rows * $row_height}]
-  set core_width  [expr {$site_width * round($aspect * $core_height / $site_width)}]
-  set taps_per_row [expr {ceil($core_width / (2.0 * $tap_distance)) + 2}]
-  set tap_area_total [expr {$rows * $taps_per_row * $tap_area}]
-}
+set taps_per_row [expr {ceil($core_width / (2.0 * $tap_distance)) + 2}]
+set tap_area_total [expr {$rows * $taps_per_row * $tap_area}]
 
-set die_width  [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-
-puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, taps %.1f um2 (estimate)" \
-  $cell_area $macro_area $tap_area_total]
+puts [format "floorplan: cells %.1f um2, SRAMs %.1f um2, taps %.1f um2 (estimate), %.2f%% of the core" \
+  $cell_area $macro_area $tap_area_total \
+  [expr {100.0 * ($cell_area + $macro_area + $tap_area_total) / ($core_width * $core_height)}]]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, %d rows" \
   $core_width $core_height $die_width $die_height $rows]
 
