@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/setup.tcl
 
 set target_utilization 54.0
 set target_aspect      1.6
+set frozen_die         {229.392 143.370}
 set sram_count         8
 set sram_channel       6.0
 set chain_count        16
@@ -80,6 +81,10 @@ set core_aspect [expr {double([$core dx]) / [$core dy]}]
 set die_aspect  [expr {double([$die dx]) / [$die dy]}]
 check aspect [expr {[near $core_aspect $target_aspect 0.01] && [near $die_aspect $target_aspect 0.01]}] \
   [format "core %.3f, die %.3f, target %.1f" $core_aspect $die_aspect $target_aspect]
+check outline [expr {[near [um [$die dx]] [lindex $frozen_die 0] 0.0005]
+                     && [near [um [$die dy]] [lindex $frozen_die 1] 0.0005]}] \
+  [format "die %.3f x %.3f um, fixed at RTL freeze as %.3f x %.3f um" \
+     [um [$die dx]] [um [$die dy]] {*}$frozen_die]
 check placed_utilization [expr {[used_area $block] < 70.0}] \
   [format "%.2f%% after placement and repair" [used_area $block]]
 
