@@ -684,10 +684,11 @@ of a synchronizer or a reset synchronizer.
 6.1 Outline
 -----------
 
-The outline is computed by the floorplan stage from the synthesized netlist,
-with each flip-flop counted as the scan flop that replaces it, and was
-frozen with the RTL (section 1.3 gives the sizes by unit). The inputs and
-results for the frozen netlist (run 018) are listed below.
+The outline was computed from the synthesized netlist, with each flip-flop
+counted as the scan flop that replaces it, and was frozen with the RTL
+(section 1.3 gives the sizes by unit). The floorplan stage now sets this
+frozen die, and later RTL changes are placed in it as it stands. The inputs
+and results for the frozen netlist (run 018) are listed below.
 
 ========================================  ===========================
 Item                                      Value
@@ -710,10 +711,15 @@ placed, final database                    119,321 standard cells with
 
 The core is rounded to whole rows and sites, so the starting utilization
 lands within a few tenths of a percent of 54% (check_area read 54.00% in
-runs 018, 021, 023 and 024). The tap area depends on the core, so the
-floorplan stage iterates the size four times. The ceiling of the die area
-is 32,888 um2, the area of this outline, which replaced the 34,013 um2 that
-the outline of the width-4 netlist had set.
+runs 018, 021, 023 and 024). The ceiling of the die area is 32,888 um2, the
+area of this outline, which replaced the 34,013 um2 that the outline of the
+width-4 netlist had set.
+
+The mended flush and stop reports (issue 22) added 54.2 um2 of standard
+cells. Until commit 9b43a95 the floorplan stage sized the die from each
+synthesis, so run 030 was laid out on a die of 229.824 x 143.640 um
+(33,012 um2), over the ceiling. In the frozen outline the same netlist
+starts at 54.23% (floorplan stage, run 032).
 
 6.2 Regions
 -----------

@@ -87,8 +87,35 @@ Result
 ======
 
 The signoff run and the own checks started at 18:10 on final.odb and were
-stopped unfinished at 18:15, when the session's work landed, so the run has
-no signoff verdict and runs/signoff.csv is not taken from it. check_clocks
+stopped unfinished at 18:15, when the session's work landed. The build
+folder survived, and the next session ran ``make signoff THREADS=7
+SIGNOFF_FLAGS=--record`` in the same clone, which kept every stage and took
+66 minutes beside run 031::
+
+    FAIL  slack   hold/func/FF: -0.012337 ns, u_trace_buffer.packer.group[1].data[196]/QN
+                  to u_trace_buffer.burst_fifo.group[1].bank[3].sram.macro/wdata_in[4]
+                  (the same path in shift mode)
+    OPEN  drc     rule/V1.S.2: 1 marker at (217.29, 32.57)
+    FAIL  clocks  pending/*: nothing fails under the pending row dte:clocks: remove the row
+    FAIL  goals   die_area_um2: 33012 (at most 32888)
+    SIGNOFF FAIL dte (not signed off): 23 passed; failed: slack, clocks, goals; open: drc
+
+Signoff's clocks check passed every item of its own, so the clock-pin slew
+of runs 027 and 028 is mended. Setup was +13.06 ps, power 94.5 mW, and
+bench, coverage, mutants (survivors 11 and 23), equivalence, gate-level
+simulation, LVS, IR drop and the electrical checks passed. The V1.S.2 marker
+lies in another place than run 028's, beside a V1 of clock_tap_net_938 at
+the CLK pin of an async_fifo slot's clock gate; it was not traced further.
+The own checks passed except check_clocks (the SRAM clock above).
+
+The die was 229.824 x 143.640 um, not the outline fixed at RTL freeze.
+The floorplan stage sized the die from each synthesis, and the mended stop
+control added 54.2 um2 of cells. The README of this run's commit gave the
+frozen outline as unchanged, which was wrong. The floorplan stage now keeps
+the frozen die (commit 9b43a95), and check_floorplan fails on this run's
+placement (run 032 record).
+
+runs/signoff.csv is not taken from this run. check_clocks
 on final.odb had written its SS and FF func sessions by then. They repeat
 the miss of eco.odb (group 1 bank 3 wclk 32.0 and rclk 31.5 ps off plan at
 SS), with clk_cfg +17.7 and -12.1 ps from clk_core at SS and FF and the

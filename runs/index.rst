@@ -45,7 +45,8 @@ Run   Stage reached        WNS (ps)    TNS (ps)      Hold (ps)  Overflow  DRC   
 027   signoff run          +13.7       0             +4.5       0         0      16,529
 028   signoff run          +24.7       0             +3.9       0         0      \-
 029   shift ECO (stop)     +21.6       0             +3.3       0         0      \-
-030   GDS (no signoff)     +13.1       0             -12.3      0         0      16,620
+030   signoff run          +13.1       0             -12.3      0         0      16,533
+031   detailed route       +6.7        0             -9.3       0         0      \-
 ====  ===================  ==========  ============  =========  ========  =====  ==========
 
 The setup and TNS of runs 015 and 018 are signoff's,
@@ -70,5 +71,7 @@ of the same commit; its signoff failed on the same pin and one V1.S.2 marker.
 Run 029 is a clean run of the flow after run 028, stopped after the shift
 ECO, with the flow's own figures after the routed ECO; it also holds the
 trials of the clk_cfg balance. Run 030 is the clean run of commit ac44328,
-whose signoff run has not completed; its
-figures are the flow's own.
+with signoff's setup, TNS and worst hold; its signoff failed on that hold,
+on its die area and on a stale pending row. Run 031 repeats run 030's
+placement with the SRAM tap guides, stopped in the ECO; its figures are the
+flow's extraction before the ECO.
