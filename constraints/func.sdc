@@ -11,10 +11,15 @@ source /opt/signoff/sdc.tcl
 create_clock -name clk_core -period 941  -waveform {0 470.5} [get_ports clk_core]
 create_clock -name clk_atb  -period 1250 -waveform {0 625}   [get_ports clk_atb]
 
-# clk_cfg is divided by two outside the block, with its rising edges on those
-# of clk_core, so it shares their origin and every path between the two is
-# timed as synchronous.
+# clk_cfg is divided by two outside the block from the rising edges of
+# clk_core, so every path between the two is timed as synchronous. The
+# cluster delivers it 60 ps after those edges. Its tree is 60 to 75 ps
+# shorter than clk_core's at every corner, mostly by wire, and the offset
+# brings both to their registers at one mean arrival (integration notes,
+# section 2).
 create_clock -name clk_cfg  -period 1882 -waveform {0 941}   [get_ports clk_cfg]
+set ::cfg_pin_offset 60
+set_clock_latency -source $::cfg_pin_offset [get_clocks clk_cfg]
 
 # Uncertainty
 set_clock_uncertainty -setup 30 [get_clocks clk_core]

@@ -15,15 +15,16 @@ estimate_parasitics -placement
 # clk_cfg to the mean arrival of clk_core
 # ----------------------------------------------------------------------------
 
-# The cluster aligns clk_core and clk_cfg at the pins, and each port budget
-# counts from the mean arrival of its own clock's registers, so both clocks
-# should reach their registers at one mean arrival. The clk_cfg tree is about
-# 64 ps shorter at SS and at FF. A chain of buffers ahead of the mission input of its root
-# mux makes up the difference and leaves shift mode alone. Its cells speed up
-# more from SS to FF than the wire-heavy clk_core tree, so it cannot meet
-# clk_core at both corners. It grows one buffer at a time while that lowers
-# the larger miss of the two corners, and its last buffer then takes the
-# drive strength that misses least.
+# Each port budget counts from the mean arrival of its own clock's
+# registers, so both clocks should reach their registers at one mean
+# arrival. The clk_cfg tree is 60 to 75 ps shorter than clk_core's at SS
+# and at FF, and the SDC carries 60 ps of it as the pin offset of clk_cfg.
+# A chain of buffers ahead of the mission input of its root mux makes up
+# the rest and leaves shift mode alone. Its cells speed up more from SS to
+# FF than the wire-heavy clk_core tree, which is why the offset carries the
+# bulk. The chain grows one buffer at a time while that lowers the larger
+# miss of the two corners, and its last buffer then takes the drive
+# strength that misses least.
 set core_means {}
 foreach corner {slow fast} {
   dict set core_means $corner [mean_clock_arrival clk_core $corner]

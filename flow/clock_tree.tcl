@@ -862,14 +862,28 @@ dict for {key iterms} $sram_sets {
   dict lappend row_columns $pins_y $pins_x
 }
 
+# The tap nets route on M6 over the macros (global_route.tcl), where the M5
+# estimate is slow, while the source branch routes slower than estimated.
+# In run 032 at SS the routed offset less the estimated one was +10.5 ps at
+# column 0 (tap 3.9 um from the pins) and fell by 0.66 ps per um of
+# tap-to-pin distance, to -25.6 ps at column 3. Each tap is tuned to its
+# target less that error.
+set sram_route_error {10.5 3.9 0.66}
+
 set index 0
 dict for {key iterms} $sram_sets {
   lassign [pins_centre $iterms 0] pins_x pins_y
   set column [lsearch -exact [lsort -integer [dict get $row_columns $pins_y]] $pins_x]
-  set tap [lindex [drive $sram_tap_cell [expr {min($pins_x - 3 * $dbu, $tap_west)}] \
-    [expr {$pins_y - $column * $sram_tap_spacing}] $iterms sram_${index}_clock_tap] 0]
+  set tap_x [expr {min($pins_x - 3 * $dbu, $tap_west)}]
+  set tap_y [expr {$pins_y - $column * $sram_tap_spacing}]
+  set tap [lindex [drive $sram_tap_cell $tap_x $tap_y $iterms sram_${index}_clock_tap] 0]
   $tap connect $sram_source_net
-  delay_pins [list $tap] $iterms [expr {$mean + [lindex $key 1]}] "sram_$index" $::sram_delay_choices
+  lassign $sram_route_error base reach slope
+  set distance [expr {(abs($pins_x - $tap_x) + abs($pins_y - $tap_y)) / double($dbu)}]
+  set route_error [expr {$base - $slope * ($distance - $reach)}]
+  puts [format "clock_tree: sram_%d tap %.1f um from its pins, expected routed error %+.1f ps" \
+    $index $distance $route_error]
+  delay_pins [list $tap] $iterms [expr {$mean + [lindex $key 1] - $route_error}] "sram_$index" $::sram_delay_choices
   incr index
 }
 

@@ -70,11 +70,19 @@ proc set_parasitic_estimates {} {
 # Reads an SDC and stops on any object that it names and does not match,
 # since OpenSTA only warns and drops such a constraint.
 proc read_constraints {sdc} {
+  unset -nocomplain ::cfg_pin_offset
   tee -variable sdc_log -quiet [list read_sdc $sdc]
   puts -nonewline $sdc_log
   set unmatched [regexp -all -inline -line {^.*(not found|no valid objects|matches no).*$} $sdc_log]
   if {[llength $unmatched] > 0} {
     error "constraints: [file tail $sdc] names objects that match nothing"
+  }
+
+  # Ideal clk_cfg registers are timed at clk_core's edge, where the built
+  # trees put them, rather than at the pin offset. Propagated clocks ignore
+  # this latency.
+  if {[info exists ::cfg_pin_offset]} {
+    set_clock_latency [expr {-$::cfg_pin_offset}] [get_clocks clk_cfg]
   }
 }
 
