@@ -90,7 +90,7 @@
       "+test=stall_idle",
       "+test=reset_core",
       "+test=reset_cfg",
-      "+test=reset_atb,flush_atb_reset,stop_atb_reset,marked_atb_reset",
+      "+test=reset_atb,flush_atb_reset,flush_atb_traffic,stop_atb_reset,marked_atb_reset",
       "+test=reset_all",
       "+test=config",
       "+test=pairs"

@@ -65,6 +65,7 @@ module atb_sink
   bit     flush_done      = 0;
   bit     flush_abandoned = 0;
   longint flush_limit     = 0;
+  int     flush_mark      = 0;
   real    flush_seen_at   = 0.0;
   int     flush_syncs     = 0;
   int     low_cycles      = 100;
@@ -130,13 +131,17 @@ module atb_sink
       endcase
 
       if (!rst_n) begin
-        if (flush_open) flush_abandoned = 1;
+        if (flush_open) begin
+          flush_abandoned = 1;
+          board.close_mark(flush_mark, core_edge + MARK_DELAY);
+        end
         flush_open  = 0;
         atb_afvalid = 0;
       end else if (flush_request && !flush_open && !flush_done && !atb_afvalid) begin
         atb_afvalid = 1;
         flush_open  = 1;
         flush_limit = core_edge + 1;
+        flush_mark  = board.add_mark(core_edge, NEVER);
       end
       if (atb_afvalid) low_cycles = 0;
       else if (low_cycles < 1000) low_cycles++;
@@ -179,6 +184,7 @@ module atb_sink
       else if (!flush_open) fail("atb_afready without a flush request");
       else begin
         board.check_covered(flush_limit, "flush");
+        board.close_mark(flush_mark, core_edge + MARK_DELAY);
         flush_seen_at = $realtime;
         flush_syncs = board.sync_messages;
         flush_open  = 0;

@@ -507,6 +507,7 @@ module dte_tb;
     ctl_stop    = 1;
     stop_first  = core_edge + 1;
     stop_window = board.add_window(stop_first + 1, NEVER, FILTERED);
+    void'(board.add_mark(stop_first, stop_first + MARK_DELAY));
     stop_state  = 1;
   endtask
 
@@ -726,23 +727,24 @@ module dte_tb;
       test_name = tests[i];
       start(i > 0);
       case (test_name)
-        "workload":         run_workload();
-        "overload":         run_overload();
-        "one_hart":         run_one_hart();
-        "sync":             run_sync();
-        "flush_stop":       run_flush_stop();
-        "stall_idle":       run_stall_idle();
-        "reset_core":       run_reset_core();
-        "reset_cfg":        run_reset_cfg();
-        "reset_atb":        run_reset_atb();
-        "reset_all":        run_reset_all();
-        "config":           run_config();
-        "pairs":            run_pairs();
-        "flush_atb_reset":  run_flush_atb_reset();
-        "stop_again":       run_stop_again();
-        "stop_atb_reset":   run_stop_atb_reset();
-        "marked_atb_reset": run_marked_atb_reset();
-        default:            fail($sformatf("unknown test %s", test_name));
+        "workload":          run_workload();
+        "overload":          run_overload();
+        "one_hart":          run_one_hart();
+        "sync":              run_sync();
+        "flush_stop":        run_flush_stop();
+        "stall_idle":        run_stall_idle();
+        "reset_core":        run_reset_core();
+        "reset_cfg":         run_reset_cfg();
+        "reset_atb":         run_reset_atb();
+        "reset_all":         run_reset_all();
+        "config":            run_config();
+        "pairs":             run_pairs();
+        "flush_atb_reset":   run_flush_atb_reset();
+        "flush_atb_traffic": run_flush_atb_traffic();
+        "stop_again":        run_stop_again();
+        "stop_atb_reset":    run_stop_atb_reset();
+        "marked_atb_reset":  run_marked_atb_reset();
+        default:             fail($sformatf("unknown test %s", test_name));
       endcase
       finish();
     end

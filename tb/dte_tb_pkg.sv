@@ -14,6 +14,11 @@ package dte_tb_pkg;
   localparam int     MERGE_WIDTH = 3;
   localparam longint NEVER       = 64'h3fff_ffff_ffff_ffff;
 
+  // A flush or stop mark is set at most this many clk_core cycles after the
+  // request reaches the block (synchronizer and edge detection). The window
+  // of a flush mark runs on to its answer or withdrawal, plus this allowance.
+  localparam longint MARK_DELAY  = 8;
+
   localparam bit [7:0] REG_CTRL       = 8'h00;
   localparam bit [7:0] REG_STATUS     = 8'h04;
   localparam bit [7:0] REG_ATB_ID     = 8'h08;

@@ -1065,6 +1065,45 @@ task automatic run_flush_atb_reset();
   end
 endtask
 
+// As flush_atb_reset, with traffic that runs on through the ATB reset and
+// is heavier after it (+after_rate, 90 by default), so that every lane drops
+// records before, inside and after the loss window. +pause idles the records
+// from flush A until the reset ends, as flush_atb_reset does.
+task automatic run_flush_atb_traffic();
+  int delay [5] = '{8, 12, 16, 24, 40};
+  int after_rate;
+  bit pause;
+
+  if (!$value$plusargs("after_rate=%d", after_rate)) after_rate = 90;
+  pause = $test$plusargs("pause");
+  setup_full(4'hF);
+
+  foreach (delay[i]) begin
+    traffic_wide(90);
+    atb.ready_mode = 2;
+    core_wait(300);
+    atb.ready_mode = 0;
+    core_wait(50);
+
+    fork
+      flush_and_wait(3000);
+    join_none
+    while (!atb_afvalid) core_wait(1);
+    if (pause) records.idle();
+    core_wait(17);
+
+    atb_reset_pulse();
+    traffic_wide(after_rate);
+    atb_wait(delay[i]);
+    flush_and_wait(3000);
+
+    records.idle();
+    core_wait(200);
+    flush_and_wait(3000);
+    core_wait(50);
+  end
+endtask
+
 // Stop A falls before it completes and stop B rises after a short gap, with
 // a record at the edge at which stop B is first sampled high. In the last
 // four cases atb_ready is held low from the rise of stop A and returns in

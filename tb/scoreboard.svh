@@ -19,9 +19,13 @@ class scoreboard;
   live_t         initial_live;
   window_t       windows [$];
 
+  longint        mark_lo [$];
+  longint        mark_hi [$];
+
   longint        loss_cut [$];
   bit            loss_optional [$];
   longint        last_key;
+  int            loss_window;
 
   int            loss_slack [HARTS];
   bit            loss_open [HARTS];
@@ -30,6 +34,16 @@ class scoreboard;
   longint        overflow_total [HARTS];
   longint        saturated_extra [HARTS];
   int            saturated_messages;
+
+  longint        span_counted [HARTS];
+  bit            span_saturated [HARTS];
+  bit            span_failed [HARTS];
+  int            span_mandatory [HARTS];
+  int            span_optional [HARTS];
+  int            span_optional_drops [HARTS];
+  int            last_found [HARTS];
+  int            counts_since [HARTS];
+
   int            overflow_messages;
   int            sync_messages;
   int            loss_lines;
@@ -49,6 +63,7 @@ class scoreboard;
   function new();
     initial_live       = '0;
     last_key           = -1;
+    loss_window        = -1;
     overflow_messages  = 0;
     saturated_messages = 0;
     sync_messages      = 0;
@@ -69,6 +84,9 @@ class scoreboard;
     foreach (optional_missing[h]) optional_missing[h] = 0;
     foreach (overflow_total[h]) overflow_total[h] = 0;
     foreach (saturated_extra[h]) saturated_extra[h] = 0;
+    foreach (span_counted[h]) restart_span(h);
+    foreach (last_found[h]) last_found[h] = -1;
+    foreach (counts_since[h]) counts_since[h] = 0;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -100,6 +118,18 @@ class scoreboard;
 
   function void close_window(int number, longint hi);
     windows[number].hi = hi;
+  endfunction
+
+  // A flush or stop mark is set in one cycle from lo to hi, and may move a
+  // count in a cycle with drops.
+  function int add_mark(longint lo, longint hi);
+    mark_lo.push_back(lo);
+    mark_hi.push_back(hi);
+    return mark_lo.size() - 1;
+  endfunction
+
+  function void close_mark(int number, longint hi);
+    if (number < mark_hi.size()) mark_hi[number] = hi;
   endfunction
 
   function void expect_loss(longint cut, bit optional);
@@ -193,6 +223,8 @@ class scoreboard;
       int outcome;
       outcome = judge(entries[h][i]);
       if (outcome != FILTERED) newest_missing[h] = entries[h][i].cycle;
+      if (outcome == MANDATORY) span_mandatory[h]++;
+      if (outcome == OPTIONAL) span_optional[h]++;
 
       // Until the counts after a loss sync line are settled, an optional
       // record may also have been lost with the discarded lines.
@@ -230,6 +262,127 @@ class scoreboard;
     return 1;
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Drop spans
+  // --------------------------------------------------------------------------
+
+  // A span of a hart runs from a record decoded in a cycle without a drop to
+  // the next such record, or from a loss sync line. Its drops are counted by
+  // the overflow messages that arrive within it, and by no other. Of the
+  // optional records passed over, only the number dropped is unknown, and
+  // span_optional_drops holds the fewest that the counts so far require.
+  // After an error the rest of the span is not judged.
+  function void restart_span(int h);
+    span_counted[h]        = 0;
+    span_saturated[h]      = 0;
+    span_failed[h]         = 0;
+    span_mandatory[h]      = 0;
+    span_optional[h]       = 0;
+    span_optional_drops[h] = 0;
+  endfunction
+
+  // Counts that arrive ahead of a record cover only records older than it
+  function void check_surplus(int h, record_t e);
+    longint excess;
+    excess = span_counted[h] - span_mandatory[h];
+    if (span_failed[h] || excess <= span_optional[h]) return;
+    fail($sformatf("hart %0d: overflow counts exceed by %0d the records dropped before %s",
+                   h, excess - span_optional[h], describe(e)));
+    span_failed[h] = 1;
+    while (group_remaining[h].size() > 0) close_group(h);
+  endfunction
+
+  // At a record of a cycle without a drop every older drop has been counted.
+  // A saturated count may stand for more drops than it carries.
+  function void close_span(int h, record_t e);
+    longint excess;
+    excess = span_counted[h] - span_mandatory[h];
+    if (!span_failed[h] && !span_saturated[h] && excess < span_optional_drops[h])
+      fail($sformatf("hart %0d: overflow counts fall %0d short of the records dropped before %s",
+                     h, span_optional_drops[h] - excess, describe(e)));
+    missing[h].delete();
+    while (group_remaining[h].size() > 0) close_group(h);
+    restart_span(h);
+  endfunction
+
+  // The last count ahead of a record was moved after the hart's previous
+  // record, at the latest in the record's own cycle: in a cycle without a
+  // drop, or from a mark on, since a mark can also find the lane waiting
+  // behind an earlier overflow message. The counts so far must equal the
+  // drops before one such cycle, within what the optional records allow.
+  function void check_move(int h, int start, int found);
+    record_t e;
+    longint  previous;
+    longint  mark_from;
+    longint  candidate;
+    longint  fewest;
+    longint  most;
+    longint  first_fewest;
+    longint  first_cycle;
+    int      base_mandatory;
+    int      base_optional;
+    int      mandatory;
+    int      optional;
+    int      outcome;
+    int      i;
+    bit      dropped;
+
+    e        = entries[h][found];
+    previous = entries[h][last_found[h]].cycle;
+    if (previous >= e.cycle) return;
+
+    mark_from = NEVER;
+    foreach (mark_lo[m]) begin
+      candidate = (mark_lo[m] > previous) ? mark_lo[m] : previous + 1;
+      if (mark_hi[m] > previous && candidate < mark_from) mark_from = candidate;
+    end
+
+    // Records passed over before this pass. span_optional_drops still
+    // holds the fewest optional drops among them.
+    base_mandatory = span_mandatory[h];
+    base_optional  = span_optional[h];
+    for (int j = start; j < found; j++) begin
+      outcome = judge(entries[h][j]);
+      if (outcome == MANDATORY) base_mandatory--;
+      if (outcome == OPTIONAL) base_optional--;
+    end
+
+    // Each possible move cycle, oldest first
+    mandatory    = 0;
+    optional     = 0;
+    i            = start;
+    first_fewest = -1;
+    for (longint c = previous + 1; c <= e.cycle; c++) begin
+      while (i < found && entries[h][i].cycle < c) begin
+        outcome = judge(entries[h][i]);
+        if (outcome == MANDATORY) mandatory++;
+        if (outcome == OPTIONAL) optional++;
+        i++;
+      end
+      dropped = 0;
+      for (int j = i; j < found && entries[h][j].cycle == c; j++)
+        if (judge(entries[h][j]) == MANDATORY) dropped = 1;
+      if (dropped && c < mark_from && c < e.cycle) continue;
+
+      fewest = base_mandatory + mandatory + span_optional_drops[h];
+      most   = base_mandatory + mandatory + base_optional + optional;
+      if (span_counted[h] >= fewest && span_counted[h] <= most) return;
+      if (first_fewest < 0) begin
+        first_fewest = fewest;
+        first_cycle  = c;
+      end
+    end
+
+    if (span_counted[h] < first_fewest)
+      fail($sformatf("hart %0d: overflow counts fall %0d short of the records dropped before cycle %0d, ahead of %s",
+                     h, first_fewest - span_counted[h], first_cycle, describe(e)));
+    else
+      fail($sformatf("hart %0d: no cycle from %0d in which the last count can have been moved has %0d drops before it, ahead of %s",
+                     h, previous + 1, span_counted[h], describe(e)));
+    span_failed[h] = 1;
+    missing[h].delete();
+  endfunction
+
   function int open_drops(int h);
     int open;
     open = 0;
@@ -254,6 +407,7 @@ class scoreboard;
     record_t e;
     longint  key;
     bit      clean;
+    int      start;
 
     if (collecting) collected.push_back(m);
     if (verbose) $display("TRACE %0.3f ns record hart %0d index %04h", $realtime, m.hart, m.index);
@@ -289,6 +443,13 @@ class scoreboard;
       end
     end
 
+    // The loss sync acted no later than the first record after its line, so
+    // younger records of the reset's window cannot have been lost.
+    if (loss_window >= 0) begin
+      if (windows[loss_window].hi >= e.cycle) windows[loss_window].hi = e.cycle - 1;
+      loss_window = -1;
+    end
+
     key = e.cycle * SLOTS + e.slot;
     if (key <= last_key)
       fail($sformatf("record out of age order: %s", describe(e)));
@@ -298,6 +459,7 @@ class scoreboard;
     // overflow message that arrives before the first record of a cycle
     // without a drop. Records admitted beside drops of the same run come
     // ahead of the count.
+    start = position[h];
     pass_over(h, found);
     clean = drop_free(h, found);
     if (clean) optional_missing[h] = 0;
@@ -313,7 +475,20 @@ class scoreboard;
     if (group_remaining[h].size() > 1 || (group_remaining[h].size() == 1 && group_consumed[h][0] == 0))
       fail($sformatf("overflow message of hart %0d sent ahead of a record older than its drops: %s", h, describe(e)));
     if (group_remaining[h].size() == 1 && group_remaining[h][0] == 0) close_group(h);
-    position[h] = found + 1;
+
+    // Span accounting
+    check_surplus(h, e);
+    if (clean) begin
+      close_span(h, e);
+    end else begin
+      if (counts_since[h] > 0 && last_found[h] >= 0 && start == last_found[h] + 1 && !span_saturated[h] && !span_failed[h])
+        check_move(h, start, found);
+      if (span_counted[h] - span_mandatory[h] > span_optional_drops[h])
+        span_optional_drops[h] = span_counted[h] - span_mandatory[h];
+    end
+    last_found[h]   = found;
+    counts_since[h] = 0;
+    position[h]     = found + 1;
     entries[h][found].decoded = 1;
     decoded_records++;
   endfunction
@@ -333,8 +508,13 @@ class scoreboard;
     overflow_messages++;
     if (verbose) $display("TRACE %0.3f ns overflow hart %0d count %0d", $realtime, h, count);
     overflow_total[h] += count;
+    span_counted[h]   += count;
+    counts_since[h]++;
     if (count == 0) fail($sformatf("overflow message of hart %0d with count 0", h));
-    if (count == 65535) saturated_messages++;
+    if (count == 65535) begin
+      saturated_messages++;
+      span_saturated[h] = 1;
+    end
 
     // A count that kept growing while an older overflow message waited can
     // be moved after a loss sync, so it may include drops from before the
@@ -395,6 +575,9 @@ class scoreboard;
     end
     cut = loss_cut.pop_front();
     void'(loss_optional.pop_front());
+    loss_window = -1;
+    foreach (windows[i])
+      if (windows[i].outcome == OPTIONAL && windows[i].lo == cut) loss_window = i;
     for (int h = 0; h < HARTS; h++) begin
       int p;
       p             = position[h];
@@ -404,6 +587,9 @@ class scoreboard;
         p++;
       end
       position[h]         = p;
+      restart_span(h);
+      span_optional[h]    = loss_slack[h] + optional_missing[h];
+      last_found[h]       = -1;
       optional_missing[h] = 0;
       newest_missing[h]   = cut - 1;
       loss_open[h]        = 1;
