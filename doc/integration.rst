@@ -62,25 +62,28 @@ Clock       Frequency     Requirement
 ==========  ============  ==========================================================
 clk_core    1062.5 MHz    from the cluster clock spine, at the southwest corner
 clk_cfg     531.25 MHz    divided by two from clk_core in the cluster clock unit,
-                          with its rising edges on every other rising edge of
-                          clk_core at the pins of the block
+                          with its rising edges 60 ps after every other rising
+                          edge of clk_core at the pins of the block
 clk_atb     800 MHz       from the trace fabric, asynchronous to both
 scan_clk    100 MHz       from the tester, used in shift mode only
 ==========  ============  ==========================================================
 
-The paths between clk_core and clk_cfg are timed as synchronous paths with
-the two clocks edge-aligned at the pins. Inside the block both clocks reach
-their registers at one mean arrival, T0: the clk_cfg tree is delayed ahead
-of its root mux toward the mean arrival of clk_core, and the two means lie
-within 20 ps of each other at every corner. The cluster keeps clk_core and clk_cfg
-aligned at the pins and balances its spine to T0, and every port budget of
-either clock counts from T0. The constraints count each budget from the mean
-arrival of its own clock. For clk_cfg that lies up to 20 ps from T0, and
-every AXI4-Lite port path also meets its budget counted from T0 at each
-corner (check_clocks). clk_atb is asynchronous to both, and its budgets
+The paths between clk_core and clk_cfg are timed as synchronous paths, with
+clk_cfg reaching its pin 60 ps after clk_core (the source latency of clk_cfg
+in the constraints). The clk_cfg tree is 60 to 75 ps shorter than clk_core's,
+so with that offset both clocks reach their registers at one mean arrival,
+T0. A short chain ahead of the clk_cfg root mux trims the rest, and the two
+means lie within 20 ps of each other at every corner. The cluster balances
+its spine to T0, delivers clk_cfg 60 ps after clk_core, and counts every
+port budget of either clock from T0. The constraints count each budget from
+the mean arrival of its own clock. For clk_cfg that lies up to 20 ps from
+T0, and every AXI4-Lite port path also meets its budget counted from T0 at
+each corner (check_clocks). clk_atb is asynchronous to both, and its budgets
 count from its own mean arrival, to which the cluster balances the trace
 fabric's clock. The mean arrivals that check_clocks measured on the routed
-ECO database of run 030 (eco.odb, ahead of the shift ECO) are listed below.
+ECO database of run 030 (eco.odb, ahead of the shift ECO), before the pin
+offset, are listed below. They include the chain of five cells that run 030
+used in place of the offset.
 
 ==========  =====  ============  ============  ============
 Clock       Mode   SS (ps)       TT (ps)       FF (ps)

@@ -590,11 +590,12 @@ scan_clk    10.0         30, 10       tester, shift mode only, south edge
 5.2 Crossings
 -------------
 
-clk_core and clk_cfg are related clocks, aligned at the pins, and all paths
-between them are timed as synchronous paths. The clk_cfg tree is built by the
-tree builder from its own mux and then delayed toward the mean arrival of
-clk_core, within 20 ps at every corner (section 8.2). Signoff times the paths
-between the two with the arrivals as built.
+clk_core and clk_cfg are related clocks, and all paths between them are
+timed as synchronous paths, with clk_cfg reaching its pin 60 ps after
+clk_core. The clk_cfg tree is built by the tree builder from its own mux,
+and a short chain ahead of the mux brings its mean arrival within 20 ps of
+clk_core's at every corner (section 8.2). Signoff times the paths between
+the two with the arrivals as built.
 
 Everything between clk_atb and the other clocks crosses through one of the
 structures below. Each crossing, and each reset input into its synchronizers,
@@ -839,7 +840,12 @@ source nets are routed at twice the minimum spacing, to cut their coupling,
 while the leaf nets are routed as signals (section 7.1). The width stays at
 the minimum, because the kit's width table allows no width between one and
 five tracks on M4 and M5. The SRAM tap nets keep the default rule, because
-each rclk pin lies 24 nm from the macro's VDD bar on M4.
+each rclk pin lies 24 nm from the macro's VDD bar on M4. The global router
+gives the clock layers only to nets without register clock pins, so it
+routed the SRAM tap nets as signals, and in run 030 two of them ran on M2
+between the rows (223.4 ps of slew at TT). Their guides are drawn again
+after global routing: M5 along the array's west edge, M6 over the macros,
+and M5 and M4 down to the pins (run 031).
 
 7 Clock tree and skew schedule
 ==============================
@@ -980,7 +986,11 @@ buffer of its own. A set that would arrive later than its target takes its
 clock from a higher net of its own ungated branch, and one that would arrive
 earlier is delayed by a short chain of buffers ahead of its buffer. Points
 that share a net are tuned apart. Each SRAM macro gets one tap on the SRAM
-source, tuned by a delay chain ahead of it alone. Each set that misses its
+source, tuned by a delay chain ahead of it alone. Its target is taken less
+the error that routing adds, since its net routes on M6 over the macros
+while the tree estimates M5. Run 032 measured that error at SS as +10.5 ps
+for a tap 3.9 um from its pins, falling by 0.66 ps per um of distance, to
+-25.6 ps at the far column. Each set that misses its
 target moves one step along these options, on a fresh estimate each round,
 until none moves, and the targets follow T0 as the edits move it. A set is
 moved when it is more than 12 ps early or late, but a late group (S2) is held
@@ -993,10 +1003,10 @@ moved them by up to 46 ps. The port registers of clk_core are sets of the same
 kind, one for each of their leaves, with T0 as target and a tolerance of 5 ps.
 They tap only the tap and group nets above them, since tapped from the root
 they hung their wires on it and moved T0 by 16 ps in a trial (run 026). The
-clk_cfg tree is delayed as a whole toward the mean arrival of clk_core
-(section 8.2) in the clock repair stage, where both corners are loaded, by a
-chain of buffers ahead of the mission input of its root mux, so that shift
-mode is left as it was. The chain grows one BUFx2 at a time while that lowers
+clk_cfg tree, offset by 60 ps at its pin, is delayed as a whole toward the
+mean arrival of clk_core (section 8.2) in the clock repair stage, where both
+corners are loaded, by a chain of buffers ahead of the mission input of its
+root mux, so that shift mode is left as it was. The chain grows one BUFx2 at a time while that lowers
 the larger of the two misses at SS and FF, and its last buffer then takes the
 drive strength that misses least. After routing, each offset must lie within
 30 ps of the schedule. Hold that the offsets take from neighbouring paths is
@@ -1097,22 +1107,26 @@ registers of clk_core on leaves of their own and holds each leaf within 5 ps
 of T0 on estimates (section 7.4). The clk_cfg and clk_atb trees are the tree
 builder's. check_clocks measures every interface against its window.
 
-clk_core and clk_cfg are aligned at the pins, and every path between them is
-timed so. Because each budget counts from the mean arrival of its own clock,
-both trees must reach their registers at one mean arrival, T0, for the cluster
-to balance its spine to the block. The clk_cfg tree is about 64 ps shorter
-than clk_core's at both SS and FF, and the clock repair stage puts a chain of
-buffers ahead of the mission input of its root mux (section 7.4). The chain is
-made of cells, which speed up from SS to FF much more than the difference
-between the trees, which is mostly wire: a BUFx2 of the chain adds 14.5 to
-19.8 ps at SS and 8.8 to 11.5 ps at FF (a trial on run 029's placement, on
-estimates). Five of them leave clk_cfg 14.3 ps late at SS and 14.7 ps early at
-FF, the least that such a chain reaches at both corners. The limit on the
-difference of the two means is 20 ps at every corner, which adds 5 ps for the
-routed wires. Because the AXI4-Lite budgets are timed from clk_cfg's own mean,
-a cluster that balances to T0 moves the outside ends of those paths by that
-difference, so every AXI4-Lite port path must also meet its budget counted
-from T0, for setup and hold. check_clocks judges both at every corner.
+clk_cfg reaches its pin 60 ps after the clk_core edge from which it is
+divided, and every path between the two clocks is timed with that offset,
+which the SDC gives as the source latency of clk_cfg. Because each budget
+counts from the mean arrival of its own clock, both trees must reach their
+registers at one mean arrival, T0, for the cluster to balance its spine to
+the block. The clk_cfg tree is 60 to 75 ps shorter than clk_core's, mostly
+by wire, so the difference is nearly the same at every corner (-69.0 ps at
+SS and -71.1 ps at FF on run 032's estimates). A chain of cells cannot make
+it up at both corners, because a BUFx2 adds 14.5 to 19.8 ps at SS and only
+8.8 to 11.5 ps at FF. Run 032 tried: its chain of six cells left clk_cfg
+35.2 ps late at SS and 4.7 ps early at FF on the routed trees. The offset
+therefore carries the bulk. It is the smallest difference seen before any
+chain (59.7 ps at SS on run 030's estimates), so that the chain ahead of
+the root mux of clk_cfg (section 7.4) only ever adds delay. On the
+estimates of runs 030 and 032 it would add no cell and one cell. The limit on the
+difference of the two means is 20 ps at every corner. Because the AXI4-Lite
+budgets are timed from clk_cfg's own mean, a cluster that balances to T0
+moves the outside ends of those paths by that difference, so every
+AXI4-Lite port path must also meet its budget counted from T0, for setup
+and hold. check_clocks judges both at every corner.
 
 8.3 Timing margins
 ------------------
