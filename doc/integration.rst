@@ -80,25 +80,23 @@ the mean arrival of its own clock. For clk_cfg that lies up to 20 ps from
 T0, and every AXI4-Lite port path also meets its budget counted from T0 at
 each corner (check_clocks). clk_atb is asynchronous to both, and its budgets
 count from its own mean arrival, to which the cluster balances the trace
-fabric's clock. The mean arrivals that check_clocks measured on the routed
-ECO database of run 030 (eco.odb, ahead of the shift ECO), before the pin
-offset, are listed below. They include the chain of five cells that run 030
-used in place of the offset.
+fabric's clock. The mean arrivals that check_clocks measured on the
+detailed route of run 033 (detail_route.odb, ahead of the ECO) are listed
+below, with clk_cfg's including its 60 ps pin offset.
 
 ==========  =====  ============  ============  ============
 Clock       Mode   SS (ps)       TT (ps)       FF (ps)
 ==========  =====  ============  ============  ============
-clk_core    func   276.3         222.2         194.8
-clk_cfg     func   294.0         221.6         182.6
-clk_atb     func   162.0         122.9         100.9
-scan_clk    shift  316.7         251.7         218.4
+clk_core    func   282.1         228.5         201.3
+clk_cfg     func   290.4         233.3         203.5
+clk_atb     func   166.1         125.9         103.4
+scan_clk    shift  322.8         257.9         224.5
 ==========  =====  ============  ============  ============
 
 The clk_core insertion inside the block is at most 350 ps from its pin
-(target). check_clocks measured 334.8 ps at SS on the latest sink (a
-packer flip-flop) of run 030's eco.odb, 275.4 ps for the mean of the
-unscheduled flip-flops, and 257.7 ps and 282.0 ps for the latest sink at FF
-and TT. The Liberty views carry
+(target). check_clocks measured 349.0 ps at SS on the latest sink of run
+033's detailed route, 281.3 ps for the mean of the unscheduled flip-flops,
+and 251.2 ps and 279.3 ps for the latest sink at FF and TT. The Liberty views carry
 the arrivals of the database that they were written from.
 
 3 Pins and port budgets

@@ -48,6 +48,7 @@ Run   Stage reached        WNS (ps)    TNS (ps)      Hold (ps)  Overflow  DRC   
 030   signoff run          +13.1       0             -12.3      0         0      16,533
 031   detailed route       +6.7        0             -9.3       0         0      \-
 032   ECO (stopped)        -7.6        0             -9.1       0         0      \-
+033   detailed route       +12.0       0             -9.3       0         0      \-
 ====  ===================  ==========  ============  =========  ========  =====  ==========
 
 The setup and TNS of runs 015 and 018 are signoff's,
@@ -77,4 +78,6 @@ on its die area and on a stale pending row. Run 031 repeats run 030's
 placement with the SRAM tap guides, stopped in the ECO; its figures are the
 flow's extraction before the ECO. Run 032 is the clean run in the frozen
 outline, stopped in the ECO after check_clocks failed on its detailed
-route; its figures are the flow's extraction before the ECO.
+route; its figures are the flow's extraction before the ECO. Run 033
+adds the pin offset of clk_cfg and the SRAM tap error, taken to detailed
+routing only, with the same kind of figures.

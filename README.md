@@ -22,95 +22,99 @@ stages up to the routed ECO were kept from run 023, and a clean rebuild of
 that commit with no stage kept (run 025) failed. It is not a repeatable
 sign-off.
 
-**The current design is commit ac44328, and it is not signed off.** Later
-commits change only the testbench's scoreboard, the documents and the run
-records. The layout run of commit ac44328 from a clean clone (run 030) has
-run through the GDS. Its signoff run and own checks were stopped
-unfinished; the first check_clocks sessions on final.odb repeat the SRAM
-clock miss below. The figures below
-are the flow's own and those of check_clocks on run 030's routed ECO
-database (eco.odb).
+**The current design is not signed off.** Its RTL is that of commit
+ac44328. Its flow and constraints are those of commit d96ebbb, which no run
+has taken past detailed routing. Later commits change only the testbench,
+the checks, the documents and the run records. The layouts since the RTL
+changed (run 031 repeated run 030's placement with the SRAM tap guides):
 
-Since release 1.0 the RTL ties each flush and stop report to the request
-whose mark produced it, and STATUS.MARKED falls once no flush or stop waits
-(design review R-1 to R-4, with four new tests in the testbench). The clk_cfg
-tree is delayed toward clk_core's mean arrival, so that the two clocks are
-aligned at the pins and every budget counts from one arrival (integration
-notes, section 2). CI runs the floorplan check on the legal, stitched
-placement, where a check that cannot run fails, and check_area counts the
-ECOs' delay cells as hold cells. The ECO scripts in flow/eco/ all still act
-in run 030, so none is retired.
+- Run 030 (commit ac44328) ran through signoff: SIGNOFF FAIL. Hold missed
+  by 12.34 ps at FF into the southeast SRAM's wdata_in[4], and the die
+  (229.824 x 143.640 um, 33,012 um2) was over the specification's ceiling
+  of 32,888 um2, because the floorplan stage sized it from each synthesis.
+  Signoff's clocks check passed on its own items, so the clock-pin slew of
+  runs 027 and 028 is mended. One V1.S.2 marker is open.
+- Run 032 (commit 9b43a95: the frozen outline and the SRAM tap guides of
+  run 031) was stopped in its ECO after check_clocks failed on its detailed
+  route: clk_cfg 35.2 ps after clk_core's mean at SS (limit 20), and the
+  northeast SRAM 35.3 ps ahead of plan (limit 30).
+- Run 033 (commit d96ebbb: clk_cfg's pin offset in the SDC and the SRAM
+  taps tuned for their routed error) was taken to detailed routing:
+  check_clocks passed in both modes at SS, TT and FF on its
+  detail_route.odb, with clk_cfg 8.2 ps from clk_core's mean at SS and
+  the SRAM clocks within 13.6 ps of plan. Its ECO, its shift ECO and its
+  signoff run were not run.
 
-The table gives each target against run 030 (commit ac44328) as far as
-it went. Figures resting on the typical-only SRAM model are estimates.
+The table gives each target with its latest figure and the run that made
+it. Figures resting on the typical-only SRAM model are estimates.
 
-| target | specification | measured | source, run 030 |
+| target | specification | latest figure | source |
 |---|---|---|---|
-| setup and hold, func, extracted | met at SS and FF | setup +13.06 ps at SS; **hold -12.34 ps at FF into the southeast SRAM's wdata_in[4] (missed)**, every other path met | the flow's own extraction of final.odb |
-| hold, shift | met | -12.33 ps at FF after the shift ECO (the flow's session; endpoint not reported) | shift ECO stage |
-| clk_core insertion | at most 350 ps from its pin | 334.8 ps at SS, 257.7 at FF | check_clocks on eco.odb |
-| skew among unscheduled flops | under 80 ps | 56.9 ps at SS (T0 275.4 ps), 43.8 at FF | check_clocks on eco.odb |
-| scheduled offsets | within 30 ps of plan at SS | **SRAM group 1 bank 3: wclk 32.0 and rclk 31.5 ps off plan (missed)**; every other sink within 30 | check_clocks on eco.odb |
-| port registers | within the window of each interface | record -11.7 to +14.7 ps, AXI4-Lite -9.5 to +22.3, ATB -46.1 to +16.8 at SS | check_clocks on eco.odb |
-| clk_cfg against clk_core | means within 20 ps; AXI4-Lite budgets met from clk_core's mean | +17.7 ps at SS, -12.2 at FF; AXI4-Lite +54.4 and +28.6 ps | check_clocks on eco.odb |
-| clock-pin slew | at most 60 ps | u_cfg_reset_sync.stage1/CLK 14.7 ps at TT (143.96 in run 027); SRAM rclk of group 1 bank 3 223.4 ps at TT | a probe session on eco.odb; signoff's check not run |
-| hold cells | under 8% of cell area | 2.25% (3,719 cells, the ECOs' delay cells included) | check_area on final.odb |
-| SLVT share | at most 35% of cells | 5.66% of logic cells | check_area on final.odb |
-| routing | no overflow, no router violation | no overflow; 0 violations after detailed routing | global and detailed route stages |
-| testbench, coverage, mutants | pass | 18 of 18; coverage passes; mutants 28 of 30 caught, survivors 11 and 23 proved invisible in func mode (`make mutant_proofs` on this RTL) | signoff at commit ac44328 and at the scoreboard fix (CI) |
+| setup and hold, func | met at SS and FF | run 033 before the ECO: setup +11.95 ps, hold -9.32 ps (flow's extraction); run 030: setup +13.06 ps, **hold -12.34 ps at FF into the southeast SRAM's wdata_in[4] (missed)** | run 033 extract stage; run 030 signoff |
+| hold, shift | met | **-12.34 ps at FF, the same path (missed)** | run 030 signoff |
+| clk_core insertion | at most 350 ps from its pin | 349.0 ps at SS, 279.3 at TT, 251.2 at FF (1.0 ps under the limit) | check_clocks, run 033 detail_route.odb |
+| skew among unscheduled flops | under 80 ps | 70.0 ps at SS (T0 281.3 ps), 63.0 at TT, 61.7 at FF | check_clocks, run 033 detail_route.odb |
+| scheduled offsets | within 30 ps of plan at SS | S3 and S4 (SRAM) within 13.6 ps of plan at SS, S2 within 21.0, S1 within 10.7 | check_clocks, run 033 detail_route.odb |
+| port registers | within the window of each interface | record -18.8 to +11.9 ps, AXI4-Lite -14.8 to +26.4, ATB -50.7 to +17.0 at SS | check_clocks, run 033 detail_route.odb |
+| clk_cfg against clk_core | means within 20 ps; AXI4-Lite budgets met from clk_core's mean | +8.2 ps at SS, +4.8 at TT, +2.2 at FF; AXI4-Lite +37.7, +30.6 and +16.1 ps | check_clocks, run 033 detail_route.odb |
+| clock-pin slew | at most 60 ps | signoff's clocks check passed its own items | run 030 signoff |
+| hold cells | under 8% of cell area | 2.25% (3,719 cells, the ECOs' delay cells included) | check_area, run 030 final.odb |
+| SLVT share | at most 35% of cells | 5.66% of logic cells | check_area, run 030 final.odb |
+| routing | no overflow, no router violation | no overflow; 0 violations after detailed routing | run 033 global and detailed route |
+| outline | width 1.6 times height, start at 54%, die area at most 32,888 um2 | 229.392 x 143.370 um (32,888 um2), 54.17% | check_floorplan, run 033 placed.odb |
+| IR drop, power | under 2.5% per rail | passed; 94.5 mW (estimates) | run 030 signoff |
+| DRC, LVS, electrical, equivalence, gate-level simulation | pass | passed, except **one V1.S.2 marker (open)** | run 030 signoff |
+| testbench, coverage, mutants | pass | 18 of 18; coverage passes; mutants 28 of 30 caught, survivors 11 and 23 proved invisible in func mode (`make mutant_proofs`) | signoff --only at commit 3b019a7 |
 | throughput, bench_records_per_kcycle | at least 2,850 | 3,000 | signoff bench |
-| outline | width 1.6 times height, start at 54%, die area at most 32,888 um2 | 229.392 x 143.370 um, 54.00%, 32,888 um2 (unchanged since RTL freeze) | floorplan check |
-
-The signoff run's checks (timing, clocks, electrical, DRC, LVS, IR drop,
-power, equivalence, gate-level simulation) have not judged run 030. Run 027's
-results, on the RTL of commit 98585c3, are in its record.
 
 Closed:
 
 - Flush and stop reports answer only their own request (issue 22, section
   1). The four tests fail on the RTL of commit 98585c3 and pass on commit
-  ac44328, where the testbench passes 18 of 18 and coverage and mutants pass
-  (28 of 30 caught, survivors 11 and 23 as before, proved invisible in func
-  mode by `make mutant_proofs`).
-- The clk_core and clk_cfg alignment rule (issue 22, section 2): one rule in
-  the integration notes, built by the clock repair stage and judged by
-  check_clocks, which fails on a bad input (run 029).
+  ac44328.
+- The outline is the one fixed at RTL freeze again (commit 9b43a95), and
+  the CI floorplan check fails on any other die (it fails run 030's
+  placement).
+- The SRAM tap nets route on M5 and M6. The global router had taken up to
+  41 um of M2 for them, since it gives the clock layers only to nets without
+  register clock pins, and their guides are now drawn again. In runs 031
+  to 033 every tap net routed on M5 and M6, and in run 031 the slowest
+  rclk read 106.2 ps of slew at TT, against 223.4.
+- The scoreboard judges every overflow count against the drops that it
+  covers (commit 3b019a7). It catches a count one short that a later count
+  would absorb and a surplus count that stayed open until the next loss
+  sync line, and a new test (flush_atb_traffic) drives traffic through an
+  ATB reset. Of 504 injected count faults that reached the stream, it
+  caught 437, against 220 before; the rest are counts that a loss sync may
+  absorb (interface specification, section 7).
 - The floorplan check in CI and the hold-cell count (issue 22, sections 3
-  and 4; run 029).
-- The documents' gaps and the drop rule (issue 23).
-- False errors of the scoreboard on drop counts across an ATB reset under
-  heavy traffic: two checker faults, mended; the RTL keeps the rules.
-- The flow repeats byte for byte through global routing across sessions:
-  run 029's global_route.odb equals the one that the previous session wrote
-  from the same flow (run 029).
-- CI: a clean clone of commit ac44328 passed `.ci/run` 4 of 4 in 1,042 s,
-  beside run 030's detailed route.
+  and 4), and the documents' gaps and the drop rule (issue 23).
+- signoff's clocks check passes on run 030, and its pending row is removed.
 
 Open:
 
-- Run 030's signoff run, its own checks on the final database, `make
-  views` and the picture from its layout. `make signoff THREADS=7` in a
-  clean clone of commit ac44328 rebuilds it from synthesis.
-  Until then issue 22 is open and the current design is not signed off.
-- The SRAM clock of group 1 bank 3, the southeast macro, in run 030: its
-  tap stands on the array's west edge about 67 um from the pins, and on
-  eco.odb the wclk and rclk lie 32.0 and 31.5 ps from plan at SS (limit 30),
-  the rclk reads 223.4 ps of slew at TT in a probe session (126.7 ps on run
-  029's eco.odb), and its wdata_in[4] misses hold at FF by 12.33 ps after the
-  routed ECO on the flow's extraction. Why this run's net is slower is not
-  traced (signoff/pending).
-- The clk_cfg balance holds with little room: +17.7 ps at SS against the
-  limit of 20 on run 030's eco.odb. A chain of cells cannot meet SS and FF
-  together, because the two trees differ mostly by wire.
-- The V1.S.2 marker of run 028 is not traced and has not been judged on a
-  later layout (signoff/pending).
+- CI was not run on a clean clone this session. Its parts were run:
+  `signoff run --only lock,design,bench,mutants,coverage` on the tree of
+  commit 3b019a7 (PASS), `signoff run --early` on run 033's stitched
+  database (PASS) and check_floorplan on run 033's placement (PASS).
+- A signoff run of the current flow. `make signoff THREADS=12` in a clean
+  clone rebuilds it from synthesis in about four hours. Until it passes,
+  with the own checks, issue 22 stays open.
+- The pin offset of clk_cfg (60 ps in the SDC) must be given by the cluster
+  (integration notes, section 2). signoff's early checks accept the SDC
+  (run 033), and its full run has not judged it yet.
+- The SRAM taps' routed error is a linear fit to run 032 alone. Run 033,
+  on the same placement, read the SRAM clocks within 13.6 ps of plan at SS.
+- The clk_core insertion reached 348.5 and 349.0 ps at SS in runs 032 and
+  033 on the frozen outline, 1.5 and 1.0 ps under its limit of 350 (334.8
+  ps in run 030, whose die was larger).
+- V1.S.2 markers: one in run 028 at (17.23, 24.47) um and one in run 030 at
+  (217.29, 32.57) um, beside a V1 of a clock tap net. Neither is traced.
 - The integration notes' figures of power, IR drop and view loading are
-  still those of run 024.
-- The scoreboard still lets a count that is one short be absorbed by a
-  later, larger count of the same hart, and a count that is too large can
-  stay open until the next loss sync line. Both were found with injected
-  count faults in heavy traffic through an ATB reset. In the overload and
-  flush_stop runs every injected count fault was caught.
+  still those of run 024, and their mean arrivals run 030's.
+- The scoreboard lets a flush or stop mark move a count up to eight cycles
+  after the mark is set. That allowance comes from the RTL's synchronizer,
+  not from the specification.
 - Repeatability of a whole run on one commit (two clean runs matching
   after global routing) has not been shown since optimize_mirroring was
   removed.
@@ -119,7 +123,8 @@ Open:
 - Leftovers: the DUT hookup is repeated in four testbenches, cell_models.py
   repeats its branches, and the shift ECO names the ATB beat registers that
   func.sdc also names. The ECO route's retry on DRT-1231 is untested on a
-  real stop.
+  real stop. clock_repair.tcl measures the chain once more at the end only
+  to print its miss, and stops at 12 buffers without a message.
 
 ## Building and testing
 
