@@ -17,11 +17,9 @@ Interface Specification. A record sampled at the record port reaches the
 burst FIFO within the bound of section 4.3 of that document, which the
 trace-stop logic of the cluster may rely on.
 
-Release 1.0 (commit 2c5ef7a) was signed off by run 024 alone, which kept the
-stages of run 023 up to the routed ECO, while a clean rebuild of that commit
-(run 025) failed. The current design, commit ac44328, is not signed off,
-because its layout run from a clean clone (run 030) has not completed its
-signoff run.
+The sign-off status of the release and of the current design is given in
+one place, the Status section of the repository's README, with the run
+that decided it.
 
 Each figure in these notes that depends on the layout names the run that
 measured it. The placement, clock tree and routing of run 024 are those of

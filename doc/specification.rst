@@ -117,11 +117,9 @@ requirement, which lets the sustained throughput follow the width.
 1.4 Status of figures
 ---------------------
 
-Release 1.0 (commit 2c5ef7a) was signed off by run 024 alone, which kept the
-stages of run 023 up to the routed ECO, while a clean rebuild of that commit
-(run 025) failed. The current design, commit ac44328, is not signed off,
-because its layout run from a clean clone (run 030) has not completed its
-signoff run.
+The sign-off status of the release and of the current design is given in
+one place, the Status section of the repository's README, with the run
+that decided it.
 
 Figures of the floorplan and the clock tree as built (sections 6 and 7) are
 those of run 024, on the frozen RTL of commit 98585c3, and each names its

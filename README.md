@@ -52,15 +52,19 @@ it. Figures resting on the typical-only SRAM model are estimates.
 |---|---|---|---|
 | setup and hold, func | met at SS and FF | run 033 before the ECO: setup +11.95 ps, hold -9.32 ps (flow's extraction); run 030: setup +13.06 ps, **hold -12.34 ps at FF into the southeast SRAM's wdata_in[4] (missed)** | run 033 extract stage; run 030 signoff |
 | hold, shift | met | **-12.34 ps at FF, the same path (missed)** | run 030 signoff |
+| setup, shift (scan_clk, 100 MHz) | met at SS | +5,957.8 ps at SS; not measured again on the current layout | run 030 signoff |
+| clock uncertainty | setup 30 ps on clk_core, 60 on clk_cfg, 40 on clk_atb; hold 10 ps | set so in the func SDC; signoff's sdc check passed, 25 of 25 items | signoff --early, run 033 |
 | clk_core insertion | at most 350 ps from its pin | 349.0 ps at SS, 279.3 at TT, 251.2 at FF (1.0 ps under the limit) | check_clocks, run 033 detail_route.odb |
 | skew among unscheduled flops | under 80 ps | 70.0 ps at SS (T0 281.3 ps), 63.0 at TT, 61.7 at FF | check_clocks, run 033 detail_route.odb |
-| scheduled offsets | within 30 ps of plan at SS | S3 and S4 (SRAM) within 13.6 ps of plan at SS, S2 within 21.0, S1 within 10.7 | check_clocks, run 033 detail_route.odb |
+| scheduled offsets | at most 150 ps, each with a written reason; within 30 ps of plan after routing, at SS | planned -60 ps (S1), +30 (S2), 0 (S3, S4), each with its reason in the skew schedule; S3 and S4 (SRAM) within 13.6 ps of plan at SS, S2 within 21.0, S1 within 10.7 | check_clocks, run 033 detail_route.odb |
 | port registers | within the window of each interface | record -18.8 to +11.9 ps, AXI4-Lite -14.8 to +26.4, ATB -50.7 to +17.0 at SS | check_clocks, run 033 detail_route.odb |
 | clk_cfg against clk_core | means within 20 ps; AXI4-Lite budgets met from clk_core's mean | +8.2 ps at SS, +4.8 at TT, +2.2 at FF; AXI4-Lite +37.7, +30.6 and +16.1 ps | check_clocks, run 033 detail_route.odb |
 | clock-pin slew | at most 60 ps | signoff's clocks check passed its own items | run 030 signoff |
 | hold cells | under 8% of cell area | 2.25% (3,719 cells, the ECOs' delay cells included) | check_area, run 030 final.odb |
 | SLVT share | at most 35% of cells | 5.66% of logic cells | check_area, run 030 final.odb |
 | routing | no overflow, no router violation | no overflow; 0 violations after detailed routing | run 033 global and detailed route |
+| routing layers | signals on M1 to M7 | 0 nets above M7; not measured again on the current layout | signoff routing, run 030 |
+| record port to SRAM write | at most nine core cycles without contention | n+8 and n+9 in every case without contention; n+10 only behind contention from its own cycle (71 of 71 cases pass) | latency testbench on the RTL of commit ac44328, at commit cc793de |
 | outline | width 1.6 times height, start at 54%, die area at most 32,888 um2 | 229.392 x 143.370 um (32,888 um2), 54.17% | check_floorplan, run 033 placed.odb |
 | IR drop, power | under 2.5% per rail | passed; 94.5 mW (estimates) | run 030 signoff |
 | DRC, LVS, electrical, equivalence, gate-level simulation | pass | passed, except **one V1.S.2 marker (open)** | run 030 signoff |
