@@ -48,7 +48,7 @@ STAGE        := $(PYTHON) scripts/stage.py --build $(BUILD)
 RUN_OPENROAD := $(PINNED) $(OPENROAD) -threads $(THREADS) -no_init -exit
 
 .PHONY: synth floorplan scan_swap place ci scan_stitch detail_place placed check_floorplan libs corner_libs \
-        clock_tree clock_repair global_route detail_route extract eco eco_extract eco_shift final final_extract gds views signoff
+        clock_tree clock_repair global_route detail_route extract eco eco_extract eco_shift via_repair final final_extract gds views signoff
 
 # ----------------------------------------------------------------------------
 # Slow corner libraries
@@ -203,9 +203,17 @@ eco_shift: eco_extract
 	  --outputs $(BUILD)/eco_shift.odb \
 	  -- $(RUN_OPENROAD) flow/eco_shift.tcl
 
-final: eco_shift
+# V1 cuts that the router put on a corner of another V1 (rule V1.S.2, which
+# the technology LEF does not carry) are blocked, and the router moves them.
+via_repair: eco_shift
+	$(STAGE) via_repair \
+	  --inputs $(BUILD)/eco_shift.odb $(SETUP) flow/via_repair.tcl flow/eco_route.tcl \
+	  --outputs $(BUILD)/via_repair.odb \
+	  -- $(RUN_OPENROAD) flow/via_repair.tcl
+
+final: via_repair
 	$(STAGE) final \
-	  --inputs $(BUILD)/eco_shift.odb $(SETUP) flow/slvt.tcl flow/final.tcl \
+	  --inputs $(BUILD)/via_repair.odb $(SETUP) flow/slvt.tcl flow/final.tcl \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/reports/final.png \
 	  -- $(RUN_OPENROAD) flow/final.tcl
 

@@ -845,6 +845,21 @@ between the rows (223.4 ps of slew at TT). Their guides are drawn again
 after global routing: M5 along the array's west edge, M6 over the macros,
 and M5 and M4 down to the pins (run 031).
 
+The kit's design rules ask 23 nm, corner to corner, between two V1 cuts
+whose M2 ends at the cut (rule V1.S.2), while the technology LEF that the
+router reads gives V1 a spacing of 18 nm only. In run 030 the router put a
+via on the M1 part of an ICGx8DC clock gate's CLK pin, 18.4 nm corner to
+corner from the V1 that the cell draws in the same pin, which signoff's
+deck found in one of the windows it checks. The search below found two such
+vias in run 030's final database and two in run 033's detailed route, all
+on the CLK pins of clock gates. Run 028's marker was not traced. After the shift
+ECO, the via repair stage finds every routed V1 within 23 nm, corner to
+corner, of another V1 of a route or a cell, and blocks that cut with an
+obstruction. The router keeps every wire, and its repair iterations move
+the blocked via. The stage searches again and repeats this up to three
+times, and fails if a pair is left. Supply cuts are left out of
+the search, since their M2 is a rail that runs past every cut.
+
 7 Clock tree and skew schedule
 ==============================
 
@@ -1339,8 +1354,8 @@ The flow is written in Yosys and OpenROAD Tcl, one script per stage, each
 reading the checkpoint of the previous one. The stages are synthesis,
 floorplan (die, macros, pins, taps and grid), scan swap, global placement with
 chain stitching, detailed placement, clock tree with the skew schedule,
-repair after the tree, global route, detailed route, ECO, and final (fill, GDS
-and views). A Makefile drives it, with targets for CI, signoff and the
+repair after the tree, global route, detailed route, ECO, shift ECO, via
+repair (section 6.5), and final (fill, GDS and views). A Makefile drives it, with targets for CI, signoff and the
 hand-off views. Platform files are read where they lie.
 
 9 Units and internal interfaces

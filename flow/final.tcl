@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 
-read_db $build_dir/eco_shift.odb
+read_db $build_dir/via_repair.odb
 source $::env(FLOW_DIR)/slvt.tcl
 set_parasitic_estimates
 
