@@ -22,12 +22,9 @@ one place, the Status section of the repository's README, with the run
 that decided it.
 
 Each figure in these notes that depends on the layout names the run that
-measured it. The placement, clock tree and routing of run 024 are those of
-run 023, and run 024 ran the shift ECO and the final stages again. Run 023
-had missed shift hold by 1.4 to 3.4 ps on the input path from atb_syncreq
-to u_trace_buffer.atb_master.syncreq_sample/D, which its shift ECO left to
-the functional repair. The shift ECO now also delays the D pins reached from
-the ATB and AXI4-Lite inputs.
+measured it. The latest layout is run 035's: the placement, clock tree and
+detailed route of run 033, the ECO stages of run 034, and its own via
+repair, final stages and signoff run.
 
 The outline was frozen at RTL freeze from the netlist at MERGE_WIDTH = 3
 (dte Design Specification, section 6.1). Its coordinates are listed below,
@@ -42,8 +39,8 @@ core                              (1.728, 1.080) to (227.664, 142.290) um
 SRAM array, 2 rows of 4           (176.224, 69.072) to (227.664, 142.272) um,
                                   flush with the north and east core edges,
                                   with a 3 um keep-out around it
-placed instances                  119,321 standard cells with taps, and 8
-                                  SRAMs (run 024)
+placed instances                  119,932 standard cells with taps, and 8
+                                  SRAMs, before fill (run 035)
 ================================  ============================================
 
 The die area must stay at or under 32,888 um2, the area of this outline.
@@ -79,21 +76,21 @@ T0, and every AXI4-Lite port path also meets its budget counted from T0 at
 each corner (check_clocks). clk_atb is asynchronous to both, and its budgets
 count from its own mean arrival, to which the cluster balances the trace
 fabric's clock. The mean arrivals that check_clocks measured on the
-detailed route of run 033 (detail_route.odb, ahead of the ECO) are listed
-below, with clk_cfg's including its 60 ps pin offset.
+final database of run 035 are listed below, with clk_cfg's including its
+60 ps pin offset.
 
 ==========  =====  ============  ============  ============
 Clock       Mode   SS (ps)       TT (ps)       FF (ps)
 ==========  =====  ============  ============  ============
 clk_core    func   282.1         228.5         201.3
-clk_cfg     func   290.4         233.3         203.5
+clk_cfg     func   290.6         233.4         203.6
 clk_atb     func   166.1         125.9         103.4
 scan_clk    shift  322.8         257.9         224.5
 ==========  =====  ============  ============  ============
 
 The clk_core insertion inside the block is at most 350 ps from its pin
 (target). check_clocks measured 349.0 ps at SS on the latest sink of run
-033's detailed route, 281.3 ps for the mean of the unscheduled flip-flops,
+035's final database, 281.3 ps for the mean of the unscheduled flip-flops,
 and 251.2 ps and 279.3 ps for the latest sink at FF and TT. The Liberty views carry
 the arrivals of the database that they were written from.
 
@@ -152,16 +149,16 @@ scan_enable
 In the shift mode every port is timed against scan_clk, with 3 ns each way
 for the tester, and scan_mode and scan_enable are held high. In both modes
 every input is driven by a BUFx2_ASAP7_75t_L of the cluster, and every output
-sees 10 fF beyond the block edge. The clocks check of run 024 found the
+sees 10 fF beyond the block edge. The clocks check of run 035 found the
 skew among the port registers of each clock within its limit at every
-corner (38.8 ps for clk_core at SS, against 47.1).
+corner (18.6 ps for clk_core at SS, against 47.1).
 
 The port registers of each interface are also held within a window of the
 mean arrival of their clock, at every corner and in both modes: 30 ps for
 the record and control ports, 90 ps for AXI4-Lite and 60 ps for ATB
-(specification, section 8.2). check_clocks measures them. On run 024's
-layout the record ports reached 38.8 ps before the mean at SS, outside the
-window, which the tree now builds to.
+(specification, section 8.2). check_clocks measures them. On run 035's
+final database the record ports lie from 18.6 ps before to 12.0 ps after
+the mean at SS.
 
 4 Resets
 ========
@@ -195,29 +192,23 @@ to them from M9. Signals of the block use M2 to M7, within the limit of M1 to
 M7, and above M7 the block holds only its M8 supply straps.
 
 The power of the block at the workload run of the testbench, computed by the
-signoff power check of run 024 at TT with its switching activity, is listed
-below. It is an estimate, because the SRAMs are counted at the stated 2 mW
-each and the activity comes from a simulation without cell delays.
-
-==================================  ==========
-Part                                Power (mW)
-==================================  ==========
-internal                            62.7
-switching                           14.8
-leakage                             1.2
-SRAMs, 8 x 2 mW                     16.0
-Total                               94.7
-==================================  ==========
+signoff power check of run 035 at TT with its switching activity, is 94.14
+mW in all, with the SRAMs at the stated 2 mW each. It is an estimate,
+because of that SRAM figure and because the activity comes from a
+simulation without cell delays. Run 024, on the release's layout, split its
+94.7 mW into 62.7 mW internal, 14.8 switching, 1.2 leakage and 16.0 for the
+SRAMs; run 035's split was not read.
 
 The static IR drop inside the block must stay under 2.5% on each rail
-(target). Run 024 measured it with ideal supplies at the M8 pins of each
+(target). Run 035 measured it with ideal supplies at the M8 pins of each
 net (estimates, since the SRAMs are counted at 2 mW each).
 
 ======  ==============  ==================================================
 Rail    Drop            Worst point
 ======  ==============  ==================================================
-VDD     1.14%, 8.0 mV   SRAM clock tap of sram_2 at (172.6, 132.6) um
-VSS     1.75%, 12.3 mV  hold cell hold21799 at (172.7, 140.4) um, beside
+VDD     1.09%, 7.6 mV   SRAM u_trace_buffer.burst_fifo.group[1].bank[3] at
+                        (223.5, 86.0) um
+VSS     1.67%, 11.7 mV  hold cell hold31811 at (172.7, 140.4) um, beside
                         the SRAM taps at the array's north-west corner
 ======  ==============  ==================================================
 

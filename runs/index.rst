@@ -49,6 +49,8 @@ Run   Stage reached        WNS (ps)    TNS (ps)      Hold (ps)  Overflow  DRC   
 031   detailed route       +6.7        0             -9.3       0         0      \-
 032   ECO (stopped)        -7.6        0             -9.1       0         0      \-
 033   detailed route       +12.0       0             -9.3       0         0      \-
+034   shift ECO (stop)     +24.0       0             +4.9       0         0      \-
+035   signoff run          +23.9       0             -3.9       0         0      16,483
 ====  ===================  ==========  ============  =========  ========  =====  ==========
 
 The setup and TNS of runs 015 and 018 are signoff's,
@@ -80,4 +82,9 @@ flow's extraction before the ECO. Run 032 is the clean run in the frozen
 outline, stopped in the ECO after check_clocks failed on its detailed
 route; its figures are the flow's extraction before the ECO. Run 033
 adds the pin offset of clk_cfg and the SRAM tap error, taken to detailed
-routing only, with the same kind of figures.
+routing only, with the same kind of figures. Run 034 runs the ECO stages on run
+033's detailed route and stops before the final stage; its figures are the
+flow's extraction after the ECO. Run 035 adds the via repair to run 034's
+shift ECO and runs signoff, with signoff's setup, TNS, worst hold (shift
+mode at FF) and cell area; its signoff failed on one shift hold path and
+on the slew of one net.

@@ -9,7 +9,7 @@ address ranges become delta messages, are merged oldest first, packed into
 
 ![layout of dte: cells by module, SRAM array, pins by edge and M8 grid](doc/images/layout.png)
 
-The picture is run 027's final database, drawn by `make picture`
+The picture is run 035's final database, drawn by `make picture`
 (scripts/layout_picture.tcl): standard cells coloured by module, the eight
 SRAMs at the northeast, the record pins along the north edge, the ATB pins
 on the east edge, the AXI4-Lite, control and scan pins along the south edge,
@@ -23,99 +23,111 @@ that commit with no stage kept (run 025) failed. It is not a repeatable
 sign-off.
 
 **The current design is not signed off.** Its RTL is that of commit
-ac44328. Its flow and constraints are those of commit d96ebbb, which no run
-has taken past detailed routing. Later commits change only the testbench,
-the checks, the documents and the run records. The layouts since the RTL
-changed (run 031 repeated run 030's placement with the SRAM tap guides):
+ac44328, and its flow and constraints are those of commit c45580d, which
+adds the via repair stage. Run 035 ran `make signoff THREADS=12` on commit
+c45580d, with the stages up to the shift ECO kept by content hash from run
+033 (synthesis to detailed route, clean clone of commit d96ebbb's tree) and
+run 034 (the ECO stages). Its verdict is **SIGNOFF FAIL, 25 checks passed,
+failed: slack and electrical**:
 
-- Run 030 (commit ac44328) ran through signoff: SIGNOFF FAIL. Hold missed
-  by 12.34 ps at FF into the southeast SRAM's wdata_in[4], and the die
-  (229.824 x 143.640 um, 33,012 um2) was over the specification's ceiling
-  of 32,888 um2, because the floorplan stage sized it from each synthesis.
-  Signoff's clocks check passed on its own items, so the clock-pin slew of
-  runs 027 and 028 is mended. One V1.S.2 marker is open.
-- Run 032 (commit 9b43a95: the frozen outline and the SRAM tap guides of
-  run 031) was stopped in its ECO after check_clocks failed on its detailed
-  route: clk_cfg 35.2 ps after clk_core's mean at SS (limit 20), and the
-  northeast SRAM 35.3 ps ahead of plan (limit 30).
-- Run 033 (commit d96ebbb: clk_cfg's pin offset in the SDC and the SRAM
-  taps tuned for their routed error) was taken to detailed routing:
-  check_clocks passed in both modes at SS, TT and FF on its
-  detail_route.odb, with clk_cfg 8.2 ps from clk_core's mean at SS and
-  the SRAM clocks within 13.6 ps of plan. Its ECO, its shift ECO and its
-  signoff run were not run.
+- Shift-mode hold missed by 3.9 ps at FF, from scan_in[12] to
+  u_trace_buffer.packer.group[1].address[1]/SI. The shift ECO gives its
+  port margin only to D pins, not to SI pins fed from scan_in.
+- 18 loads of one net, _078658_ (INVx8 driver, 49 loads, 113.2 um of wire),
+  read up to 347.0 ps of slew at SS against 320. The ECO's slew edit judges
+  a net only where the driver's own slew is over 140 ps, and this driver's
+  is 119.0 ps: the slew comes from the wire.
+
+Every other check passed, among them drc (no V1.S.2 marker), clocks,
+goals (die area 32,888 um2), LVS, IR drop, power, gate-level simulation,
+equivalence, mutants and sdc, and so did the own checks (check_clocks on
+final.odb, check_area, scan_shift, latency, xcheck). Both misses stand in
+signoff/pending with their causes. Later commits change only the documents,
+the pending list and the run records.
 
 The table gives each target with its latest figure and the run that made
 it. Figures resting on the typical-only SRAM model are estimates.
 
 | target | specification | latest figure | source |
 |---|---|---|---|
-| setup and hold, func | met at SS and FF | run 033 before the ECO: setup +11.95 ps, hold -9.32 ps (flow's extraction); run 030: setup +13.06 ps, **hold -12.34 ps at FF into the southeast SRAM's wdata_in[4] (missed)** | run 033 extract stage; run 030 signoff |
-| hold, shift | met | **-12.34 ps at FF, the same path (missed)** | run 030 signoff |
-| setup, shift (scan_clk, 100 MHz) | met at SS | +5,957.8 ps at SS; not measured again on the current layout | run 030 signoff |
-| clock uncertainty | setup 30 ps on clk_core, 60 on clk_cfg, 40 on clk_atb; hold 10 ps | set so in the func SDC; signoff's sdc check passed, 25 of 25 items | signoff --early, run 033 |
-| clk_core insertion | at most 350 ps from its pin | 349.0 ps at SS, 279.3 at TT, 251.2 at FF (1.0 ps under the limit) | check_clocks, run 033 detail_route.odb |
-| skew among unscheduled flops | under 80 ps | 70.0 ps at SS (T0 281.3 ps), 63.0 at TT, 61.7 at FF | check_clocks, run 033 detail_route.odb |
-| scheduled offsets | at most 150 ps, each with a written reason; within 30 ps of plan after routing, at SS | planned -60 ps (S1), +30 (S2), 0 (S3, S4), each with its reason in the skew schedule; S3 and S4 (SRAM) within 13.6 ps of plan at SS, S2 within 21.0, S1 within 10.7 | check_clocks, run 033 detail_route.odb |
-| port registers | within the window of each interface | record -18.8 to +11.9 ps, AXI4-Lite -14.8 to +26.4, ATB -50.7 to +17.0 at SS | check_clocks, run 033 detail_route.odb |
-| clk_cfg against clk_core | means within 20 ps; AXI4-Lite budgets met from clk_core's mean | +8.2 ps at SS, +4.8 at TT, +2.2 at FF; AXI4-Lite +37.7, +30.6 and +16.1 ps | check_clocks, run 033 detail_route.odb |
-| clock-pin slew | at most 60 ps | signoff's clocks check passed its own items | run 030 signoff |
-| hold cells | under 8% of cell area | 2.25% (3,719 cells, the ECOs' delay cells included) | check_area, run 030 final.odb |
-| SLVT share | at most 35% of cells | 5.66% of logic cells | check_area, run 030 final.odb |
-| routing | no overflow, no router violation | no overflow; 0 violations after detailed routing | run 033 global and detailed route |
-| routing layers | signals on M1 to M7 | 0 nets above M7; not measured again on the current layout | signoff routing, run 030 |
-| record port to SRAM write | at most nine core cycles without contention | n+8 and n+9 in every case without contention; n+10 only behind contention from its own cycle (71 of 71 cases pass) | latency testbench on the RTL of commit ac44328, at commit cc793de |
-| outline | width 1.6 times height, start at 54%, die area at most 32,888 um2 | 229.392 x 143.370 um (32,888 um2), 54.17% | check_floorplan, run 033 placed.odb |
-| IR drop, power | under 2.5% per rail | passed; 94.5 mW (estimates) | run 030 signoff |
-| DRC, LVS, electrical, equivalence, gate-level simulation | pass | passed, except **one V1.S.2 marker (open)** | run 030 signoff |
-| testbench, coverage, mutants | pass | 18 of 18; coverage passes; mutants 28 of 30 caught, survivors 11 and 23 proved invisible in func mode (`make mutant_proofs`) | signoff --only at commit 3b019a7 |
-| throughput, bench_records_per_kcycle | at least 2,850 | 3,000 | signoff bench |
+| setup and hold, func | met at SS and FF | setup +23.9 ps at SS; hold +20.7 / +12.3 / +4.5 ps at SS / TT / FF | signoff, run 035 |
+| hold, shift | met | +20.7 / +8.5 ps at SS / TT, **-3.9 ps at FF from scan_in[12] to a packer SI pin (missed)** | signoff, run 035 |
+| setup, shift (scan_clk, 100 MHz) | met at SS | +5,946.1 ps at SS | signoff, run 035 |
+| clock uncertainty | setup 30 ps on clk_core, 60 on clk_cfg, 40 on clk_atb; hold 10 ps | set so in the func SDC; signoff's sdc check passed, 25 of 25 items | signoff, run 035 |
+| clk_core insertion | at most 350 ps from its pin | 349.0 ps at SS, 279.3 at TT, 251.2 at FF (1.0 ps under the limit) | check_clocks, run 035 final.odb |
+| skew among unscheduled flops | under 80 ps | 70.0 ps at SS (T0 281.3 ps), 63.0 at TT, 61.7 at FF | check_clocks, run 035 final.odb |
+| scheduled offsets | at most 150 ps, each with a written reason; within 30 ps of plan after routing, at SS | planned -60 ps (S1), +30 (S2), 0 (S3, S4), each with its reason in the skew schedule; S3 and S4 (SRAM) within 13.6 ps of plan at SS, S2 within 20.8, S1 within 10.7 | check_clocks, run 035 final.odb |
+| port registers | within the window of each interface | record -18.6 to +12.0 ps, AXI4-Lite -14.8 to +26.5, ATB -50.7 to +17.0 at SS; signoff's port skew passed | check_clocks and signoff clocks, run 035 |
+| clk_cfg against clk_core | means within 20 ps; AXI4-Lite budgets met from clk_core's mean | +8.5 ps at SS, +5.0 at TT, +2.3 at FF; AXI4-Lite +59.5, +34.1 and +19.4 ps | check_clocks, run 035 final.odb |
+| clock-pin slew | at most 60 ps | 55.6 ps at TT | signoff clocks, run 035 |
+| slew, capacitance, fanout | within Liberty's limits | **347.0 ps at SS on 18 loads of _078658_, against 320 (missed)**; capacitance and fanout passed | signoff electrical, run 035 |
+| hold cells | under 8% of cell area | 2.08% (3,492 cells, the ECOs' delay cells included) | check_area, run 035 final.odb |
+| SLVT share | at most 35% of cells | 3.29% of logic cells | check_area, run 035 final.odb |
+| routing | no overflow, no router violation | no overflow; 0 router violations after the via repair; signoff routing 5 of 5 | runs 033 and 035 |
+| routing layers | signals on M1 to M7 | signals on M2 to M7; 0 nets above M7 | signoff routing, run 035 |
+| record port to SRAM write | at most nine core cycles without contention | n+8 and n+9 in every case without contention; n+10 only behind contention from its own cycle (71 of 71 cases pass) | latency testbench, run 035 |
+| outline | width 1.6 times height, start at 54%, die area at most 32,888 um2 | 229.392 x 143.370 um (32,888 um2), 54.17% | check_area, run 035 final.odb |
+| IR drop, power | under 2.5% per rail | VDD 1.09%, VSS 1.67%; 94.14 mW at TT (estimates) | signoff, run 035 |
+| DRC, LVS, equivalence, gate-level simulation | pass | passed; no V1.S.2 marker | signoff, run 035 |
+| testbench, coverage, mutants | pass | 18 of 18; coverage passes; mutants 28 of 30 caught, survivors 11 and 23 proved invisible in func mode (`make mutant_proofs`) | signoff, run 035 |
+| throughput, bench_records_per_kcycle | at least 2,850 | 3,000 | signoff bench, run 035 |
 
 Closed:
 
+- V1.S.2 (commit 0de8bca). The router put a V1 on the M1 part of a clock
+  gate's CLK pin 18.4 nm, corner to corner, from the V1 that the cell draws
+  in that pin, since the technology LEF gives V1 18 nm and the deck asks
+  23 nm. The via repair stage finds every such routed cut over the whole
+  die, blocks it, and lets the router move it with every other wire kept.
+  It found two on run 030's final database (one of them the open marker)
+  and two on runs 033 and 035, and none after its round; signoff's drc
+  check passed in run 035, and the pending row is removed.
+- clk_cfg and clk_core are timed on one rule, a 60 ps pin offset in the
+  SDC (issue 22, section 2). signoff's full run accepted the SDC (sdc 25 of
+  25, constrained 19 of 19, exceptions 3 of 3) and check_clocks passed on
+  run 035's final database.
 - Flush and stop reports answer only their own request (issue 22, section
   1). The four tests fail on the RTL of commit 98585c3 and pass on commit
   ac44328.
 - The outline is the one fixed at RTL freeze again (commit 9b43a95), and
   the CI floorplan check fails on any other die (it fails run 030's
   placement).
-- The SRAM tap nets route on M5 and M6. The global router had taken up to
-  41 um of M2 for them, since it gives the clock layers only to nets without
-  register clock pins, and their guides are now drawn again. In runs 031
-  to 033 every tap net routed on M5 and M6, and in run 031 the slowest
-  rclk read 106.2 ps of slew at TT, against 223.4.
+- The SRAM tap nets route on M5 and M6 (commit 41afdc3).
 - The scoreboard judges every overflow count against the drops that it
-  covers (commit 3b019a7). It catches a count one short that a later count
-  would absorb and a surplus count that stayed open until the next loss
-  sync line, and a new test (flush_atb_traffic) drives traffic through an
-  ATB reset. Of 504 injected count faults that reached the stream, it
-  caught 437, against 220 before; the rest are counts that a loss sync may
-  absorb (interface specification, section 7).
+  covers (commit 3b019a7): of 504 injected count faults that reached the
+  stream, it caught 437, against 220 before; the rest are counts that a
+  loss sync may absorb (interface specification, section 7).
 - The floorplan check in CI and the hold-cell count (issue 22, sections 3
   and 4), and the documents' gaps and the drop rule (issue 23).
-- signoff's clocks check passes on run 030, and its pending row is removed.
+- The ECO route's retry on DRT-1231 ran on real stops: three times in run
+  034's ECO, each time routing the named net again, and the fourth attempt
+  completed.
+- The sign-off status is given once, here, and the table has a row for
+  every target of the requirements.
 
 Open:
 
-- CI was not run on a clean clone this session. Its parts were run:
-  `signoff run --only lock,design,bench,mutants,coverage` on the tree of
-  commit 3b019a7 (PASS), `signoff run --early` on run 033's stitched
-  database (PASS) and check_floorplan on run 033's placement (PASS).
-- A signoff run of the current flow. `make signoff THREADS=12` in a clean
-  clone rebuilds it from synthesis in about four hours. Until it passes,
-  with the own checks, issue 22 stays open.
+- The two misses of run 035 above. Their fixes lie in stage inputs: the
+  ECO's slew edit (flow/eco/02_slew.tcl) must judge every net on its loads
+  and buffer a net whose slew comes from its wire, and the shift ECO must
+  give the port margin of 11.3 ps to SI pins fed from scan_in. The ECO
+  stages, the via repair and a signoff run then take about three hours at
+  12 threads.
+- The ECO's detailed route ended with 2,195 router violations in run 034
+  (292 in run 030), unchanged over its last 54 iterations, and the stage
+  does not judge the count. The shift ECO's route cleared them to 0 in both
+  runs, so the ECO stage relies on it.
+- The clk_core insertion reached 349.0 ps at SS in runs 033 and 035 on the
+  frozen outline, 1.0 ps under its limit of 350.
 - The pin offset of clk_cfg (60 ps in the SDC) must be given by the cluster
-  (integration notes, section 2). signoff's early checks accept the SDC
-  (run 033), and its full run has not judged it yet.
-- The SRAM taps' routed error is a linear fit to run 032 alone. Run 033,
-  on the same placement, read the SRAM clocks within 13.6 ps of plan at SS.
-- The clk_core insertion reached 348.5 and 349.0 ps at SS in runs 032 and
-  033 on the frozen outline, 1.5 and 1.0 ps under its limit of 350 (334.8
-  ps in run 030, whose die was larger).
-- V1.S.2 markers: one in run 028 at (17.23, 24.47) um and one in run 030 at
-  (217.29, 32.57) um, beside a V1 of a clock tap net. Neither is traced.
-- The integration notes' figures of power, IR drop and view loading are
-  still those of run 024, and their mean arrivals run 030's.
+  (integration notes, section 2).
+- The SRAM taps' routed error is a linear fit to run 032 alone. Runs 033
+  and 035, on the same placement, read the SRAM clocks within 13.6 ps of
+  plan at SS.
+- The via repair leaves the supply grid's cuts out of its search, since
+  their M2 is a rail that runs past every cut, and it takes every corner
+  pair under 23 nm without asking where M2 ends.
+- The view loading figures in the integration notes are still run 024's.
 - The scoreboard lets a flush or stop mark move a count up to eight cycles
   after the mark is set. That allowance comes from the RTL's synchronizer,
   not from the specification.
@@ -126,9 +138,10 @@ Open:
   and are left as built.
 - Leftovers: the DUT hookup is repeated in four testbenches, cell_models.py
   repeats its branches, and the shift ECO names the ATB beat registers that
-  func.sdc also names. The ECO route's retry on DRT-1231 is untested on a
-  real stop. clock_repair.tcl measures the chain once more at the end only
-  to print its miss, and stops at 12 buffers without a message.
+  func.sdc also names. clock_repair.tcl measures the chain once more at the
+  end only to print its miss, and stops at 12 buffers without a message.
+  The SRAM tap error fit is applied on M5 estimates while the taps route on
+  M6, and the clk_cfg trim is chosen on placement estimates.
 
 ## Building and testing
 
