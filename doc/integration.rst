@@ -278,10 +278,12 @@ model.
 
 The loading check reads the LEF and both netlists into OpenROAD, each
 Liberty model and SPEF with the netlist into OpenSTA, and compares the GDS
-outline with the LEF size. In run 024 it passed: the LEF is 229.392 x
-143.370 um with 1,350 signal pins matching the netlist, 116,342 instances
-linked, three Liberty models of 2,461 arc sets each, and each SPEF read with
-26 drivers unannotated, none of them with loads. The SRAM instances appear in
+outline with the LEF size. Each Liberty model is written in an OpenROAD
+session of its own, with that corner alone loaded. On run 035's final
+database (``make views``) it passed: the LEF is 229.392 x 143.370 um with
+1,350 signal pins matching the netlist, 117,381 instances linked, three
+Liberty models of 2,461 arc sets each, and each SPEF read with 24 drivers
+unannotated, none of them with loads. The SRAM instances appear in
 the GDS as the empty fakeregfile_128x64 cells of the ASAP7 platform, which
 has no layout for them.
 

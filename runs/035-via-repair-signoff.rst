@@ -83,6 +83,12 @@ standard-cell area, 3,492 cells; SLVT 3.29% of logic cells; starting
 utilization 54.17%), scan_shift (16 of 16 chains), latency (71 of 71) and
 xcheck (5 of 5).
 
+``make views`` on the final database then wrote each corner's Liberty model
+in a session of its own and loaded every view: VIEWS PASS, 117,381
+instances linked, 1,350 LEF signal pins matching the netlist, 24
+unannotated drivers in each SPEF, none with loads. ``make picture`` drew
+doc/images/layout.png from the same database.
+
 Diagnosis
 =========
 

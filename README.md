@@ -38,12 +38,14 @@ failed: slack and electrical**:
   a net only where the driver's own slew is over 140 ps, and this driver's
   is 119.0 ps: the slew comes from the wire.
 
-Every other check passed, among them drc (no V1.S.2 marker), clocks,
-goals (die area 32,888 um2), LVS, IR drop, power, gate-level simulation,
-equivalence, mutants and sdc, and so did the own checks (check_clocks on
-final.odb, check_area, scan_shift, latency, xcheck). Both misses stand in
-signoff/pending with their causes. Later commits change only the documents,
-the pending list and the run records.
+Every other check passed, among them drc (no V1.S.2 marker in the 69 of 345
+windows that it checks), clocks, goals (die area 32,888 um2), LVS, IR drop,
+power, gate-level simulation, equivalence, mutants and sdc, and so did the
+own checks (check_clocks on final.odb, check_area, scan_shift, latency,
+xcheck). Both misses stand in signoff/pending with their causes. Later
+commits change only the documents, the pending list and the run records.
+`make views` on run 035's final database wrote and loaded every view (VIEWS
+PASS).
 
 The table gives each target with its latest figure and the run that made
 it. Figures resting on the typical-only SRAM model are estimates.
@@ -127,7 +129,6 @@ Open:
 - The via repair leaves the supply grid's cuts out of its search, since
   their M2 is a rail that runs past every cut, and it takes every corner
   pair under 23 nm without asking where M2 ends.
-- The view loading figures in the integration notes are still run 024's.
 - The scoreboard lets a flush or stop mark move a count up to eight cycles
   after the mark is set. That allowance comes from the RTL's synchronizer,
   not from the specification.
