@@ -63,10 +63,20 @@ if {[dict size $port_pins] == 0} {
   error "eco_shift: no port-fed D pin in reports/port_setup.txt"
 }
 
+# The SI pin of each chain's first flop is fed from its scan_in port, and
+# the flow reads that port path as it reads the other port paths, so it
+# takes the port margin too: in run 035 one such pin read +7.94 ps here
+# after one HB4xp67 cell, and -3.9 ps at FF in signoff.
 set names {}
+set scan_port_pins {}
 foreach path [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $port_hold_margin] {
-  lappend names [get_full_name [get_property $path endpoint]]
+  set name [get_full_name [get_property $path endpoint]]
+  lappend names $name
+  if {[string match scan_in* [get_full_name [get_property $path startpoint]]]} {
+    dict set scan_port_pins $name 1
+  }
 }
+set scan_port_names {}
 set scan_names {}
 set sync_names {}
 set slow_names {}
@@ -82,6 +92,8 @@ foreach name $names {
     } else {
       lappend fast_names $name
     }
+  } elseif {$lib_pin eq "SI" && [dict exists $scan_port_pins $name]} {
+    lappend scan_port_names $name
   } elseif {$slack >= $hold_margin} {
     continue
   } elseif {$lib_pin eq "SI"} {
@@ -95,9 +107,11 @@ foreach name $names {
   }
 }
 puts "eco_shift: [llength $scan_names] SI pins and [llength $sync_names] synchronizer and beat D pins under $hold_margin ps,\
-      [expr {[llength $slow_names] + [llength $fast_names]}] port-fed D pins under $port_hold_margin ps, $others other endpoints"
+      [expr {[llength $slow_names] + [llength $fast_names]}] port-fed D pins and [llength $scan_port_names] scan_in-fed SI pins\
+      under $port_hold_margin ps, $others other endpoints"
 
 set cells [pad_hold_pins [concat $scan_names $sync_names] $delay_cell $hold_margin 150.0 shift_hold]
+incr cells [pad_hold_pins $scan_port_names $delay_cell $port_hold_margin 150.0 shift_hold]
 incr cells [pad_hold_pins $slow_names $delay_cell $port_hold_margin 150.0 shift_hold $port_pins]
 incr cells [pad_hold_pins $fast_names $port_delay_cell $port_hold_margin 150.0 shift_hold $port_pins]
 puts "eco_shift: $cells delay cells"
