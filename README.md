@@ -42,10 +42,11 @@ Every other check passed, among them drc (no V1.S.2 marker in the 69 of 345
 windows that it checks), clocks, goals (die area 32,888 um2), LVS, IR drop,
 power, gate-level simulation, equivalence, mutants and sdc, and so did the
 own checks (check_clocks on final.odb, check_area, scan_shift, latency,
-xcheck). Both misses stand in signoff/pending with their causes. Later
-commits change only the documents, the pending list and the run records.
-`make views` on run 035's final database wrote and loaded every view (VIEWS
-PASS).
+xcheck). Both misses stand in signoff/pending with their causes. Commit
+a190572 gives the shift ECO's port margin to the SI pins fed from scan_in,
+which no layout run has used yet; the other later commits change only the
+documents, the pending list and the run records. `make views` on run 035's
+final database wrote and loaded every view (VIEWS PASS).
 
 The table gives each target with its latest figure and the run that made
 it. Figures resting on the typical-only SRAM model are estimates.
@@ -109,12 +110,13 @@ Closed:
 
 Open:
 
-- The two misses of run 035 above. Their fixes lie in stage inputs: the
-  ECO's slew edit (flow/eco/02_slew.tcl) must judge every net on its loads
-  and buffer a net whose slew comes from its wire, and the shift ECO must
-  give the port margin of 11.3 ps to SI pins fed from scan_in. The ECO
-  stages, the via repair and a signoff run then take about three hours at
-  12 threads.
+- The two misses of run 035 above. The shift ECO gives the port margin of
+  11.3 ps to SI pins fed from scan_in since commit a190572 (not yet run).
+  The slew is not mended: the ECO's slew edit (flow/eco/02_slew.tcl) must
+  judge every net on its loads, and a net whose slew comes from its wire
+  needs a buffer near its far loads rather than a larger driver. From the
+  shift ECO on, the stages and a signoff run take about three hours at 12
+  threads.
 - The ECO's detailed route ended with 2,195 router violations in run 034
   (292 in run 030), unchanged over its last 54 iterations, and the stage
   does not judge the count. The shift ECO's route cleared them to 0 in both
