@@ -104,7 +104,12 @@ Diagnosis
   that assumes that the loads follow the driver, so this net was never
   judged. A larger inverter would not mend a slew made by the wire; a
   buffer near the far loads would. Run 030 passed the electrical check on
-  another placement.
+  another placement. A scan of every input pin of final.odb in the same
+  session found four nets with a load over 280 ps: _078658_ (350.3 ps,
+  driver 119.0 ps), and three between 284.6 and 288.6 ps whose drivers read
+  276.3 to 282.6 ps (two of them driven by SDFHx1 flops that the slew edit
+  keeps, since no larger scan flop is allowed). Only _078658_ is over the
+  limit of 320 ps.
 - Shift hold: the shift ECO holds SI pins to 5.0 ps of its own hold slack,
   and gives the margin of 11.3 ps that covers the flow's reading of port
   paths only to port-fed D pins. It read this scan_in-fed SI pin at +7.94
