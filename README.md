@@ -83,8 +83,9 @@ Closed:
   23 nm. The via repair stage finds every such routed cut over the whole
   die, blocks it, and lets the router move it with every other wire kept.
   It found two on run 030's final database (one of them the open marker)
-  and two on runs 033 and 035, and none after its round; signoff's drc
-  check passed in run 035, and the pending row is removed.
+  and two on run 033's detailed route, which run 035 moved, with none
+  left after its round; signoff's drc check passed in run 035, and the
+  pending row is removed.
 - clk_cfg and clk_core are timed on one rule, a 60 ps pin offset in the
   SDC (issue 22, section 2). signoff's full run accepted the SDC (sdc 25 of
   25, constrained 19 of 19, exceptions 3 of 3) and check_clocks passed on
@@ -134,6 +135,8 @@ Open:
 - The scoreboard lets a flush or stop mark move a count up to eight cycles
   after the mark is set. That allowance comes from the RTL's synchronizer,
   not from the specification.
+- runs/signoff.csv holds the figures of run 024, the release's signoff
+  run, since no later signoff run has passed.
 - Repeatability of a whole run on one commit (two clean runs matching
   after global routing) has not been shown since optimize_mirroring was
   removed.
