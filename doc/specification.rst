@@ -1242,9 +1242,8 @@ also puts an HB4xp67 in front of each pin below the margin of 5 ps that is
 an SI pin, a synchronizer first stage or a D pin of the ATB master's beat
 registers (atb_data, atb_id). An SI pin fed from a scan_in port takes the
 port margin of 11.3 ps instead, since the flow reads that port path as it
-reads the other port paths: run 035 padded one to +7.94 ps on the flow's
-timing, and signoff read -3.9 ps at FF (commit a190572, not yet laid
-out). Other D pins are left to the functional repair. The beat registers' paths from the async FIFO's
+reads the other port paths: run 035, before this rule, padded one to
++7.94 ps on the flow's timing, and signoff read -3.9 ps at FF. Other D pins are left to the functional repair. The beat registers' paths from the async FIFO's
 entries are bounded to 941 ps with their hold cut in func.sdc, and their
 clk_atb paths had 148.9 ps of setup at SS in run 024. The ATB and AXI4-Lite
 inputs are timed in shift mode from the mean register arrival with no

@@ -1,5 +1,5 @@
 # ============================================================================
-# via_repair.tcl: route again the nets whose V1 sits on a corner of another V1
+# via_repair.tcl: move routed V1 cuts off the corners of other V1 cuts
 # ============================================================================
 
 # The kit's design rules ask 23 nm corner to corner between two V1 cuts
@@ -64,7 +64,7 @@ proc bin_key {x y} {
 
 # Every V1 cut of the signal routes and of the cells. A record is
 # {xl yl xh yh owner}, where the owner is a net name for a routed cut and
-# "instance/pin" for a cell's cut.
+# "instance/cell" for a cut that a cell draws.
 proc collect_v1_cuts {} {
   set block [ord::get_db_block]
   set cut   [[ord::get_db_tech] findLayer V1]
