@@ -44,9 +44,10 @@ power, gate-level simulation, equivalence, mutants and sdc, and so did the
 own checks (check_clocks on final.odb, check_area, scan_shift, latency,
 xcheck). Both misses stand in signoff/pending with their causes. Commit
 a190572 gives the shift ECO's port margin to the SI pins fed from scan_in,
-which no layout run has used yet; the other later commits change only the
-documents, the pending list and the run records. `make views` on run 035's
-final database wrote and loaded every view (VIEWS PASS).
+which no layout run has used yet; commit 0239fc2 changes two comments of the
+via repair stage, and the other later commits change only the documents, the
+pending list and the run records. `make views` on run 035's final database
+wrote and loaded every view (VIEWS PASS).
 
 The table gives each target with its latest figure and the run that made
 it. Figures resting on the typical-only SRAM model are estimates.
