@@ -48,7 +48,7 @@ STAGE        := $(PYTHON) scripts/stage.py --build $(BUILD)
 RUN_OPENROAD := $(PINNED) $(OPENROAD) -threads $(THREADS) -no_init -exit
 
 .PHONY: synth floorplan scan_swap place ci scan_stitch detail_place placed check_floorplan libs corner_libs \
-        clock_tree clock_repair global_route detail_route extract eco eco_extract eco_shift via_repair final final_extract gds views signoff
+        clock_tree clock_repair global_route detail_route extract eco eco_extract eco_shift eco_shift_extract eco_slew via_repair final final_extract gds views signoff
 
 # ----------------------------------------------------------------------------
 # Slow corner libraries
@@ -203,11 +203,25 @@ eco_shift: eco_extract
 	  --outputs $(BUILD)/eco_shift.odb \
 	  -- $(RUN_OPENROAD) flow/eco_shift.tcl
 
+eco_shift_extract: eco_shift corner_libs
+	EXTRACT_STAGE=eco_shift FLOW_CORNERS="slow fast" $(STAGE) eco_shift_extract --env EXTRACT_STAGE,SDC_FILE,FLOW_CORNERS \
+	  --inputs $(BUILD)/eco_shift.odb $(SETUP) flow/slvt.tcl flow/extract.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
+	  --outputs $(BUILD)/eco_shift.spef \
+	  -- $(RUN_OPENROAD) flow/extract.tcl
+
+# Loads that the wire makes slow, with a fast driver, are moved to a buffer
+# near them, judged on the extraction of the shift ECO's database.
+eco_slew: eco_shift_extract
+	FLOW_CORNERS="slow fast" $(STAGE) eco_slew --env SDC_FILE,FLOW_CORNERS \
+	  --inputs $(BUILD)/eco_shift.odb $(BUILD)/eco_shift.spef $(SETUP) flow/slvt.tcl flow/eco_slew.tcl flow/eco_route.tcl $(SDC) $(CORNER_LIBS) $(SLVT_LIBS) \
+	  --outputs $(BUILD)/eco_slew.odb \
+	  -- $(RUN_OPENROAD) flow/eco_slew.tcl
+
 # V1 cuts that the router put on a corner of another V1 (rule V1.S.2, which
 # the technology LEF does not carry) are blocked, and the router moves them.
-via_repair: eco_shift
+via_repair: eco_slew
 	$(STAGE) via_repair \
-	  --inputs $(BUILD)/eco_shift.odb $(SETUP) flow/via_repair.tcl flow/eco_route.tcl \
+	  --inputs $(BUILD)/eco_slew.odb $(SETUP) flow/via_repair.tcl flow/eco_route.tcl \
 	  --outputs $(BUILD)/via_repair.odb \
 	  -- $(RUN_OPENROAD) flow/via_repair.tcl
 

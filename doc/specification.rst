@@ -852,8 +852,8 @@ via on the M1 part of an ICGx8DC clock gate's CLK pin, 18.4 nm corner to
 corner from the V1 that the cell draws in the same pin, which signoff's
 deck found in one of the windows it checks. The search below found two such
 vias in run 030's final database and two in run 033's detailed route, all
-on the CLK pins of clock gates. Run 028's marker was not traced. After the shift
-ECO, the via repair stage finds every routed V1 within 23 nm, corner to
+on the CLK pins of clock gates. Run 028's marker was not traced. After the slew
+repair, the via repair stage finds every routed V1 within 23 nm, corner to
 corner, of another V1 of a route or a cell, and blocks that cut with an
 obstruction. The router keeps every wire, and its repair iterations move
 the blocked via. The stage searches again and repeats this up to three
@@ -1304,6 +1304,19 @@ worst clock pin read 51.1 ps at TT at the signoff of run 024, on a clk_cfg
 register. A clock gate whose leaves spread over more than 60 um is cloned,
 and a tap drives up to 8 gates within 60 um.
 
+Data pins are held to 320 ps of slew at SS and FF (signoff electrical). The
+ECO's slew edit sizes a driver whose own output reads over 140 ps where a
+load reads over 280 ps, within its cell family and threshold voltage. That
+edit leaves a net whose slew comes from its wire: in run 035 an INVx8 sat
+15 to 43 um from its 49 loads, which it reached over M2 and M3, and read
+119.0 ps at its output while 18 loads read up to 350.3 ps at FF. The slew
+stage, after the shift ECO, therefore judges every load on the extraction
+of the shift ECO's database. Where the loads of a net over 280 ps read at
+least 60 ps more than its driver, they move to a BUFx6f placed at their
+centroid. A net whose loads read less than 60 ps more than its driver is
+the driver's own slew and is only listed. The stage fails if a load of an
+edited net still reads over 280 ps on placement estimates.
+
 8.4 Targets
 -----------
 
@@ -1356,8 +1369,8 @@ The flow is written in Yosys and OpenROAD Tcl, one script per stage, each
 reading the checkpoint of the previous one. The stages are synthesis,
 floorplan (die, macros, pins, taps and grid), scan swap, global placement with
 chain stitching, detailed placement, clock tree with the skew schedule,
-repair after the tree, global route, detailed route, ECO, shift ECO, via
-repair (section 6.5), and final (fill, GDS and views). A Makefile drives it, with targets for CI, signoff and the
+repair after the tree, global route, detailed route, ECO, shift ECO, slew
+repair (section 8.3), via repair (section 6.5), and final (fill, GDS and views). A Makefile drives it, with targets for CI, signoff and the
 hand-off views. Platform files are read where they lie.
 
 9 Units and internal interfaces

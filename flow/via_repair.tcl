@@ -209,7 +209,7 @@ if {[info exists ::env(VIA_CHECK_DB)]} {
 # Repair
 # ----------------------------------------------------------------------------
 
-read_db $build_dir/eco_shift.odb
+read_db $build_dir/eco_slew.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set cut   [[ord::get_db_tech] findLayer V1]
