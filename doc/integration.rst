@@ -22,9 +22,9 @@ one place, the Status section of the repository's README, with the run
 that decided it.
 
 Each figure in these notes that depends on the layout names the run that
-measured it. The latest layout is run 035's: the placement, clock tree and
-detailed route of run 033, the ECO stages of run 034, and its own via
-repair, final stages and signoff run.
+measured it. The latest layout is run 036's: the placement, clock tree and
+detailed route of run 033, the routed ECO of run 034, and its own shift
+ECO, slew repair, via repair, final stages and signoff run.
 
 The outline was frozen at RTL freeze from the netlist at MERGE_WIDTH = 3
 (dte Design Specification, section 6.1). Its coordinates are listed below,
@@ -39,8 +39,8 @@ core                              (1.728, 1.080) to (227.664, 142.290) um
 SRAM array, 2 rows of 4           (176.224, 69.072) to (227.664, 142.272) um,
                                   flush with the north and east core edges,
                                   with a 3 um keep-out around it
-placed instances                  119,932 standard cells with taps, and 8
-                                  SRAMs, before fill (run 035)
+placed instances                  120,364 standard cells with taps, and 8
+                                  SRAMs, before fill (run 036)
 ================================  ============================================
 
 The die area must stay at or under 32,888 um2, the area of this outline.
@@ -76,7 +76,7 @@ T0, and every AXI4-Lite port path also meets its budget counted from T0 at
 each corner (check_clocks). clk_atb is asynchronous to both, and its budgets
 count from its own mean arrival, to which the cluster balances the trace
 fabric's clock. The mean arrivals that check_clocks measured on the
-final database of run 035 are listed below, with clk_cfg's including its
+final database of run 036 are listed below, with clk_cfg's including its
 60 ps pin offset.
 
 ==========  =====  ============  ============  ============
@@ -90,7 +90,7 @@ scan_clk    shift  322.8         257.9         224.5
 
 The clk_core insertion inside the block is at most 350 ps from its pin
 (target). check_clocks measured 349.0 ps at SS on the latest sink of run
-035's final database, 281.3 ps for the mean of the unscheduled flip-flops,
+036's final database, 281.3 ps for the mean of the unscheduled flip-flops,
 and 251.2 ps and 279.3 ps for the latest sink at FF and TT. The Liberty views carry
 the arrivals of the database that they were written from.
 
@@ -149,14 +149,14 @@ scan_enable
 In the shift mode every port is timed against scan_clk, with 3 ns each way
 for the tester, and scan_mode and scan_enable are held high. In both modes
 every input is driven by a BUFx2_ASAP7_75t_L of the cluster, and every output
-sees 10 fF beyond the block edge. The clocks check of run 035 found the
+sees 10 fF beyond the block edge. The clocks check of run 036 found the
 skew among the port registers of each clock within its limit at every
 corner (18.6 ps for clk_core at SS, against 47.1).
 
 The port registers of each interface are also held within a window of the
 mean arrival of their clock, at every corner and in both modes: 30 ps for
 the record and control ports, 90 ps for AXI4-Lite and 60 ps for ATB
-(specification, section 8.2). check_clocks measures them. On run 035's
+(specification, section 8.2). check_clocks measures them. On run 036's
 final database the record ports lie from 18.6 ps before to 12.0 ps after
 the mean at SS.
 
@@ -192,15 +192,14 @@ to them from M9. Signals of the block use M2 to M7, within the limit of M1 to
 M7, and above M7 the block holds only its M8 supply straps.
 
 The power of the block at the workload run of the testbench, computed by the
-signoff power check of run 035 at TT with its switching activity, is 94.14
-mW in all, with the SRAMs at the stated 2 mW each. It is an estimate,
-because of that SRAM figure and because the activity comes from a
-simulation without cell delays. Run 024, on the release's layout, split its
-94.7 mW into 62.7 mW internal, 14.8 switching, 1.2 leakage and 16.0 for the
-SRAMs; run 035's split was not read.
+signoff power check of run 036 at TT with its switching activity, is 94.14
+mW in all, with the SRAMs at the stated 2 mW each: 62.5 mW internal, 14.5
+switching and 1.2 leakage in the standard cells, and 16.0 for the SRAMs. It
+is an estimate, because of that SRAM figure and because the activity comes
+from a simulation without cell delays.
 
 The static IR drop inside the block must stay under 2.5% on each rail
-(target). Run 035 measured it with ideal supplies at the M8 pins of each
+(target). Run 036 measured it with ideal supplies at the M8 pins of each
 net (estimates, since the SRAMs are counted at 2 mW each).
 
 ======  ==============  ==================================================
@@ -279,9 +278,9 @@ model.
 The loading check reads the LEF and both netlists into OpenROAD, each
 Liberty model and SPEF with the netlist into OpenSTA, and compares the GDS
 outline with the LEF size. Each Liberty model is written in an OpenROAD
-session of its own, with that corner alone loaded. On run 035's final
+session of its own, with that corner alone loaded. On run 036's final
 database (``make views``) it passed: the LEF is 229.392 x 143.370 um with
-1,350 signal pins matching the netlist, 117,381 instances linked, three
+1,350 signal pins matching the netlist, 117,385 instances linked, three
 Liberty models of 2,461 arc sets each, and each SPEF read with 24 drivers
 unannotated, none of them with loads. The SRAM instances appear in
 the GDS as the empty fakeregfile_128x64 cells of the ASAP7 platform, which

@@ -51,6 +51,7 @@ Run   Stage reached        WNS (ps)    TNS (ps)      Hold (ps)  Overflow  DRC   
 033   detailed route       +12.0       0             -9.3       0         0      \-
 034   shift ECO (stop)     +24.0       0             +4.9       0         0      \-
 035   signoff run          +23.9       0             -3.9       0         0      16,483
+036   signoff run          +22.6       0             +4.5       0         0      16,484
 ====  ===================  ==========  ============  =========  ========  =====  ==========
 
 The setup and TNS of runs 015 and 018 are signoff's,
@@ -87,4 +88,6 @@ routing only, with the same kind of figures. Run 034 runs the ECO stages on run
 flow's extraction after the ECO. Run 035 adds the via repair to run 034's
 shift ECO and runs signoff, with signoff's setup, TNS, worst hold (shift
 mode at FF) and cell area; its signoff failed on one shift hold path and
-on the slew of one net.
+on the slew of one net. Run 036 runs the shift ECO, the new slew repair,
+the via repair and signoff on run 034's routed ECO, with signoff's
+figures; its signoff passed.

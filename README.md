@@ -9,7 +9,7 @@ address ranges become delta messages, are merged oldest first, packed into
 
 ![layout of dte: cells by module, SRAM array, pins by edge and M8 grid](doc/images/layout.png)
 
-The picture is run 035's final database, drawn by `make picture`
+The picture is run 036's final database, drawn by `make picture`
 (scripts/layout_picture.tcl): standard cells coloured by module, the eight
 SRAMs at the northeast, the record pins along the north edge, the ATB pins
 on the east edge, the AXI4-Lite, control and scan pins along the south edge,
@@ -22,75 +22,83 @@ stages up to the routed ECO were kept from run 023, and a clean rebuild of
 that commit with no stage kept (run 025) failed. It is not a repeatable
 sign-off.
 
-**The current design is not signed off.** Its RTL is that of commit
-ac44328, and its flow and constraints are those of commit c45580d, which
-adds the via repair stage. Run 035 ran `make signoff THREADS=12` on commit
-c45580d, with the stages up to the shift ECO kept by content hash from run
-033 (synthesis to detailed route, clean clone of commit d96ebbb's tree) and
-run 034 (the ECO stages). Its verdict is **SIGNOFF FAIL, 25 checks passed,
-failed: slack and electrical**:
+**The current design is signed off: SIGNOFF PASS, run 036.** Its RTL is
+that of commit ac44328, and its flow, constraints and pending list are
+those of commit 1f1c726. Run 036 ran `make signoff THREADS=12
+SIGNOFF_FLAGS=--record` on a clean clone of commit 1f1c726, with the stages
+up to the routed ECO kept by content hash from run 033 (synthesis to
+detailed route, clean clone of commit d96ebbb's tree) and run 034 (the
+routed ECO), and its own shift ECO, slew repair, via repair and final
+stages. Every check of the signoff run passed, and so did the own checks
+(check_clocks on final.odb, check_area, scan_shift, latency, xcheck).
+signoff/pending holds no row. runs/signoff.csv holds run 036's figures.
+`make views` on run 036's final database wrote and loaded every view
+(VIEWS PASS).
+The later commits change only the documents and the run records.
 
-- Shift-mode hold missed by 3.9 ps at FF, from scan_in[12] to
-  u_trace_buffer.packer.group[1].address[1]/SI. The shift ECO gives its
-  port margin only to D pins, not to SI pins fed from scan_in.
-- 18 loads of one net, _078658_ (INVx8 driver, 49 loads, 113.2 um of wire),
-  read up to 347.0 ps of slew at SS against 320. The ECO's slew edit judges
-  a net only where the driver's own slew is over 140 ps, and this driver's
-  is 119.0 ps: the slew comes from the wire.
+Since run 035, two changes made this pass:
 
-Every other check passed, among them drc (no V1.S.2 marker in the 69 of 345
-windows that it checks), clocks, goals (die area 32,888 um2), LVS, IR drop,
-power, gate-level simulation, equivalence, mutants and sdc, and so did the
-own checks (check_clocks on final.odb, check_area, scan_shift, latency,
-xcheck). Both misses stand in signoff/pending with their causes. Commit
-a190572 gives the shift ECO's port margin to the SI pins fed from scan_in,
-which no layout run has used yet; commit 0239fc2 changes two comments of the
-via repair stage, and the other later commits change only the documents, the
-pending list and the run records. `make views` on run 035's final database
-wrote and loaded every view (VIEWS PASS).
+- The shift ECO gives the port margin of 11.3 ps to the SI pins fed from
+  scan_in (commit a190572). Run 035 had missed shift hold by 3.9 ps at FF
+  on one of them; run 036's shift ECO read it at +47.3 ps after two
+  HB4xp67 cells, and signoff's worst shift hold is +4.5 ps at FF, on a
+  functional path.
+- The slew repair stage (commit 83e300d) moves the loads of a net whose
+  slew comes from its wire to a buffer near them, judged on the extraction
+  of the shift ECO's database. Run 035's net _078658_ had 18 loads at up
+  to 347.0 ps at SS against 320; run 036 moved its 32 loads over 280 ps to
+  one BUFx6f, and signoff's worst data slew is 288.6 ps at SS, on a net
+  whose slew is its driver's own.
+
+Release 1.0 stays run 024's. Run 036 rests on stages of three runs joined
+by content hash, and it is not yet shown that a clean rebuild of commit
+1f1c726 with no stage kept repeats it (see Open).
 
 The table gives each target with its latest figure and the run that made
 it. Figures resting on the typical-only SRAM model are estimates.
 
 | target | specification | latest figure | source |
 |---|---|---|---|
-| setup and hold, func | met at SS and FF | setup +23.9 ps at SS; hold +20.7 / +12.3 / +4.5 ps at SS / TT / FF | signoff, run 035 |
-| hold, shift | met | +20.7 / +8.5 ps at SS / TT, **-3.9 ps at FF from scan_in[12] to a packer SI pin (missed)** | signoff, run 035 |
-| setup, shift (scan_clk, 100 MHz) | met at SS | +5,946.1 ps at SS | signoff, run 035 |
-| clock uncertainty | setup 30 ps on clk_core, 60 on clk_cfg, 40 on clk_atb; hold 10 ps | set so in the func SDC; signoff's sdc check passed, 25 of 25 items | signoff, run 035 |
-| clk_core insertion | at most 350 ps from its pin | 349.0 ps at SS, 279.3 at TT, 251.2 at FF (1.0 ps under the limit) | check_clocks, run 035 final.odb |
-| skew among unscheduled flops | under 80 ps | 70.0 ps at SS (T0 281.3 ps), 63.0 at TT, 61.7 at FF | check_clocks, run 035 final.odb |
-| scheduled offsets | at most 150 ps, each with a written reason; within 30 ps of plan after routing, at SS | planned -60 ps (S1), +30 (S2), 0 (S3, S4), each with its reason in the skew schedule; S3 and S4 (SRAM) within 13.6 ps of plan at SS, S2 within 20.8, S1 within 10.7 | check_clocks, run 035 final.odb |
-| port registers | within the window of each interface | record -18.6 to +12.0 ps, AXI4-Lite -14.8 to +26.5, ATB -50.7 to +17.0 at SS; signoff's port skew passed | check_clocks and signoff clocks, run 035 |
-| clk_cfg against clk_core | means within 20 ps; AXI4-Lite budgets met from clk_core's mean | +8.5 ps at SS, +5.0 at TT, +2.3 at FF; AXI4-Lite +59.5, +34.1 and +19.4 ps | check_clocks, run 035 final.odb |
-| clock-pin slew | at most 60 ps | 55.6 ps at TT | signoff clocks, run 035 |
-| slew, capacitance, fanout | within Liberty's limits | **347.0 ps at SS on 18 loads of _078658_, against 320 (missed)**; capacitance and fanout passed | signoff electrical, run 035 |
-| hold cells | under 8% of cell area | 2.08% (3,492 cells, the ECOs' delay cells included) | check_area, run 035 final.odb |
-| SLVT share | at most 35% of cells | 3.29% of logic cells | check_area, run 035 final.odb |
-| routing | no overflow, no router violation | no overflow; 0 router violations after the via repair; signoff routing 5 of 5 | runs 033 and 035 |
-| routing layers | signals on M1 to M7 | signals on M2 to M7; 0 nets above M7 | signoff routing, run 035 |
-| record port to SRAM write | at most nine core cycles without contention | n+8 and n+9 in every case without contention; n+10 only behind contention from its own cycle (71 of 71 cases pass) | latency testbench, run 035 |
-| outline | width 1.6 times height, start at 54%, die area at most 32,888 um2 | 229.392 x 143.370 um (32,888 um2), 54.17% | check_area, run 035 final.odb |
-| IR drop, power | under 2.5% per rail | VDD 1.09%, VSS 1.67%; 94.14 mW at TT (estimates) | signoff, run 035 |
-| DRC, LVS, equivalence, gate-level simulation | pass | passed; no V1.S.2 marker | signoff, run 035 |
-| testbench, coverage, mutants | pass | 18 of 18; coverage passes; mutants 28 of 30 caught, survivors 11 and 23 proved invisible in func mode (`make mutant_proofs`) | signoff, run 035 |
-| throughput, bench_records_per_kcycle | at least 2,850 | 3,000 | signoff bench, run 035 |
+| setup and hold, func | met at SS and FF | setup +22.6 ps at SS; hold +20.7 / +12.3 / +4.5 ps at SS / TT / FF | signoff, run 036 |
+| hold, shift | met | +20.7 / +12.3 / +4.5 ps at SS / TT / FF | signoff, run 036 |
+| setup, shift (scan_clk, 100 MHz) | met at SS | +5,947.2 ps at SS | signoff, run 036 |
+| clock uncertainty | setup 30 ps on clk_core, 60 on clk_cfg, 40 on clk_atb; hold 10 ps | set so in the func SDC; signoff's sdc check passed, 25 of 25 items | signoff, run 036 |
+| clk_core insertion | at most 350 ps from its pin | 349.0 ps at SS, 279.3 at TT, 251.2 at FF (1.0 ps under the limit) | check_clocks, run 036 final.odb |
+| skew among unscheduled flops | under 80 ps | 70.0 ps at SS (T0 281.3 ps), 63.0 at TT, 61.7 at FF | check_clocks, run 036 final.odb |
+| scheduled offsets | at most 150 ps, each with a written reason; within 30 ps of plan after routing, at SS | planned -60 ps (S1), +30 (S2), 0 (S3, S4), each with its reason in the skew schedule; S3 and S4 (SRAM) within 13.6 ps of plan at SS, S2 within 20.8, S1 within 10.7 | check_clocks, run 036 final.odb |
+| port registers | within the window of each interface | record -18.6 to +12.0 ps, AXI4-Lite -14.8 to +26.5, ATB -50.7 to +17.0 at SS; signoff's port skew passed | check_clocks and signoff clocks, run 036 |
+| clk_cfg against clk_core | means within 20 ps; AXI4-Lite budgets met from clk_core's mean | +8.5 ps at SS, +5.0 at TT, +2.3 at FF; AXI4-Lite +59.3, +34.1 and +19.4 ps | check_clocks, run 036 final.odb |
+| clock-pin slew | at most 60 ps | 55.6 ps at TT | signoff clocks, run 036 |
+| slew, capacitance, fanout | within Liberty's limits | slew 288.6 ps at SS, 252.6 at FF (limit 320); capacitance 18.7 fF at FF (limit 23.0); Liberty and SDC set no fanout limit | signoff electrical, run 036 |
+| hold cells | under 8% of cell area | 2.08% (3,495 cells, the ECOs' delay cells included) | check_area, run 036 final.odb |
+| SLVT share | at most 35% of cells | 3.29% of logic cells | check_area, run 036 final.odb |
+| routing | no overflow, no router violation | no overflow; 0 router violations after the via repair; signoff routing 5 of 5 | runs 033 and 036 |
+| routing layers | signals on M1 to M7 | signals on M2 to M7; 0 nets above M7 | signoff routing, run 036 |
+| record port to SRAM write | at most nine core cycles without contention | n+8 and n+9 in every case without contention; n+10 only behind contention from its own cycle (71 of 71 cases pass) | latency testbench, run 036 |
+| outline | width 1.6 times height, start at 54%, die area at most 32,888 um2 | 229.392 x 143.370 um (32,888 um2), 54.17% | check_area, run 036 final.odb |
+| IR drop, power | under 2.5% per rail | VDD 1.09%, VSS 1.67%; 94.14 mW at TT (estimates) | signoff, run 036 |
+| DRC, LVS, equivalence, gate-level simulation | pass | passed; no V1.S.2 marker | signoff, run 036 |
+| testbench, coverage, mutants | pass | 18 of 18; coverage passes; mutants 28 of 30 caught, survivors 11 and 23 proved invisible in func mode (`make mutant_proofs`) | signoff, run 036 |
+| throughput, bench_records_per_kcycle | at least 2,850 | 3,000 | signoff bench, run 036 |
 
 Closed:
 
+- Shift hold on the SI pins fed from scan_in (commit a190572) and the
+  slew of a net whose wire makes it (commit 83e300d), the two misses of
+  run 035; signoff passed in run 036 and both pending rows are removed.
 - V1.S.2 (commit 0de8bca). The router put a V1 on the M1 part of a clock
   gate's CLK pin 18.4 nm, corner to corner, from the V1 that the cell draws
   in that pin, since the technology LEF gives V1 18 nm and the deck asks
   23 nm. The via repair stage finds every such routed cut over the whole
   die, blocks it, and lets the router move it with every other wire kept.
   It found two on run 030's final database (one of them the open marker)
-  and two on run 033's detailed route, which run 035 moved, with none
-  left after its round; signoff's drc check passed in run 035, and the
-  pending row is removed.
+  and two on run 033's detailed route, which runs 035 and 036 moved, with
+  none left after the round; signoff's drc check passed in both runs, and
+  the pending row is removed.
 - clk_cfg and clk_core are timed on one rule, a 60 ps pin offset in the
   SDC (issue 22, section 2). signoff's full run accepted the SDC (sdc 25 of
   25, constrained 19 of 19, exceptions 3 of 3) and check_clocks passed on
-  run 035's final database.
+  the final databases of runs 035 and 036.
 - Flush and stop reports answer only their own request (issue 22, section
   1). The four tests fail on the RTL of commit 98585c3 and pass on commit
   ac44328.
@@ -112,13 +120,16 @@ Closed:
 
 Open:
 
-- The two misses of run 035 above. The shift ECO gives the port margin of
-  11.3 ps to SI pins fed from scan_in since commit a190572 (not yet run).
-  The slew is not mended: the ECO's slew edit (flow/eco/02_slew.tcl) must
-  judge every net on its loads, and a net whose slew comes from its wire
-  needs a buffer near its far loads rather than a larger driver. From the
-  shift ECO on, the stages and a signoff run take about three hours at 12
-  threads.
+- A clean rebuild of commit 1f1c726 with no stage kept has not been run.
+  Run 036 joins stages of runs 033, 034 and its own by content hash, and
+  the one earlier clean rebuild of a signed-off commit (run 025, of
+  release 1.0) failed shift hold by 2.4 ps. From synthesis, the flow and a
+  signoff run take about eight hours at 12 threads.
+- The slew repair judges a net as its wire's when its loads read 60 ps
+  or more above its driver, and only lists the others. The three listed
+  nets of run 036 read 284.6 to 288.6 ps, 31 ps under the limit. Two are
+  driven by SDFHx1 flops, which the ECO's slew edit cannot size, since no
+  larger scan flop is allowed.
 - The ECO's detailed route ended with 2,195 router violations in run 034
   (292 in run 030), unchanged over its last 54 iterations, and the stage
   does not judge the count. The shift ECO's route cleared them to 0 in both
@@ -136,8 +147,6 @@ Open:
 - The scoreboard lets a flush or stop mark move a count up to eight cycles
   after the mark is set. That allowance comes from the RTL's synchronizer,
   not from the specification.
-- runs/signoff.csv holds the figures of run 024, the release's signoff
-  run, since no later signoff run has passed.
 - Repeatability of a whole run on one commit (two clean runs matching
   after global routing) has not been shown since optimize_mirroring was
   removed.
