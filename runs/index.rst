@@ -52,6 +52,7 @@ Run   Stage reached        WNS (ps)    TNS (ps)      Hold (ps)  Overflow  DRC   
 034   shift ECO (stop)     +24.0       0             +4.9       0         0      \-
 035   signoff run          +23.9       0             -3.9       0         0      16,483
 036   signoff run          +22.6       0             +4.5       0         0      16,484
+037   detailed route       \-          \-            \-         \-        0      \-
 ====  ===================  ==========  ============  =========  ========  =====  ==========
 
 The setup and TNS of runs 015 and 018 are signoff's,
@@ -90,4 +91,6 @@ shift ECO and runs signoff, with signoff's setup, TNS, worst hold (shift
 mode at FF) and cell area; its signoff failed on one shift hold path and
 on the slew of one net. Run 036 runs the shift ECO, the new slew repair,
 the via repair and signoff on run 034's routed ECO, with signoff's
-figures; its signoff passed.
+figures; its signoff passed. Run 037 rebuilds commit 1f1c726 from an empty
+folder to detailed route, and every database matches run 033's byte for
+byte.

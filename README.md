@@ -51,8 +51,9 @@ Since run 035, two changes made this pass:
   whose slew is its driver's own.
 
 Release 1.0 stays run 024's. Run 036 rests on stages of three runs joined
-by content hash, and it is not yet shown that a clean rebuild of commit
-1f1c726 with no stage kept repeats it (see Open).
+by content hash. A clean rebuild of commit 1f1c726 from an empty folder
+(run 037) gave every database up to the detailed route byte for byte equal
+to the one run 036 kept; the stages after it were not rebuilt (see Open).
 
 The table gives each target with its latest figure and the run that made
 it. Figures resting on the typical-only SRAM model are estimates.
@@ -120,36 +121,35 @@ Closed:
 
 Open:
 
-- A clean rebuild of commit 1f1c726 with no stage kept has not been run.
-  Run 036 joins stages of runs 033, 034 and its own by content hash, and
-  the one earlier clean rebuild of a signed-off commit (run 025, of
-  release 1.0) failed shift hold by 2.4 ps. From synthesis, the flow and a
-  signoff run take about eight hours at 12 threads.
+- A whole clean rebuild of commit 1f1c726 has not been run. Run 037
+  rebuilt it to the detailed route, byte for byte equal to run 033's; the
+  routed ECO, the later stages and a signoff run, about 3.5 hours at 12
+  threads, were not run on it. The one earlier clean rebuild of a signed-off
+  commit (run 025, of release 1.0) failed shift hold by 2.4 ps.
 - The slew repair judges a net as its wire's when its loads read 60 ps
   or more above its driver, and only lists the others. The three listed
   nets of run 036 read 284.6 to 288.6 ps, 31 ps under the limit. Two are
   driven by SDFHx1 flops, which the ECO's slew edit cannot size, since no
-  larger scan flop is allowed.
+  larger scan flop is allowed. The stage takes one BUFx6f per net at the
+  loads' centroid, whatever their spread, and judges its edit on placement
+  estimates only; the slew after routing is judged by signoff alone.
 - The ECO's detailed route ended with 2,195 router violations in run 034
   (292 in run 030), unchanged over its last 54 iterations, and the stage
-  does not judge the count. The shift ECO's route cleared them to 0 in both
-  runs, so the ECO stage relies on it.
-- The clk_core insertion reached 349.0 ps at SS in runs 033 and 035 on the
+  does not judge the count. The shift ECO's route cleared them to 0 in
+  runs 030, 034 and 036, so the ECO stage relies on it.
+- The clk_core insertion reached 349.0 ps at SS in runs 033, 035 and 036 on the
   frozen outline, 1.0 ps under its limit of 350.
 - The pin offset of clk_cfg (60 ps in the SDC) must be given by the cluster
   (integration notes, section 2).
-- The SRAM taps' routed error is a linear fit to run 032 alone. Runs 033
-  and 035, on the same placement, read the SRAM clocks within 13.6 ps of
-  plan at SS.
+- The SRAM taps' routed error is a linear fit to run 032 alone. Runs 033,
+  035 and 036, on the same placement, read the SRAM clocks within 13.6 ps
+  of plan at SS.
 - The via repair leaves the supply grid's cuts out of its search, since
   their M2 is a rail that runs past every cut, and it takes every corner
   pair under 23 nm without asking where M2 ends.
 - The scoreboard lets a flush or stop mark move a count up to eight cycles
   after the mark is set. That allowance comes from the RTL's synchronizer,
   not from the specification.
-- Repeatability of a whole run on one commit (two clean runs matching
-  after global routing) has not been shown since optimize_mirroring was
-  removed.
 - Two port-register sets of clk_core have no tap or group net above them
   and are left as built.
 - Leftovers: the DUT hookup is repeated in four testbenches, cell_models.py
