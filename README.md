@@ -36,20 +36,6 @@ signoff/pending holds no row. runs/signoff.csv holds run 036's figures.
 (VIEWS PASS).
 The later commits change only the documents and the run records.
 
-Since run 035, two changes made this pass:
-
-- The shift ECO gives the port margin of 11.3 ps to the SI pins fed from
-  scan_in (commit a190572). Run 035 had missed shift hold by 3.9 ps at FF
-  on one of them; run 036's shift ECO read it at +47.3 ps after two
-  HB4xp67 cells, and signoff's worst shift hold is +4.5 ps at FF, on a
-  functional path.
-- The slew repair stage (commit 83e300d) moves the loads of a net whose
-  slew comes from its wire to a buffer near them, judged on the extraction
-  of the shift ECO's database. Run 035's net _078658_ had 18 loads at up
-  to 347.0 ps at SS against 320; run 036 moved its 32 loads over 280 ps to
-  one BUFx6f, and signoff's worst data slew is 288.6 ps at SS, on a net
-  whose slew is its driver's own.
-
 Release 1.0 stays run 024's. Run 036 rests on stages of three runs joined
 by content hash. A clean rebuild of commit 1f1c726 from an empty folder
 (run 037) gave every database up to the detailed route byte for byte equal
@@ -84,9 +70,14 @@ it. Figures resting on the typical-only SRAM model are estimates.
 
 Closed:
 
-- Shift hold on the SI pins fed from scan_in (commit a190572) and the
-  slew of a net whose wire makes it (commit 83e300d), the two misses of
-  run 035; signoff passed in run 036 and both pending rows are removed.
+- Shift hold on the SI pins fed from scan_in, and the slew of a net whose
+  wire makes it, the two misses of run 035. The shift ECO gives those SI
+  pins the port margin of 11.3 ps (commit a190572): the pin that missed by
+  3.9 ps read +47.3 ps in run 036's shift ECO. The slew repair stage
+  (commit 83e300d) moves the loads of such a net to a buffer near them,
+  judged on the extraction of the shift ECO's database: run 036 moved the
+  32 loads of _078658_ over 280 ps to one BUFx6f. Both pending rows are
+  removed.
 - V1.S.2 (commit 0de8bca). The router put a V1 on the M1 part of a clock
   gate's CLK pin 18.4 nm, corner to corner, from the V1 that the cell draws
   in that pin, since the technology LEF gives V1 18 nm and the deck asks
@@ -133,6 +124,13 @@ Open:
   larger scan flop is allowed. The stage takes one BUFx6f per net at the
   loads' centroid, whatever their spread, and judges its edit on placement
   estimates only; the slew after routing is judged by signoff alone.
+  It is a stage of its own after the shift ECO, so that run 036 could keep
+  run 034's routed ECO, and it costs an extra extraction and an extra
+  detailed route (about 32 minutes). Its rule belongs in the ECO's slew
+  edit (flow/eco/02_slew.tcl), whose filter on the driver's slew missed
+  this net and whose route runs in any case; moving it there needs a new
+  layout run and signoff. The stage also reads each chosen net's driver
+  and worst load twice, once to choose and once to edit.
 - The ECO's detailed route ended with 2,195 router violations in run 034
   (292 in run 030), unchanged over its last 54 iterations, and the stage
   does not judge the count. The shift ECO's route cleared them to 0 in
